@@ -98,6 +98,9 @@ $(STAMPS)/place: FORCE $(STAMPS)/scan
 $(DB_DIR)/place.odb: $(STAMPS)/place | $(DB_DIR)/scan.odb
 	$(OPENROAD) -threads 8 flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
+include flow/backend.mk
+include flow/handoff.mk
+
 # floorplan and scan targets on the placed database
 export CHECK_DB ?= $(DB_DIR)/place.odb
 check-floorplan:
@@ -116,6 +119,21 @@ ci: test-model
 	$(MAKE) place
 	$(SIGNOFF) --early $(DB_DIR)/place.odb --out build/signoff/ci-early
 	$(MAKE) check-floorplan
+
+# the whole sign-off: the command on the routed design, then the project's
+# own checks, each run whatever the others gave
+OWN_CHECKS := check-clock-tree check-clock-route check-floorplan-final scan-sim xcheck
+.PHONY: signoff check-floorplan-final
+check-floorplan-final: $(FINAL_DIR)/$(DESIGN_NAME).odb
+	$(MAKE) check-floorplan CHECK_DB=$<
+
+signoff: $(FINAL_DIR)/$(DESIGN_NAME).gds
+	@mkdir -p $(LOGS)
+	$(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
+	@failed=0; for check in $(OWN_CHECKS); do \
+	    if $(MAKE) $$check > $(LOGS)/$$check.out 2>&1; then echo "own check $$check: pass"; \
+	    else echo "own check $$check: FAIL (see $(LOGS)/$$check.out)"; failed=1; fi; \
+	done | tee $(LOGS)/own_checks.txt; ! grep -q FAIL $(LOGS)/own_checks.txt
 
 # picture of the placed database for the README
 .PHONY: layout-image

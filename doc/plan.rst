@@ -428,6 +428,39 @@ register, clock gate or clk_cfg register carries an offset. Offsets are
 planned and checked at the slow corner against the mean unscheduled
 arrival, and fast-corner values are reported beside them.
 
+Clock trees
+-----------
+
+The trees are built by the flow's own tree stage, not by the stock tree
+builder, whose latency padding behind the clock gates put every sink above
+4.8 ns (clock tree trial 0 in the run records). Every clock gate is copied,
+with the same enable and test enable, until no copy drives more than 12
+registers or an estimated 60 fF, and each copy is placed among its
+registers. Registers without an enable hang on leaf buffers of at most 14
+registers. Gate copies and leaf buffers therefore form one level, and no
+branch needs delay padding. Above that level, buffers are added level by
+level while each net stays under an estimated 200 fF. The buffers left at
+the top, eight for clk_core, each get a root buffer beside the mux that
+drives them over a trunk of its own, with double width and spacing on met3
+and met4, and a repeater half-way where the trunk is longer than 1.2 mm. The core mux is a sky130_fd_sc_hd__mux2_8, because it drives every
+root.
+
+Leaf drivers whose registers arrive more than 0.4 ns before the latest
+group get a delay cell in front of their clock pin. The latest group sets
+the target, so the padding narrows the skew without raising insertion.
+
+The macro clock pins and the gates of the read-capture registers leave the
+main tree. Each macro clock pin has a root of its own beside the mux, which
+drives a tap among the pin's driver cell and the gate copies of the
+registers that capture that port. The driver cell is chosen so that the pin is clocked
+50 ps before the mean of its capture registers, inside their window. All
+early roots hang on one delay cell, chosen to bring the branch to its planned
+offset from the mean unscheduled arrival. clk_cfg is built the same way
+from its own mux and brought to the mean clk_core arrival by a delay cell
+ahead of its roots. clk_scan reaches the core mux from a buffer at its pin,
+and the configuration mux over a second buffer half-way along the south
+and west edges.
+
 Scan and clock gating
 ---------------------
 

@@ -63,3 +63,8 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk_cfg tree to the clk_core tree"

@@ -1,0 +1,76 @@
+# scan stitching, clock tree, routing and the final database
+
+export SCHEDULE_FILE := $(CURDIR)/constraints/bpd_schedule.csv
+export CTS_GATE_SINKS ?= 10
+export CTS_LEAF_SINKS ?= 14
+export CTS_NET_LOAD ?= 200
+export CTS_LEAF_LOAD ?= 60
+export CTS_BALANCE_WINDOW ?= 0.4
+export CTS_TRUNKS ?= 8
+export CTS_TRUNK_REPEAT ?= 1200
+export CTS_INSERTION_LIMIT ?= 3.5
+export HOLD_MARGIN ?= 0.1
+export ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.15
+export CTS_INPUT := stitch
+FINAL_DIR := $(FLOW_BUILD)/final
+ROUTE_THREADS ?= 12
+
+.PHONY: stitch cts route final
+stitch: $(DB_DIR)/stitch.odb
+cts: $(DB_DIR)/cts.odb
+route: $(DB_DIR)/route.odb
+final: $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+# scan chains
+$(STAMPS)/stitch: FORCE $(STAMPS)/place
+	$(call stamp,flow/stitch.tcl flow/schedule.tcl constraints/bpd_schedule.csv $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/place)
+
+$(DB_DIR)/stitch.odb: $(STAMPS)/stitch | $(DB_DIR)/place.odb
+	@mkdir -p $(LOGS) $(REPORT_DIR)
+	$(OPENROAD) -threads 4 flow/stitch.tcl 2>&1 | tee $(LOGS)/stitch.log
+
+# clock tree and timing repair
+$(STAMPS)/cts: FORCE $(STAMPS)/stitch
+	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/schedule.tcl constraints/bpd_schedule.csv scripts/check_supplies.tcl \
+	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_TRUNK_REPEAT) $(HOLD_MARGIN))
+
+$(DB_DIR)/cts.odb: $(STAMPS)/cts | $(DB_DIR)/stitch.odb
+	THREADS=8 $(OPENROAD) -threads 8 flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+# routing
+$(STAMPS)/route: FORCE $(STAMPS)/cts
+	$(call stamp,flow/route.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/cts,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN))
+
+$(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# final database, netlist and GDS
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(DB_DIR)/route.odb
+	@mkdir -p $(@D)
+	cp $< $@
+	FINAL_ODB=$@ FINAL_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v $(OPENROAD) -threads 4 flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb scripts/stream_gds.py scripts/layout_def.tcl $(ADDITIONAL_LEFS)
+	python3 scripts/stream_gds.py --odb $< --gds $@ --work $(FINAL_DIR)/stream \
+	    --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS:%=--lef %) \
+	    --merge $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	    $(ADDITIONAL_GDS:%=--merge %) 2>&1 | tee $(LOGS)/gds.log
+
+# scan shift simulation on a gate-level netlist
+.PHONY: scan-sim
+SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+scan-sim:
+	@mkdir -p $(LOGS)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(REPORT_DIR)/scan_chains.txt \
+	    --work $(FLOW_BUILD)/scan_sim 2>&1 | tee $(LOGS)/scan_sim.log
+
+# clock checks after the tree and on the routed database
+.PHONY: check-clock-tree check-clock-route
+check-clock-tree: $(DB_DIR)/cts.odb
+	@mkdir -p $(LOGS)
+	CLOCK_DB=$< CLOCK_STAGE=cts CLOCK_SPEF= $(OPENROAD) -threads 4 scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_cts.log
+
+check-clock-route: $(FINAL_DIR)/$(DESIGN_NAME).odb $(HANDOFF)_ss_100C_1v60.spef
+	@mkdir -p $(LOGS)
+	CLOCK_DB=$< CLOCK_STAGE=route CLOCK_SPEF=$(HANDOFF)_ss_100C_1v60.spef $(OPENROAD) -threads 4 scripts/check_clock.tcl 2>&1 \
+	    | tee $(LOGS)/check_clock_route.log

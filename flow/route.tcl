@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage cts
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# capacity kept back on the lower layers, where pin access and the rails
+# crowd the tracks, so the detailed router starts from spread routes
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# scan_en is left free so that the shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+
+# global route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# repair with global-route parasitics
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+set before [lmap inst [$block getInsts] {$inst getName}]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+global_connect
+
+# antennas, against the margin the SRAM pins need
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/route_antennas_global.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pin net} -digits 3 > $reports/global_route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pin net} -digits 3 > $reports/global_route_hold.rpt
+set summary $reports/global_route_summary.rpt
+tee -file $summary {report_tns -digits 3}
+tee -append -file $summary {report_wns -digits 3}
+tee -append -file $summary {report_worst_slack -max -digits 3}
+tee -append -file $summary {report_worst_slack -min -digits 3}
+tee -append -file $summary {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $summary {report_design_area}
+write_db $::env(DB_DIR)/global_route.odb
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# a last antenna round where the routed wires still break the rule
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/route_antennas.rpt] > 0} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# filler
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(DB_DIR)/route.odb

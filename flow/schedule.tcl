@@ -1,0 +1,139 @@
+# offset sinks of the skew schedule, shared by the tree stage and its check
+
+proc read_schedule {file} {
+    set entries {}
+    set channel [open $file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line ,]
+        set reason [join [lrange $fields 2 end] ,]
+        lappend entries [list [lindex $fields 0] [lindex $fields 1] $reason]
+    }
+    close $channel
+    return $entries
+}
+
+# odb names keep the escapes of bus brackets, the table does not
+proc plain_name {name} {
+    return [string map {\\ ""} $name]
+}
+
+proc find_instance {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[plain_name [$inst getName]] eq $name} {
+            return $inst
+        }
+    }
+    error "no instance $name"
+}
+
+# the clock pins of the registers and macros behind a net, through buffers
+proc clock_sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clk)?(buf|dlybuf4s\d+|inv|clkinv)_} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend sinks {*}[clock_sinks_below [$out getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# late clock arrival at the slow corner
+proc arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+# the tree stage copies clock gates under the original name with a suffix
+proc gate_and_copies {gate} {
+    set found [list $gate]
+    set prefix "[$gate getName]_copy"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# every sink of the table: {name planned reason {iterm ...}}
+proc schedule_sinks {entries} {
+    set found {}
+    foreach entry $entries {
+        lassign $entry name planned reason
+        lassign [split $name /] inst_name pin_name
+        set inst [find_instance $inst_name]
+        set iterm [$inst findITerm $pin_name]
+        if {$pin_name eq "GCLK"} {
+            set sinks {}
+            foreach copy [gate_and_copies $inst] {
+                lappend sinks {*}[clock_sinks_below [[$copy findITerm GCLK] getNet]]
+            }
+        } else {
+            set sinks [list $iterm]
+        }
+        lappend found [list $name $planned $reason $sinks]
+    }
+    return $found
+}
+
+# registers whose D comes straight from a macro output: {register macro_pin}
+proc read_capture_registers {} {
+    set found {}
+    foreach macro [sram_instances] {
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            regexp {dout(\d)} [[$iterm getMTerm] getName] -> port
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
+                    lappend found [list [[$load getInst] findITerm CLK] [$macro findITerm clk$port]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# clk_core register clock pins that carry no offset
+proc unscheduled_sinks {scheduled} {
+    array set skip {}
+    foreach iterm $scheduled {
+        set skip([[$iterm getInst] getName]) 1
+    }
+    set found {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {[info exists skip([$inst getName])] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend found $iterm
+    }
+    return $found
+}

@@ -1,0 +1,169 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow schedule.tcl]
+
+# slow corner alone, without the OCV derates
+define_corners slow
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    set parasitics "extracted ($::env(CLOCK_SPEF))"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+set stage $::env(CLOCK_STAGE)
+set limit $::env(CTS_INSERTION_LIMIT)
+puts "clock check on $::env(CLOCK_DB), $parasitics, slow corner, no derates"
+
+set failures 0
+proc verdict {name passed detail} {
+    if {!$passed} {
+        incr ::failures
+    }
+    puts [format "%s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+}
+
+proc spread {values} {
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# reference arrival
+set schedule [schedule_sinks [read_schedule $::env(SCHEDULE_FILE)]]
+set scheduled {}
+foreach entry $schedule {
+    lappend scheduled {*}[lindex $entry 3]
+}
+set unscheduled [unscheduled_sinks $scheduled]
+set values [lmap iterm $unscheduled {arrival $iterm}]
+if {[llength $unscheduled] == 0 || [llength $scheduled] == 0 || "" in $values} {
+    puts "FAIL no clk_core sinks found, or an unclocked sink"
+    exit 1
+}
+set reference [mean $values]
+
+# insertion delay at every clk_core sink
+set all_values [lmap iterm [concat $unscheduled $scheduled] {arrival $iterm}]
+set worst [tcl::mathfunc::max {*}$all_values]
+verdict insertion [expr {$worst <= $limit}] \
+    [format "max %.3f ns, mean of unscheduled %.3f ns, over %d sinks, limit %.1f" $worst $reference [llength $all_values] $limit]
+
+# skew among unscheduled registers
+set skew [spread $values]
+verdict skew [expr {$skew <= 0.6}] [format "%.3f ns over %d registers, limit 0.6" $skew [llength $values]]
+
+# configuration tree against the mean clk_core arrival
+set cfg_values [lmap pin [all_registers -clock clk_cfg -clock_pins] {get_property $pin arrival_max_rise}]
+set cfg_offset [expr {[mean $cfg_values] - $reference}]
+verdict cfg_balance [expr {abs($cfg_offset) <= 0.3}] \
+    [format "clk_cfg mean %.3f ns, %+.3f ns from clk_core, limit 0.3" [mean $cfg_values] $cfg_offset]
+
+# scheduled sinks against their plan
+file mkdir $::env(REPORT_DIR)
+set table [open $::env(REPORT_DIR)/schedule_$stage.csv w]
+puts $table "sink,reason,planned_ns,${stage}_ns,${stage}_min_ns,${stage}_max_ns"
+set missed {}
+foreach entry $schedule {
+    lassign $entry name planned reason sinks
+    if {[llength $sinks] == 0 || ![string is double -strict $planned]} {
+        lappend missed "$name has no sinks or no plan"
+        continue
+    }
+    set offsets [lmap iterm $sinks {expr {[arrival $iterm] - $reference}}]
+    puts $table [format "%s,\"%s\",%.3f,%.3f,%.3f,%.3f" $name $reason $planned [mean $offsets] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    foreach iterm $sinks offset $offsets {
+        if {abs($offset - $planned) > 0.15} {
+            lappend missed [format "%s/%s %+.3f planned %+.3f" [plain_name [[$iterm getInst] getName]] \
+                [[$iterm getMTerm] getName] $offset $planned]
+        }
+    }
+}
+close $table
+verdict schedule [expr {[llength $missed] == 0}] \
+    "[llength $schedule] entries, [llength $missed] sinks more than 150 ps off their plan"
+foreach line [lrange $missed 0 5] {
+    puts "    $line"
+}
+
+# read-capture registers within their macro's window (R3)
+set outside {}
+set pairs [read_capture_registers]
+set differences {}
+foreach pair $pairs {
+    lassign $pair register macro_pin
+    set difference [expr {[arrival $register] - [arrival $macro_pin]}]
+    lappend differences $difference
+    if {$difference < -0.2 || $difference > 0.3} {
+        lappend outside [format "%s %+.3f" [plain_name [[$register getInst] getName]] $difference]
+    }
+}
+if {[llength $pairs] == 0} {
+    verdict capture 0 "no read-capture registers found"
+} else {
+    verdict capture [expr {[llength $outside] == 0}] [format "%d registers at %+.3f to %+.3f ns from their macro, window -0.2 to +0.3" \
+        [llength $pairs] [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+}
+foreach line [lrange $outside 0 5] {
+    puts "    $line"
+}
+
+# hold buffers against the standard-cell area
+set hold_area 0.0
+set cell_area 0.0
+set hold_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        incr hold_count
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+verdict hold_area [expr {$share < 8.0}] \
+    [format "%d hold buffers, %.0f um2, %.2f%% of %.0f um2 of standard cells, limit 8%%" $hold_count $hold_area $share $cell_area]
+
+# the hand-off table: planned, post-tree and routed offsets side by side
+set tree_table $::env(REPORT_DIR)/schedule_cts.csv
+set route_table $::env(REPORT_DIR)/schedule_route.csv
+if {[file exists $tree_table] && [file exists $route_table]} {
+    proc read_rows {file} {
+        set rows [dict create]
+        set channel [open $file]
+        gets $channel
+        while {[gets $channel line] >= 0} {
+            set fields [::csv::split $line]
+            dict set rows [lindex $fields 0] $fields
+        }
+        close $channel
+        return $rows
+    }
+    package require csv
+    set tree [read_rows $tree_table]
+    set routed [read_rows $route_table]
+    set channel [open $::env(REPORT_DIR)/schedule.csv w]
+    puts $channel "sink,reason,planned_ns,post_tree_ns,routed_ns"
+    dict for {name fields} $tree {
+        if {![dict exists $routed $name]} {
+            error "$name is in the post-tree table but not in the routed one"
+        }
+        puts $channel [::csv::join [list $name [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] \
+            [lindex [dict get $routed $name] 3]]]
+    }
+    close $channel
+    puts "schedule table: $::env(REPORT_DIR)/schedule.csv"
+}
+
+exit [expr {$failures > 0}]

@@ -1,0 +1,165 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set view $::env(HANDOFF_VIEW)
+set out_dir $::env(HANDOFF_DIR)
+set design $::env(DESIGN_NAME)
+file mkdir $out_dir
+
+proc corner_label {corner} {
+    set cell_lib [lindex $::env([string toupper $corner]_LIB_FILES) 0]
+    if {![regexp {__([^/]+)\.lib$} $cell_lib -> label]} {
+        error "no corner name in $cell_lib"
+    }
+    return $label
+}
+
+proc is_routed {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the core clock mux drives hundreds of sinks before clock tree synthesis
+# and only the root buffer after it
+proc has_clock_tree {} {
+    set mux [[ord::get_db_block] findInst u_clock_mux_core.u_cell]
+    if {$mux eq "NULL"} {
+        error "no core clock mux"
+    }
+    return [expr {[llength [[[$mux findITerm X] getNet] getITerms]] <= 16}]
+}
+
+proc read_constraints {} {
+    set ::clock_tree_built [has_clock_tree]
+    puts "clock tree: [expr {$::clock_tree_built ? {built, propagated clocks} : {none, ideal clocks}}]"
+    read_sdc $::env(SDC_FILE)
+}
+
+switch $view {
+    abstract {
+        read_db $::env(HANDOFF_DB)
+        set block [ord::get_db_block]
+
+        # signals stop at met4 and met5 holds nothing but the supply straps,
+        # so the obstruction that the tool puts over met5 is dropped to let
+        # the chip grid join the straps inside the outline
+        foreach net [$block getNets] {
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq "met5"
+                            && [$net getSigType] ni {POWER GROUND}} {
+                        error "met5 shape on [$net getName]"
+                    }
+                }
+            }
+        }
+        set raw $out_dir/$design.raw.lef
+        write_abstract_lef -bloat_occupied_layers $raw
+
+        set die [$block getDieArea]
+        set outline "[um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
+        set input [open $raw]
+        set text [read $input]
+        close $input
+        if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
+            error "no obstruction section in $raw"
+        }
+        set layers [regexp -all -inline {LAYER (\S+) ;} $obstructions]
+        set kept {}
+        foreach {match layer} $layers {
+            if {$layer eq "met5"} continue
+            append kept "    LAYER $layer ;\n     RECT  $outline ;\n"
+        }
+        foreach layer {met1 met2 met3 met4} {
+            if {[lsearch -exact $layers $layer] < 0} {
+                error "$layer is not obstructed in $raw"
+            }
+        }
+        regsub {\n  OBS\n.*?\n  END\n} $text "\n  OBS\n[string trimright $kept]\n  END\n" text
+
+        set pins [regexp -all {\n  PIN } $text]
+        set ports [llength [$block getBTerms]]
+        if {$pins != $ports} {
+            error "$pins pins in the abstract, $ports ports in the database"
+        }
+        set output [open $out_dir/$design.lef w]
+        puts -nonewline $output $text
+        close $output
+        file delete $raw
+        puts "abstract: $pins pins, obstructed [lmap {match layer} $layers {if {$layer eq {met5}} continue; set layer}]"
+    }
+
+    netlist {
+        read_db $::env(HANDOFF_DB)
+
+        # cells without signal pins (taps, fill, decaps) stay out of the
+        # timing netlist
+        set physical {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                set signals [lmap mterm [$master getMTerms] {
+                    if {[$mterm getSigType] in {POWER GROUND}} continue
+                    set mterm
+                }]
+                if {![llength $signals]} {
+                    lappend physical [$master getName]
+                }
+            }
+        }
+        write_verilog -remove_cells $physical $out_dir/$design.v
+        write_verilog -include_pwr_gnd $out_dir/${design}_pg.v
+    }
+
+    sdc {
+        read_libraries
+        read_db $::env(HANDOFF_DB)
+        read_constraints
+        write_sdc -no_timestamp $out_dir/$design.sdc
+    }
+
+    liberty {
+        # one corner per session, as a model written with several corners
+        # loaded takes the slow delays whichever corner it is named for
+        set corner $::env(HANDOFF_CORNER)
+        set label [corner_label $corner]
+        set ::env(CORNERS) $corner
+        read_libraries
+        read_db $::env(HANDOFF_DB)
+        read_constraints
+
+        if {[is_routed]} {
+            read_spef $out_dir/${design}_$label.spef
+        } else {
+            source $::env(PLATFORM_DIR)/setRC.tcl
+            estimate_parasitics -placement
+            puts "no routing: placement parasitics"
+        }
+        write_timing_model -library_name ${design}_$label -cell_name $design \
+            $out_dir/${design}_$label.lib
+    }
+
+    spef {
+        read_db $::env(HANDOFF_DB)
+        if {![is_routed]} {
+            error "$::env(HANDOFF_DB) has no routing"
+        }
+
+        # the platform's rules hold one process model, so every corner gets
+        # the same extraction
+        define_process_corner -ext_model_index 0 nominal
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        set corners $::env(CORNERS)
+        set first $out_dir/${design}_[corner_label [lindex $corners 0]].spef
+        write_spef $first
+        foreach corner [lrange $corners 1 end] {
+            file copy -force $first $out_dir/${design}_[corner_label $corner].spef
+        }
+    }
+
+    default {
+        error "unknown view $view"
+    }
+}

@@ -154,3 +154,41 @@ Findings
        clk_scan are timed in both trees, and hold is repaired there at both
        corners.
      - sign-off timing in mode shift (after the clock tree, not yet run)
+   * - R17
+     - Early branch at ss with one shared cell. The mux takes 0.43 ns, and
+       even a clkbuf_16 as the shared cell takes 0.41 ns under the 14 early
+       roots (104 fF). The root to
+       u_base clk1 drives 2.16 mm of wire (about 400 fF), and its read
+       captures arrive at 2.23 ns, an offset of -0.77 ns from a 3.0 ns mean
+       (-1.18 ns with no shared cell). Those of u_hist1 clk1, 0.49 mm from
+       the mux, arrive 0.53 ns earlier, so the seven macros cannot all lie
+       within 150 ps of one offset.
+     - high
+     - Each macro branch gets its own trim cell, which delays the near
+       macros to the slowest branch, and the macro offsets are planned from
+       that branch (about -1.1 ns at a 3.0 ns mean). The capture-to-band
+       paths are timed with it.
+     - schedule script after the clock tree and after routing (not yet run)
+   * - R18
+     - Clock pin slew at tt from the Liberty tables. A gate copy at its
+       60 fF limit gives 0.19 ns even as sdlclkp_4, the largest gate, and a
+       clkbuf_16 net at the 200 fF limit gives 0.21 ns at the gate copies
+       it drives. The root to u_base clk1 has 20 fF of pins, so it gets no
+       tap, and its gate copies see 0.43 ns. The rule is 150 ps.
+     - medium
+     - Limits taken from the tt tables: about 45 fF on a gate copy, about
+       130 fF on a clkbuf_16 net that ends on clock pins, and a tap on
+       every early root longer than about 0.6 mm, whatever its pin load.
+     - sign-off slew check at tt after the clock tree (not yet run)
+   * - R19
+     - A calibration feeder planned at -1.0 ns, or a write-back register
+       planned with its macro, has no early root, because only the macro
+       pins and the capture gates leave the main tree. There the padding
+       lifts every leaf more than 0.4 ns before the latest group, so the
+       feeder ends at -0.4 ns or later, at least 0.45 ns outside its
+       tolerance, and the write-back register at least 0.95 ns.
+     - medium
+     - Scheduled leaf drivers hang on early roots of their own, trimmed to
+       their offsets, and are left out of the padding. Rows that trial
+       timing shows are not needed are taken out of the schedule.
+     - schedule script after the clock tree (not yet run)

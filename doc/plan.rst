@@ -442,7 +442,7 @@ branch needs delay padding. Above that level, buffers are added level by
 level while each net stays under an estimated 200 fF. The buffers left at
 the top, eight for clk_core, each get a root buffer beside the mux that
 drives them over a trunk of its own, with double width and spacing on met3
-and met4, and a repeater half-way where the trunk is longer than 1.2 mm. The core mux is a sky130_fd_sc_hd__mux2_8, because it drives every
+and met4, and a repeater half-way where the trunk is longer than 1.8 mm. The core mux is a sky130_fd_sc_hd__mux2_8, because it drives every
 root.
 
 Leaf drivers whose registers arrive more than 0.4 ns before the latest
@@ -451,8 +451,9 @@ the target, so the padding narrows the skew without raising insertion.
 
 The macro clock pins and the gates of the read-capture registers leave the
 main tree. Each macro clock pin has a root of its own beside the mux, which
-drives a tap among the pin's driver cell and the gate copies of the
-registers that capture that port. The driver cell is chosen so that the pin is clocked
+drives the pin's driver cell and the gate copies of the registers that
+capture that port, over a tap among them where their load is too large for
+the root alone. The driver cell is chosen so that the pin is clocked
 50 ps before the mean of its capture registers, inside their window. All
 early roots hang on one delay cell, chosen to bring the branch to its planned
 offset from the mean unscheduled arrival. clk_cfg is built the same way
@@ -494,8 +495,15 @@ CORDIC is in the centre and the result stage under the res pins.
 Calibration lies south of correction, and the AXI slave and register file
 on the west edge. South of the band, row M holds u_avg0, u_avg1 and u_base
 (u_base at the east end, under the result stage), and row S holds u_hist0
-to u_hist3 along the south edge. Channels of at least 40 um separate macros,
-rows and the end macros from the core edges. No macro is turned by 90
+to u_hist3 along the south edge. Channels of at least 40 um separate the
+macros of row S and the end macros from the core edges, and 90 um separate
+the rows. Row M spreads its three macros with four equal channels of about
+220 um. Every macro has the data and mask pins of port 0 on its south face,
+most of the port 0 address on its west face and the port 1 data on its
+north face, so the nets from the logic band to the port 0 pins of row M,
+and all those to row S, run down between the row M macros. A global-route trial with row M in the 40 um columns of row S
+overflowed by 4,505 gcell edges, almost all of them over the row M macros
+where no track is free (global route trial 1 in the run records). No macro is turned by 90
 degrees, because its met4 supply pins must cross the met5 straps.
 
 The north edge holds 96 pins in one group centred on the edge at a fixed

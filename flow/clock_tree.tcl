@@ -246,8 +246,9 @@ proc net_driver {net} {
 }
 
 # The macros' own branch: a root beside the mux for each macro clock pin,
-# driving a tap among the pin's driver cell and the gates of the registers
-# that capture that port. The roots hang on a delay cell that sets the
+# driving the pin's driver cell and the gates of the registers that capture
+# that port, over a tap among them where their load is too large for the
+# root alone. The roots hang on a delay cell that sets the
 # offset of the whole branch.
 proc build_early {macro_pins capture_gates root_net} {
     set by_port [dict create]
@@ -265,8 +266,19 @@ proc build_early {macro_pins capture_gates root_net} {
     set trunks {}
     set roots {}
     dict for {port loads} $by_port {
-        set tap [drive $::clock_cell early_tap $loads]
-        set root [build_trunk [$tap findITerm A] $root_net early]
+        set load [lindex $loads 0]
+        if {[llength $loads] > 1} {
+            if {[net_load $loads] > $::net_load_ff} {
+                set load [[drive $::clock_cell early_tap $loads] findITerm A]
+            } else {
+                set root [drive $::clock_cell early_root $loads]
+                $root setLocation [expr {round($x)}] [expr {round($y)}]
+                lappend roots [$root findITerm A]
+                lappend trunks [[$root findITerm X] getNet]
+                continue
+            }
+        }
+        set root [build_trunk $load $root_net early]
         lappend roots [$root findITerm A]
         lappend trunks [[$root findITerm X] getNet]
     }

@@ -10,6 +10,7 @@ proc read_libraries {} {
 proc read_stage {stage} {
     read_libraries
     read_db $::env(DB_DIR)/$stage.odb
+    set_dont_use $::env(DONT_USE_CELLS)
 }
 
 proc sram_instances {} {
@@ -46,4 +47,20 @@ proc dbu {um} {
 proc report_figure {file name value} {
     puts [format "%-28s %s" $name $value]
     puts $file "$name $value"
+}
+
+# setup at ss, hold at ff and the summary of a stage
+proc report_stage_timing {stage} {
+    set reports $::env(REPORT_DIR)
+    report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+        -fields {slew capacitance fanout input_pin net} -digits 3 > $reports/${stage}_setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -fields {slew capacitance fanout input_pin net} -digits 3 > $reports/${stage}_hold.rpt
+    set summary $reports/${stage}_summary.rpt
+    tee -file $summary {report_tns -digits 3}
+    tee -append -file $summary {report_wns -digits 3}
+    tee -append -file $summary {report_worst_slack -max -digits 3}
+    tee -append -file $summary {report_worst_slack -min -digits 3}
+    tee -append -file $summary {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    tee -append -file $summary {report_design_area}
 }

@@ -42,7 +42,7 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 export CORE_UTILIZATION = 45
 export MACRO_CHANNEL = 40
 export MACRO_HALO = 10
-export MACRO_ROW_GAP = 60
+export MACRO_ROW_GAP = 90
 export MACRO_GRID = 6.9
 export MACRO_GRID_OFFSET = 0.8
 # 44 met2 tracks

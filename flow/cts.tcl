@@ -115,17 +115,7 @@ source [file join [file dirname [info script]] .. scripts check_supplies.tcl]
 
 # reports
 estimate_parasitics -placement
-report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
-    -fields {slew capacitance fanout input_pin net} -digits 3 > $reports/cts_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-    -fields {slew capacitance fanout input_pin net} -digits 3 > $reports/cts_hold.rpt
-set summary $reports/cts_summary.rpt
-tee -file $summary {report_tns -digits 3}
-tee -append -file $summary {report_wns -digits 3}
-tee -append -file $summary {report_worst_slack -max -digits 3}
-tee -append -file $summary {report_worst_slack -min -digits 3}
-tee -append -file $summary {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -append -file $summary {report_design_area}
+report_stage_timing cts
 report_hold_buffers $reports/cts_hold_buffers.rpt $before
 report_figures $reports/cts_repaired.rpt $macro_pins $capture_gates
 

@@ -77,7 +77,7 @@ source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # macros
 # row S holds the history macros along the south edge and row M the averaging
-# banks with u_base at its east end, in the columns of row S. Top edges sit
+# banks with u_base at its east end. Top edges sit
 # 0.8 um above a multiple of 6.9 um, where the macro pins route cleanly.
 proc on_grid_top {lowest_bottom} {
     set grid $::env(MACRO_GRID)
@@ -92,14 +92,19 @@ set south_bottom [expr {$south_top - $macro_height}]
 set middle_top [on_grid_top [expr {$south_top + $::env(MACRO_ROW_GAP)}]]
 set middle_bottom [expr {$middle_top - $macro_height}]
 
+# Row M spreads its three macros with equal channels, because the nets from
+# the logic band to the port 0 pins low on each macro's west face, and to
+# row S, run down between them and need far more than one channel's tracks.
+set middle_gap [expr {floor(($core_width - 3 * $macro_width) / 4.0 / $site_width) * $site_width}]
 set placement {}
 for {set column 0} {$column < $south_row} {incr column} {
-    lappend placement u_hist$column $column $south_bottom
+    lappend placement u_hist$column [expr {$core_x0 + $channel + $column * $column_pitch}] $south_bottom
 }
-lappend placement u_avg0 1 $middle_bottom u_avg1 2 $middle_bottom u_base 3 $middle_bottom
-foreach {name column y} $placement {
+foreach name {u_avg0 u_avg1 u_base} column {0 1 2} {
+    lappend placement $name [expr {$core_x0 + $middle_gap + $column * ($macro_width + $middle_gap)}] $middle_bottom
+}
+foreach {name x y} $placement {
     set inst [find_sram *$name*]
-    set x [expr {$core_x0 + $channel + $column * $column_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }

@@ -47,17 +47,7 @@ check_placement -verbose
 check_antennas -report_file $reports/route_antennas_global.rpt
 
 estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
-    -fields {slew capacitance fanout input_pin net} -digits 3 > $reports/global_route_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-    -fields {slew capacitance fanout input_pin net} -digits 3 > $reports/global_route_hold.rpt
-set summary $reports/global_route_summary.rpt
-tee -file $summary {report_tns -digits 3}
-tee -append -file $summary {report_wns -digits 3}
-tee -append -file $summary {report_worst_slack -max -digits 3}
-tee -append -file $summary {report_worst_slack -min -digits 3}
-tee -append -file $summary {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -append -file $summary {report_design_area}
+report_stage_timing global_route
 write_db $::env(DB_DIR)/global_route.odb
 
 # detailed route

@@ -336,6 +336,24 @@ check scan_chains {
     set setting [setting SCAN_CHAINS]
     list [expr {$planned == $chains_target && $setting == $chains_target}] "$planned planned, setting $setting, target $chains_target"
 }
+# chains are stitched after placement, so a placed database has none yet
+check scan_stitched {
+    set property [odb::dbIntProperty_find $block scan_chains_stitched]
+    if {$property eq "NULL"} {
+        list 1 "not stitched yet (placed database)"
+    } else {
+        set unstitched 0
+        foreach inst [$block getInsts] {
+            set sce [$inst findITerm SCE]
+            if {[string match *__sdf* [[$inst getMaster] getName]] && ([$inst findITerm SCD] eq "NULL"
+                    || [[$inst findITerm SCD] getNet] eq "NULL" || [$sce getNet] eq "NULL")} {
+                incr unstitched
+            }
+        }
+        set stitched [$property getValue]
+        list [expr {$stitched == $chains_target && !$unstitched}] "$stitched chains stitched, $unstitched scan flops left out"
+    }
+}
 check scan_flops {
     set plain {}
     set scan 0

@@ -127,19 +127,27 @@ OWN_CHECKS := check-clock-tree check-clock-route check-floorplan-final scan-sim 
 check-floorplan-final: $(FINAL_DIR)/$(DESIGN_NAME).odb
 	$(MAKE) check-floorplan CHECK_DB=$<
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DIR)/$(DESIGN_NAME).gds
 	@mkdir -p $(LOGS)
-	$(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
-	@failed=0; for check in $(OWN_CHECKS); do \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || true
+	@for check in $(OWN_CHECKS); do \
 	    if $(MAKE) $$check > $(LOGS)/$$check.out 2>&1; then echo "own check $$check: pass"; \
-	    else echo "own check $$check: FAIL (see $(LOGS)/$$check.out)"; failed=1; fi; \
-	done | tee $(LOGS)/own_checks.txt; ! grep -q FAIL $(LOGS)/own_checks.txt
+	    else echo "own check $$check: FAIL (see $(LOGS)/$$check.out)"; fi; \
+	done | tee $(LOGS)/own_checks.txt
+	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $(LOGS)/signoff.log && ! grep -q FAIL $(LOGS)/own_checks.txt
 
-# picture of the placed database for the README
-.PHONY: layout-image
+# pictures of the placed and the routed database for the README
+.PHONY: layout-image layout-image-routed
 layout-image: $(DB_DIR)/place.odb
 	IMAGE_DB=$< IMAGE_DEF=$(FLOW_BUILD)/place.def $(OPENROAD) scripts/layout_def.tcl > $(LOGS)/layout_image.log 2>&1
 	IMAGE_DEF=$(FLOW_BUILD)/place.def IMAGE_FILE=runs/layout_placed.png \
+	    IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" klayout -zz -r scripts/layout_image.py >> $(LOGS)/layout_image.log 2>&1
+
+layout-image-routed: $(FINAL_DIR)/$(DESIGN_NAME).odb
+	IMAGE_DB=$< IMAGE_DEF=$(FLOW_BUILD)/routed.def $(OPENROAD) scripts/layout_def.tcl > $(LOGS)/layout_image.log 2>&1
+	IMAGE_DEF=$(FLOW_BUILD)/routed.def IMAGE_FILE=runs/layout_routed.png \
 	    IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" klayout -zz -r scripts/layout_image.py >> $(LOGS)/layout_image.log 2>&1
 
 # four-state simulation: no control output unknown after reset

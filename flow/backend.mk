@@ -45,9 +45,8 @@ $(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # final database, netlist and GDS
-$(FINAL_DIR)/$(DESIGN_NAME).odb: $(DB_DIR)/route.odb
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(DB_DIR)/route.odb flow/final.tcl
 	@mkdir -p $(@D)
-	cp $< $@
 	FINAL_ODB=$@ FINAL_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v $(OPENROAD) -threads 4 flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb scripts/stream_gds.py scripts/layout_def.tcl $(ADDITIONAL_LEFS)

@@ -359,15 +359,17 @@ if {$lockup_count != $planned_lockups} {
 
 # electrical repair
 # repair_design passes over nets under case analysis, so the test controls
-# are freed while it runs. The new port buffers and latches are held, so that
-# their long nets are buffered rather than the cells upsized.
+# are freed while it runs. The new port buffers are held, so that their long
+# nets are buffered rather than the buffers upsized. The lockup latches stay
+# free, because a buffer may be needed ahead of them.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_en}]
-foreach inst $added {
+set held [lmap inst $added {expr {[string match *__buf_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+foreach inst $held {
     $inst setDoNotTouch 1
 }
 repair_design
-foreach inst $added {
+foreach inst $held {
     $inst setDoNotTouch 0
 }
 set_case_analysis 0 [get_ports {scan_mode scan_en}]

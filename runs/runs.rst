@@ -18,9 +18,16 @@ run 2a    09c91fd  12    legalization  n/a      n/a      n/a     n/a       n/a  
 run 2     8fffe86  12    placement     -0.244   -1.553   +0.046  n/a       n/a   2,688,649
 cts 0     8fffe86  12    clock tree,   -1.33    n/a      -2.36   n/a       n/a   n/a
                          no repair
+cts 1     before   12    clock tree,   -0.025   -0.025   +0.099  n/a       n/a   n/a
+          4e41854        repaired
+grt 1     before   12    global route  n/a      n/a      n/a     4,505     n/a   n/a
+          4e41854        (GRT-0029,
+                         overflow)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
 trials 0 and 1 the first placements, the record of run 2 runs 2a and 2,
-and the clock tree record trial cts 0. Clock tree figures there are with
+the clock tree records trials cts 0 and cts 1 (the trials of the tree by
+script and the tree stage on the run-2 placement), and the global route
+record trial grt 1. Clock tree figures there are with
 propagated clocks.

@@ -8,7 +8,7 @@ two resets. The function of every port is given in the Alnitak-BPD
 interface specification, and the design in the Alnitak-BPD design plan.
 
 The outline, pin and strap tables below were written by
-``make handoff-pins`` from the placed database of run 2.
+``make handoff-pins`` from the routed database of run 3.
 
 Outline
 -------
@@ -40,7 +40,7 @@ touches the die edge.
 Edge   Pins  Layer  Size (um)  Pitch (um)  Span (um)
 =====  ====  =====  =========  ==========  ====================
 north  96    met2   0.28 x 1   20.24       x 514.97 to 2437.77
-west   116   met3   1 x 0.3    5.44        y 1122.34 to 1747.94
+west   116   met3   1 x 0.3    5.44        y 1135.94 to 1761.54
 south  21    met2   0.28 x 1   1.84        x 1457.97 to 1494.77
 =====  ====  =====  =========  ==========  ====================
 
@@ -146,122 +146,122 @@ res_bucket[6]   north  2377.05
 res_bucket[7]   north  2397.29
 res_bucket[8]   north  2417.53
 res_valid       north  2437.77
-clk_cfg         west   1122.34
-rst_cfg_n       west   1127.78
-cfg_araddr[0]   west   1133.22
-cfg_araddr[1]   west   1138.66
-cfg_araddr[2]   west   1144.1
-cfg_araddr[3]   west   1149.54
-cfg_araddr[4]   west   1154.98
-cfg_araddr[5]   west   1160.42
-cfg_araddr[6]   west   1165.86
-cfg_araddr[7]   west   1171.3
-cfg_araddr[8]   west   1176.74
-cfg_araddr[9]   west   1182.18
-cfg_araddr[10]  west   1187.62
-cfg_araddr[11]  west   1193.06
-cfg_araddr[12]  west   1198.5
-cfg_araddr[13]  west   1203.94
-cfg_araddr[14]  west   1209.38
-cfg_araddr[15]  west   1214.82
-cfg_arready     west   1220.26
-cfg_arvalid     west   1225.7
-cfg_awaddr[0]   west   1231.14
-cfg_awaddr[1]   west   1236.58
-cfg_awaddr[2]   west   1242.02
-cfg_awaddr[3]   west   1247.46
-cfg_awaddr[4]   west   1252.9
-cfg_awaddr[5]   west   1258.34
-cfg_awaddr[6]   west   1263.78
-cfg_awaddr[7]   west   1269.22
-cfg_awaddr[8]   west   1274.66
-cfg_awaddr[9]   west   1280.1
-cfg_awaddr[10]  west   1285.54
-cfg_awaddr[11]  west   1290.98
-cfg_awaddr[12]  west   1296.42
-cfg_awaddr[13]  west   1301.86
-cfg_awaddr[14]  west   1307.3
-cfg_awaddr[15]  west   1312.74
-cfg_awready     west   1318.18
-cfg_awvalid     west   1323.62
-cfg_bready      west   1329.06
-cfg_bresp[0]    west   1334.5
-cfg_bresp[1]    west   1339.94
-cfg_bvalid      west   1345.38
-cfg_rdata[0]    west   1350.82
-cfg_rdata[1]    west   1356.26
-cfg_rdata[2]    west   1361.7
-cfg_rdata[3]    west   1367.14
-cfg_rdata[4]    west   1372.58
-cfg_rdata[5]    west   1378.02
-cfg_rdata[6]    west   1383.46
-cfg_rdata[7]    west   1388.9
-cfg_rdata[8]    west   1394.34
-cfg_rdata[9]    west   1399.78
-cfg_rdata[10]   west   1405.22
-cfg_rdata[11]   west   1410.66
-cfg_rdata[12]   west   1416.1
-cfg_rdata[13]   west   1421.54
-cfg_rdata[14]   west   1426.98
-cfg_rdata[15]   west   1432.42
-cfg_rdata[16]   west   1437.86
-cfg_rdata[17]   west   1443.3
-cfg_rdata[18]   west   1448.74
-cfg_rdata[19]   west   1454.18
-cfg_rdata[20]   west   1459.62
-cfg_rdata[21]   west   1465.06
-cfg_rdata[22]   west   1470.5
-cfg_rdata[23]   west   1475.94
-cfg_rdata[24]   west   1481.38
-cfg_rdata[25]   west   1486.82
-cfg_rdata[26]   west   1492.26
-cfg_rdata[27]   west   1497.7
-cfg_rdata[28]   west   1503.14
-cfg_rdata[29]   west   1508.58
-cfg_rdata[30]   west   1514.02
-cfg_rdata[31]   west   1519.46
-cfg_rready      west   1524.9
-cfg_rresp[0]    west   1530.34
-cfg_rresp[1]    west   1535.78
-cfg_rvalid      west   1541.22
-cfg_wdata[0]    west   1546.66
-cfg_wdata[1]    west   1552.1
-cfg_wdata[2]    west   1557.54
-cfg_wdata[3]    west   1562.98
-cfg_wdata[4]    west   1568.42
-cfg_wdata[5]    west   1573.86
-cfg_wdata[6]    west   1579.3
-cfg_wdata[7]    west   1584.74
-cfg_wdata[8]    west   1590.18
-cfg_wdata[9]    west   1595.62
-cfg_wdata[10]   west   1601.06
-cfg_wdata[11]   west   1606.5
-cfg_wdata[12]   west   1611.94
-cfg_wdata[13]   west   1617.38
-cfg_wdata[14]   west   1622.82
-cfg_wdata[15]   west   1628.26
-cfg_wdata[16]   west   1633.7
-cfg_wdata[17]   west   1639.14
-cfg_wdata[18]   west   1644.58
-cfg_wdata[19]   west   1650.02
-cfg_wdata[20]   west   1655.46
-cfg_wdata[21]   west   1660.9
-cfg_wdata[22]   west   1666.34
-cfg_wdata[23]   west   1671.78
-cfg_wdata[24]   west   1677.22
-cfg_wdata[25]   west   1682.66
-cfg_wdata[26]   west   1688.1
-cfg_wdata[27]   west   1693.54
-cfg_wdata[28]   west   1698.98
-cfg_wdata[29]   west   1704.42
-cfg_wdata[30]   west   1709.86
-cfg_wdata[31]   west   1715.3
-cfg_wready      west   1720.74
-cfg_wstrb[0]    west   1726.18
-cfg_wstrb[1]    west   1731.62
-cfg_wstrb[2]    west   1737.06
-cfg_wstrb[3]    west   1742.5
-cfg_wvalid      west   1747.94
+clk_cfg         west   1135.94
+rst_cfg_n       west   1141.38
+cfg_araddr[0]   west   1146.82
+cfg_araddr[1]   west   1152.26
+cfg_araddr[2]   west   1157.7
+cfg_araddr[3]   west   1163.14
+cfg_araddr[4]   west   1168.58
+cfg_araddr[5]   west   1174.02
+cfg_araddr[6]   west   1179.46
+cfg_araddr[7]   west   1184.9
+cfg_araddr[8]   west   1190.34
+cfg_araddr[9]   west   1195.78
+cfg_araddr[10]  west   1201.22
+cfg_araddr[11]  west   1206.66
+cfg_araddr[12]  west   1212.1
+cfg_araddr[13]  west   1217.54
+cfg_araddr[14]  west   1222.98
+cfg_araddr[15]  west   1228.42
+cfg_arready     west   1233.86
+cfg_arvalid     west   1239.3
+cfg_awaddr[0]   west   1244.74
+cfg_awaddr[1]   west   1250.18
+cfg_awaddr[2]   west   1255.62
+cfg_awaddr[3]   west   1261.06
+cfg_awaddr[4]   west   1266.5
+cfg_awaddr[5]   west   1271.94
+cfg_awaddr[6]   west   1277.38
+cfg_awaddr[7]   west   1282.82
+cfg_awaddr[8]   west   1288.26
+cfg_awaddr[9]   west   1293.7
+cfg_awaddr[10]  west   1299.14
+cfg_awaddr[11]  west   1304.58
+cfg_awaddr[12]  west   1310.02
+cfg_awaddr[13]  west   1315.46
+cfg_awaddr[14]  west   1320.9
+cfg_awaddr[15]  west   1326.34
+cfg_awready     west   1331.78
+cfg_awvalid     west   1337.22
+cfg_bready      west   1342.66
+cfg_bresp[0]    west   1348.1
+cfg_bresp[1]    west   1353.54
+cfg_bvalid      west   1358.98
+cfg_rdata[0]    west   1364.42
+cfg_rdata[1]    west   1369.86
+cfg_rdata[2]    west   1375.3
+cfg_rdata[3]    west   1380.74
+cfg_rdata[4]    west   1386.18
+cfg_rdata[5]    west   1391.62
+cfg_rdata[6]    west   1397.06
+cfg_rdata[7]    west   1402.5
+cfg_rdata[8]    west   1407.94
+cfg_rdata[9]    west   1413.38
+cfg_rdata[10]   west   1418.82
+cfg_rdata[11]   west   1424.26
+cfg_rdata[12]   west   1429.7
+cfg_rdata[13]   west   1435.14
+cfg_rdata[14]   west   1440.58
+cfg_rdata[15]   west   1446.02
+cfg_rdata[16]   west   1451.46
+cfg_rdata[17]   west   1456.9
+cfg_rdata[18]   west   1462.34
+cfg_rdata[19]   west   1467.78
+cfg_rdata[20]   west   1473.22
+cfg_rdata[21]   west   1478.66
+cfg_rdata[22]   west   1484.1
+cfg_rdata[23]   west   1489.54
+cfg_rdata[24]   west   1494.98
+cfg_rdata[25]   west   1500.42
+cfg_rdata[26]   west   1505.86
+cfg_rdata[27]   west   1511.3
+cfg_rdata[28]   west   1516.74
+cfg_rdata[29]   west   1522.18
+cfg_rdata[30]   west   1527.62
+cfg_rdata[31]   west   1533.06
+cfg_rready      west   1538.5
+cfg_rresp[0]    west   1543.94
+cfg_rresp[1]    west   1549.38
+cfg_rvalid      west   1554.82
+cfg_wdata[0]    west   1560.26
+cfg_wdata[1]    west   1565.7
+cfg_wdata[2]    west   1571.14
+cfg_wdata[3]    west   1576.58
+cfg_wdata[4]    west   1582.02
+cfg_wdata[5]    west   1587.46
+cfg_wdata[6]    west   1592.9
+cfg_wdata[7]    west   1598.34
+cfg_wdata[8]    west   1603.78
+cfg_wdata[9]    west   1609.22
+cfg_wdata[10]   west   1614.66
+cfg_wdata[11]   west   1620.1
+cfg_wdata[12]   west   1625.54
+cfg_wdata[13]   west   1630.98
+cfg_wdata[14]   west   1636.42
+cfg_wdata[15]   west   1641.86
+cfg_wdata[16]   west   1647.3
+cfg_wdata[17]   west   1652.74
+cfg_wdata[18]   west   1658.18
+cfg_wdata[19]   west   1663.62
+cfg_wdata[20]   west   1669.06
+cfg_wdata[21]   west   1674.5
+cfg_wdata[22]   west   1679.94
+cfg_wdata[23]   west   1685.38
+cfg_wdata[24]   west   1690.82
+cfg_wdata[25]   west   1696.26
+cfg_wdata[26]   west   1701.7
+cfg_wdata[27]   west   1707.14
+cfg_wdata[28]   west   1712.58
+cfg_wdata[29]   west   1718.02
+cfg_wdata[30]   west   1723.46
+cfg_wdata[31]   west   1728.9
+cfg_wready      west   1734.34
+cfg_wstrb[0]    west   1739.78
+cfg_wstrb[1]    west   1745.22
+cfg_wstrb[2]    west   1750.66
+cfg_wstrb[3]    west   1756.1
+cfg_wvalid      west   1761.54
 scan_in[0]      south  1457.97
 scan_in[1]      south  1459.81
 scan_in[2]      south  1461.65
@@ -372,8 +372,26 @@ taken from those paths.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion delays of clk_core and clk_cfg are given in the run record
-of the routed design.
+The routed database of run 3, timed at ss_100C_1v60 without derates on
+parasitics extracted by OpenRCX, gives the insertion delays below, from the
+clock pin to the register clock pins. The chip's clock distribution sees
+them as the latency of the block, and the timing models carry them as
+clock tree paths.
+
+========================================  =========  =========  =========
+Sinks                                     Mean (ns)  Min (ns)   Max (ns)
+========================================  =========  =========  =========
+clk_core, registers without offset        3.05       2.68       3.90
+clk_core, macros and capture registers               2.0        2.8
+clk_cfg, all registers                    2.95
+========================================  =========  =========  =========
+
+The macros and their read-capture registers are planned 1.5 ns before the
+mean of the other clk_core registers.
+
+The block's own targets (3.5 ns at every clk_core sink, 0.6 ns of skew and
+the offsets within 150 ps) are not met in this database, as the run record
+says.
 
 Port timing
 ~~~~~~~~~~~

@@ -41,7 +41,9 @@ The AXI ports are cfg_awaddr[15:0], cfg_awvalid, cfg_awready,
 cfg_wdata[31:0], cfg_wstrb[3:0], cfg_wvalid, cfg_wready, cfg_bresp[1:0],
 cfg_bvalid, cfg_bready, cfg_araddr[15:0], cfg_arvalid, cfg_arready,
 cfg_rdata[31:0], cfg_rresp[1:0], cfg_rvalid and cfg_rready. In the
-functional mode scan_mode and scan_en are low.
+functional mode scan_mode and scan_en are low, and scan_out carries no
+defined value. The RTL drives it low, and in the stitched netlist each bit
+follows the last register of its chain.
 
 Sample and result buses
 -----------------------

@@ -68,8 +68,3 @@ scan-sim:
 check-clock-tree: $(DB_DIR)/cts.odb
 	@mkdir -p $(LOGS)
 	CLOCK_DB=$< CLOCK_STAGE=cts CLOCK_SPEF= $(OPENROAD) -threads 4 scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_cts.log
-
-check-clock-route: $(FINAL_DIR)/$(DESIGN_NAME).odb $(HANDOFF)_ss_100C_1v60.spef
-	@mkdir -p $(LOGS)
-	CLOCK_DB=$< CLOCK_STAGE=route CLOCK_SPEF=$(HANDOFF)_ss_100C_1v60.spef $(OPENROAD) -threads 4 scripts/check_clock.tcl 2>&1 \
-	    | tee $(LOGS)/check_clock_route.log

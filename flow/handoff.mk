@@ -48,3 +48,9 @@ $(HANDOFF)_%.lib: $(HANDOFF)_%.spef $(TIMING_INPUTS)
 $(HANDOFF_DIR)/pins.rst: $(HANDOFF_DB) scripts/pin_table.tcl flow/common.tcl
 	@mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) -threads 4 scripts/pin_table.tcl 2>&1 | tee $(LOGS)/handoff_pins.log
+
+# clock checks on the routed database, with its extracted parasitics
+check-clock-route: $(HANDOFF_DB) $(HANDOFF)_ss_100C_1v60.spef
+	@mkdir -p $(LOGS)
+	CLOCK_DB=$< CLOCK_STAGE=route CLOCK_SPEF=$(HANDOFF)_ss_100C_1v60.spef $(OPENROAD) -threads 4 scripts/check_clock.tcl 2>&1 \
+	    | tee $(LOGS)/check_clock_route.log

@@ -21,17 +21,17 @@ the mux after the build, a characterization limit of 0.3 ns and smaller
 clusters, the builder still gave five levels of H-tree above the gates and
 two or three below them.
 
-============================================== ======================= ==========
-Trial                                          insertion min/mean/max  skew
-============================================== ======================= ==========
-stock, latency balancing off                   4.17 / 5.79 / 6.46      2.29
-stock, buffer at the mux after the build       3.34 / 4.96 / 5.62      2.28
-stock, as above, 0.3 ns characterization       3.30 / 4.88 / 5.37      2.07
-own, leaf buffers under each gate, fanout 6    3.49 / 4.44 / 5.13      1.64
-own, gates copied to the leaves, pairs above   4.30 / 4.67 / 5.36      1.06
-own, eight parallel trunks, mux2_8            2.97 / 3.25 / 4.00      1.03
-own, leaf padding, as in the tree stage        2.95 / 3.18 / 3.48      0.53
-============================================== ======================= ==========
+================================================ ======================= ==========
+Trial                                            insertion min/mean/max  skew
+================================================ ======================= ==========
+stock, latency balancing off                     4.17 / 5.79 / 6.46      2.29
+stock, buffer at the mux after the build         3.34 / 4.96 / 5.62      2.28
+stock, as above, 0.3 ns characterization         3.30 / 4.88 / 5.37      2.07
+own, leaf buffers under each gate, fanout 6      3.49 / 4.44 / 5.13      1.64
+own, gates copied to the leaves, pairs above     4.30 / 4.67 / 5.36      1.06
+own, eight parallel trunks, mux2_8               2.97 / 3.25 / 4.00      1.03
+own, leaf padding, as in the tree stage          2.95 / 3.18 / 3.48      0.53
+================================================ ======================= ==========
 
 Figures are in ns over the unscheduled clk_core registers, with the 5%
 late derate of the constraints. The last row is the tree stage on the same

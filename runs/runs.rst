@@ -4,7 +4,9 @@ Runs
 Every run that decided something, with the stage it reached. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in the functional mode, with
 ideal clocks before the tree. Overflow and DRC counts belong to routed
-runs, and none exists yet.
+runs. The figures of run 3 are the sign-off command's on the extracted
+routed database, where the worst hold is in the shift mode at ss, and its
+area is the cell and macro area at global route.
 
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 Run       Commit   CW    Stage         WNS (ns) TNS (ns) hold    overflow  DRC   area (um2)
@@ -23,11 +25,20 @@ cts 1     before   12    clock tree,   -0.025   -0.025   +0.099  n/a       n/a  
 grt 1     before   12    global route  n/a      n/a      n/a     4,505     n/a   n/a
           4e41854        (GRT-0029,
                          overflow)
+run 3     50a811b  12    routed, GDS   -0.173   -0.173   -0.558  0         0     2,730,298
+                         (sign-off)                      (shift)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
 trials 0 and 1 the first placements, the record of run 2 runs 2a and 2,
 the clock tree records trials cts 0 and cts 1 (the trials of the tree by
-script and the tree stage on the run-2 placement), and the global route
-record trial grt 1. Clock tree figures there are with
-propagated clocks.
+script and the tree stage on the run-2 placement), the global route
+record trial grt 1, and the record of run 3 the first full pass. Clock
+tree figures there are with propagated clocks.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 09c91fd, its last change, and run
+3 was built from it. From here on an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.

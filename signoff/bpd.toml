@@ -34,6 +34,18 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 [power]
 workload = "test=workload"
 
+# In the functional mode the scan ports carry the budgets of the sample and
+# result buses, as the functional constraints set them.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
 # Tester budgets in the shift mode, where scan_en is free and capture is timed
 # too: every port is driven or strobed by the tester within 30% of the
 # clk_scan period, as the shift constraints set.
@@ -68,3 +80,26 @@ output_ns = [0.0, 12.0]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the clk_cfg tree to the clk_core tree"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "every response is OKAY (0) or SLVERR (2), as the interface specification states, so bit 0 of BRESP and RRESP is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "addresses are byte addresses of 32-bit words and bits 1:0 are ignored, as the interface specification states"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in the shift mode clk_scan clocks the reset synchronizers, which release each asynchronous reset in its own tree; scan_mode holds the synchronized resets inactive"
+
+# The kit's SRAM view limits the address and mask pins to 0.04 ns of slew,
+# which no cell of the library can drive; the flow reads a copy without the
+# limit and the constraints hold these pins to the design-wide 0.5 ns.
+[[timing.macro_pin]]
+name = ["u_tables.u_*.u_macro/addr0*", "u_tables.u_*.u_macro/addr1*", "u_tables.u_*.u_macro/wmask0*"]
+reason = "0.04 ns transition limit of the typical-only SRAM view, met by no sky130_fd_sc_hd driver"

@@ -2210,9 +2210,6 @@ module bpd_tb;
                  cfg_arready, cfg_rvalid}))
     else fail("unknown value on an output");
 
-  a_scan_out_low: assert property (@(posedge clk_core) disable iff (!reset_done) scan_out == 8'h00)
-    else fail("scan_out not low in functional mode");
-
   a_no_ready_in_reset: assert property (@(posedge clk_cfg) disable iff (!reset_done)
     !rst_cfg_n || !rst_core_n |-> !cfg_awready && !cfg_wready && !cfg_arready)
     else fail("AXI ready while a domain is in reset");

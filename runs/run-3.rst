@@ -109,6 +109,70 @@ Review findings R17 to R19 name the fixes: a trim cell for each macro
 branch, offsets planned from the slowest branch, and load limits from the
 typical corner.
 
+Sign-off
+--------
+
+The sign-off command ran on the final database and GDS in five parts at
+once, one group of checks each (timing, layout, decks, logic, function),
+because a whole run would not have ended in the time left; the parts
+together cover every check. Three of them were run again after the fixes
+that the first results called for: the bench's scan_out assertion (power,
+IR and gatesim failed on the final netlist with "scan_out not low in
+functional mode"), the allowances for the constant response bits, the
+ignored address bits and the shift-mode reset crossings (structure and
+crossings), and the SRAM pins and scan ports in the timing configuration.
+
+=========== ============================================================
+Check       Result on run 3
+=========== ============================================================
+lock        pass
+design      pass
+bench       pass, 18 cycles of latency, 1000 fits per 1000 cycles
+coverage    pass
+mutants     pass, the one known survivor in the CORDIC angle
+gatesim     pass on the synthesized and the final netlist, all starts
+size        pass, 66,972 cells in the synthesized netlist
+equiv       pass, final against synthesized netlist
+rtl         fail: 672 registers reported different, 158 undecided
+structure   pass, with the lockup latch and two constant outputs listed
+crossings   pass
+placement   pass
+macros      pass
+grid        pass
+routing     pass
+antenna     pass
+power       pass, 126.6 mW (64.2 mW of it in the SRAMs, estimate)
+ir          pass, 0.14% (2.5 mV) from the met5 pins
+drc         not finished: the kit's KLayout deck was still running after
+            50 minutes when this record was written
+lvs         pass
+corners     pass
+parasitics  pass
+slack       fail: setup -0.173 ns (func, ss), hold -0.558 ns (shift, ss)
+clocks      fail: port registers 0.913 ns from the mean, clock slew 167 ps
+            at tt
+electrical  fail: 608 pins over 0.5 ns of slew at ss, five SRAM outputs
+            over their capacitance limit
+sdc         pass
+constrained pass
+exceptions  pass
+record      open: no whole run with --record yet
+=========== ============================================================
+
+The tool's lines for the timing misses::
+
+  fail setup/func/ss_100C_1v60: -0.17336 ns (at least 0), u_tables.g_slot[16].bucket[0]$_DFF_P_/Q
+       to u_tables.tbl_rdata[29]$_DFF_P_/D; 1 of 13107 endpoints miss, by 0.1734 ns in all
+  fail hold/shift/ss_100C_1v60: -0.55811 ns (at least 0), cfg_araddr[3] to
+       u_axi.request_address[3]$_DFF_P_/D; 22 of 20047 endpoints miss, by 5.929 ns in all
+  fail port_skew/func/ss_100C_1v60/clk_core: 0.91332 ns (at most 0.5),
+       u_tables.g_capture_history[2].word[1]$_DFF_P_/CLK at 2.188, mean 3.102; 10 of 111 port registers over
+
+The project's own checks ran beside it: the floorplan check on the final
+database and the four-state simulation passed, the shift simulation passed
+all eight chains of the final netlist, and the clock checks failed as the
+clock tree section shows. Each miss stands in signoff/pending.
+
 What failed or went unchecked
 -----------------------------
 
@@ -123,3 +187,15 @@ What failed or went unchecked
 - The antenna loop ran its three rounds and the last detailed route left
   zero markers, but no antenna check ran after it in the flow. The
   sign-off command's antenna check passed on the final database.
+- The DRC deck had not finished when this record was written, so DRC is
+  not judged for run 3.
+- make signoff has not run from a clean checkout. Run 3 ran stage by stage
+  in the build folder: synthesis about 4 minutes, placement 20, stitching
+  6, the tree stage 12, routing 81, the final database and GDS 1, and the
+  sign-off parts up to 50 minutes each, side by side.
+- The rtl check pairs registers of the RTL with those of the final
+  netlist. Synthesis merged equal registers and removed constant ones, and
+  the check reports 672 registers and cfg_wready as different and 158 as
+  undecided. Gate-level simulation of the same netlist passes every run of
+  the bench from every start, but which registers differ, and why, was not
+  looked into.

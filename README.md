@@ -44,8 +44,7 @@ for every check.
 | Antennas | no violation | none (sign-off antenna check) | run 3, 50a811b |
 | Scan | 8 chains, shift simulation | 8 chains of 723, all pass | run 3, 50a811b |
 | Static IR drop | 3% per rail | 0.14% (2.5 mV) at 126.6 mW, fed from the met5 pins, SRAMs at 5 mW each (estimate) | run 3, 50a811b |
-| LVS | clean | clean (sign-off lvs) | run 3, 50a811b |
-| DRC | clean | not judged yet: the kit's deck had not finished on the 3 mm die when this was written | run 3, 50a811b |
+| DRC, LVS | clean | clean (sign-off drc with the kit's KLayout deck, 59 min; lvs with Magic, 31 min) | run 3, 50a811b |
 
 ## Closed and open
 

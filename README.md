@@ -115,5 +115,9 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | `make handoff` | GDS, LEF, netlist, SDC, Liberty and SPEF views in build/handoff |
 | `python3 tests/gen_cases.py` | regenerates the test cases from the reference model |
 
+`bash .ci/run` installs pytest and runs `make ci`. On a clean clone of
+commit 0210535 it passed in 2,014 s (34 minutes), most of it synthesis and
+placement.
+
 The design has one flat level, so flat timing across a hierarchy does not
 apply.

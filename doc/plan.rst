@@ -520,6 +520,18 @@ post-route stage lock the tree's cells while they legalize their own,
 because a clock cell that moves leaves its nets to be routed again through
 the full block (run 5 record).
 
+The same repair session splits a clock leaf whose sinks see more than
+0.24 ns of slew at ss (about 140 ps at tt, against the 150 ps limit): a
+copy of its driver on the same inputs takes the sinks farthest from it. It
+times the shift mode in a session of its own on the same parasitics and
+puts a delay cell ahead of each shift-mode hold miss whose functional setup
+slack is at least 2 ns, and it moves one cell of each abutting pair whose
+nitride poly cut shapes break npc.2, found from the kit's cell layouts, a
+site apart. Detailed routing runs in a session of its own from the
+repair's database; when it stops at a pin without an access point
+(DRT-1231), the next attempt starts again from that database with the
+wires of every such pin's net removed.
+
 Scan and clock gating
 ---------------------
 

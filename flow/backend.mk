@@ -14,13 +14,25 @@ export CTS_ROOT_FANOUT ?= 12
 export CTS_TRUNK_REPEAT ?= 1500
 export CTS_INSERTION_LIMIT ?= 3.5
 export HOLD_MARGIN ?= 0.1
-# repair rounds of the post-route stage, each on extracted parasitics; a
-# round takes about 35 minutes on 12 threads, and run 5 ran one
-export ECO_ROUNDS ?= 1
+# repair rounds of the post-route stage, each on extracted parasitics
+export ECO_ROUNDS ?= 2
 # leaf drivers of the post-route stage lie within this window below the
 # latest and 0.1 ns more; the registers of a leaf add up to 0.1 ns, so the
 # tree stage's 0.4 ns would leave up to 0.6 ns of skew, the limit
 export ECO_BALANCE_WINDOW ?= 0.3
+# percent of the slew and capacitance limits that the post-route repair keeps
+# free; it judges the wires it adds on placement estimates
+export ECO_SLEW_MARGIN ?= 10
+# a clock leaf whose sinks see more than this at ss is split: the limit is
+# 150 ps at tt, and run 5 read 0.275 ns at ss on a clock pin at 161 ps at tt
+# (1.71 times), so 0.24 ns stands for about 140 ps at tt
+export ECO_CLOCK_SLEW ?= 0.24
+# the cell library's shapes, for the abutments that break npc.2
+export NPC_SCRIPT := $(CURDIR)/scripts/npc_pairs.py
+export NPC_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export PYTHON_EXE ?= python3
+# pins that the post-route router found without an access point (run 6)
+export ECO_ACCESS_PINS := $(CURDIR)/flow/eco_access_pins.txt
 export ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.15
 export CTS_INPUT := stitch
 FINAL_DIR := $(FLOW_BUILD)/final
@@ -60,7 +72,8 @@ $(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
 eco: $(DB_DIR)/eco.odb
 
 $(STAMPS)/eco: FORCE $(STAMPS)/route
-	$(call stamp,flow/eco.tcl flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW))
+	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
+	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW))
 
 $(DB_DIR)/eco.odb: $(STAMPS)/eco | $(DB_DIR)/route.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

@@ -23,6 +23,9 @@ export ECO_BALANCE_WINDOW ?= 0.3
 # percent of the slew and capacitance limits that the post-route repair keeps
 # free; it judges the wires it adds on placement estimates
 export ECO_SLEW_MARGIN ?= 10
+# a net that still breaks the slew limit after the post-route repair and is
+# routed at least this far (um) gets a buffer half-way along its route
+export ECO_DETOUR_LENGTH ?= 400
 # a clock leaf whose sinks see more than this at ss is split: the limit is
 # 150 ps at tt, and run 5 read 0.275 ns at ss on a clock pin at 161 ps at tt
 # (1.71 times), so 0.24 ns stands for about 140 ps at tt
@@ -72,8 +75,8 @@ $(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
 eco: $(DB_DIR)/eco.odb
 
 $(STAMPS)/eco: FORCE $(STAMPS)/route
-	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
-	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW))
+	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_detour.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
+	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH))
 
 $(DB_DIR)/eco.odb: $(STAMPS)/eco | $(DB_DIR)/route.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

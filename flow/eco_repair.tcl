@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] schedule.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] eco_detour.tcl]
 
 set round $::env(ECO_ROUND)
 eco_setup $::env(ECO_INPUT_ODB)
@@ -247,6 +248,7 @@ puts "sram outputs buffered: $sram_buffers"
 # Repair with a margin: the repair judges new wires on placement estimates,
 # which draw a wire round a macro straight across it.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+buffer_detours $round
 
 # sram inputs on nets that the repair changed
 # Each gets a buffer beside the pin. The view gives an input 0.06 um2 of gate

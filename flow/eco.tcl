@@ -10,7 +10,8 @@
 # registers). Routing over a stopped attempt left wires that the next attempt
 # could not clear (2,945 markers for 64 iterations), so each attempt starts
 # again from the repair session's database, with the wires of every pin
-# reported so far removed.
+# reported so far removed. Nets that the router leaves open (DRT-0206) are
+# treated the same way.
 
 set db_dir $::env(DB_DIR)
 set logs [file join [file dirname $db_dir] logs]
@@ -69,14 +70,31 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         if {!$failed} {
             break
         }
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] || $pin in $pins || $attempt >= 8} {
+        # a pin without access point, or nets that the router left open
+        # (DRT-0206 after the iterations, run 6: tree nets of clk_cfg)
+        set found {}
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            lappend found $pin
+        }
+        if {[string match {*DRT-0206*} $text]} {
+            foreach {match net} [regexp -all -inline -line {^Error: (\S+) \d+ pin not visited} $text] {
+                lappend found net:$net
+            }
+        }
+        set found [lmap entry $found {
+            if {$entry in $pins} continue
+            set entry
+        }]
+        if {![llength $found] || $attempt >= 8} {
             error "routing session of round $round failed, see $logs/eco_route_${round}_$attempt.log"
         }
-        lappend pins $pin
+        lappend pins {*}$found
         set channel [open $clear a]
-        puts $channel $pin
+        foreach entry $found {
+            puts $channel $entry
+        }
         close $channel
-        puts "  attempt $attempt stopped at $pin; the next starts again from the repair session's database"
+        puts "  attempt $attempt stopped ([join $found {, }]); the next starts again from the repair session's database"
     }
 
     set result $db_dir/eco_result_$round.txt

@@ -9,20 +9,25 @@ set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 set start_masters [instance_masters]
 
-# nets whose pins the router found without an access point in an earlier
-# attempt on the same database lose their wires before this one
+# nets whose pins the router found without an access point, and nets it
+# left open, in an earlier attempt on the same database lose their wires
+# before this one
 set pins [open $::env(ECO_CLEAR_PINS_FILE)]
 foreach pin [split [string trim [read $pins]] "\n"] {
     if {$pin eq ""} {
         continue
     }
-    set iterm [$block findITerm $pin]
-    set term [expr {$iterm ne "NULL" ? $iterm : [$block findBTerm $pin]}]
-    if {$term eq "NULL"} {
-        puts "pin $pin is not in this design"
+    if {[string match net:* $pin]} {
+        set net [$block findNet [string range $pin 4 end]]
+    } else {
+        set iterm [$block findITerm $pin]
+        set term [expr {$iterm ne "NULL" ? $iterm : [$block findBTerm $pin]}]
+        set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    }
+    if {$net eq "NULL"} {
+        puts "$pin is not in this design"
         continue
     }
-    set net [$term getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         puts "wire removed for pin access: [$net getName]"
         odb::dbWire_destroy [$net getWire]

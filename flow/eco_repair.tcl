@@ -317,6 +317,11 @@ puts "hold delay cells: $delay_cells"
 set shift_cells 0
 foreach line $shift_misses {
     lassign $line name slack
+    # an output port is the tester budget's
+    if {[get_ports -quiet $name] ne ""} {
+        puts "shift_delay_$round: hold miss left at port $name: $slack"
+        continue
+    }
     incr shift_cells [delay_ahead [get_pins -quiet $name] $slack shift_delay_$round]
 }
 puts "shift-mode delay cells: $shift_cells"

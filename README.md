@@ -109,8 +109,9 @@ is not used; that stays open for a decision.
   tree net straight across a macro. In run 5 the first global route put
   the latest sink 0.26 ns later than the estimate, and extraction of the
   routed database 0.26 ns earlier than global routing.
-- The post-route stage retries detailed routing after DRT-1231 on top of
-  the stopped attempt's partial wires, which failed in run 5.
+- The post-route stage finds a pin without an access point (DRT-1231) or
+  a net left open (DRT-0206) only when the router stops on it, about ten
+  minutes into an attempt; each such stop costs an attempt (run 6 record).
 - The SRAM views are typical only. The derate covers the widest ratio that
   the kit's own cells show, which is not a measurement of the macro.
 - Keeping every register's name costs 136 flip-flops that synthesis would

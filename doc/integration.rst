@@ -8,7 +8,9 @@ two resets. The function of every port is given in the Alnitak-BPD
 interface specification, and the design in the Alnitak-BPD design plan.
 
 The outline, pin and strap tables below were written by
-``make handoff-pins`` from the routed database of run 5.
+``make handoff-pins`` from the routed database of run 5, which release
+1.0 carries: the release run rebuilt it in a clean checkout at commit
+9c93067 and wrote the same pin table.
 
 Outline
 -------
@@ -346,7 +348,7 @@ and macro. It is computed with 5 mW in each SRAM and the workload's power
 in the logic. The drop of the chip grid up to the met5 pins is not part of
 this share and adds to it. The design plan estimates the block's power at
 35 mW in the SRAMs and about 30 mW in the logic; the sign-off command
-estimated 129.81 mW on run 5's routed database with the workload's
+estimated 129.81 mW on run 5's routed database (the release's) with the workload's
 activity and each SRAM at 5 mW, and a static drop of 0.14% (2.5 mV) on
 each rail. Both are estimates, since the SRAM view is typical only.
 
@@ -373,7 +375,7 @@ taken from those paths.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The routed database of run 5, timed without derates on parasitics
+The routed database of run 5 (the release's), timed without derates on parasitics
 extracted by OpenRCX, gives the insertion delays below, from the clock pin
 to the register clock pins. The chip's clock distribution sees them as
 the latency of the block, and the timing models carry them as clock tree

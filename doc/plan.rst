@@ -529,8 +529,12 @@ slack is at least 2 ns, and it moves one cell of each abutting pair whose
 nitride poly cut shapes break npc.2, found from the kit's cell layouts, a
 site apart. Detailed routing runs in a session of its own from the
 repair's database; when it stops at a pin without an access point
-(DRT-1231), the next attempt starts again from that database with the
-wires of every such pin's net removed.
+(DRT-1231) or leaves nets open (DRT-0206), the next attempt starts again
+from that database with the wires of those nets removed. A net that still
+breaks the slew limit after the repair and is routed 400 um or more gets a
+buffer half-way along its global route, since the resizer buffers along a
+Steiner tree that crosses the macros and cannot see a route that goes
+round one.
 
 Scan and clock gating
 ---------------------

@@ -57,6 +57,21 @@ run 5     7b459af  12    post-route    n/a      n/a      n/a     n/a       2,945
                          stopped)
 run 5     e000286  12    routed, GDS   -0.173   -0.246   -0.036  0         1     2,754,045
                          (sign-off)                      (shift)
+run 6a    0c702b0, 12    post-route,   -0.082   n/a      -0.017  n/a       0     n/a
+          9d7daeb        round 1 (on
+                         run 5)
+run 6b    9d7daeb  12    post-route,   -0.017   n/a      -0.014  n/a       0     n/a
+                         round 2 (on
+                         run 5)
+run 6     9c93067  12    post-route,   -0.068   -0.068   -0.025  n/a       0     n/a
+                         two rounds
+                         (sign-off
+                         stopped: 9
+                         open nets)
+release   9c93067  12    routed, GDS   -0.173   -0.246   -0.036  0         1     2,754,045
+                         (sign-off,                      (shift)
+                         run 5's
+                         database)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -68,7 +83,11 @@ tree that splits at the macro rows) and the record of run 3 the first full
 pass, the clock tree trials 2 record the tree rebuilt for run 4, the record of
 run 4 the closure pass, the clock tree trials 3 record the hubs in the
 channels and the spine repeater (both given up) and the slew of the
-tree's roots before run 5, and the record of run 5 its routed pass. Clock tree figures there are with
+tree's roots before run 5, the record of run 5 its routed pass, and the
+record of run 6 the post-route stage's rounds (6a and 6b on run 5's build
+folder, 6 in the release clone) and the release run. The hold column of
+the post-route rows is the stage's own figure, with scan_en free, and their
+DRC column the router's markers. Clock tree figures there are with
 propagated clocks.
 
 RTL freeze

@@ -13,81 +13,101 @@ slave at 37.5 MHz reaches every register and table.
 
 ![routed layout](runs/layout_routed.png)
 
-The picture, made by `make layout-image-routed`, shows the routed database
-of run 5 (commit e000286) without fill: the seven macros, the cells of each
+The picture, made by `make layout-image-routed` in the release run, shows
+the routed database of run 5 (release 1.0, commit 9c93067) without fill: the seven macros, the cells of each
 unit in its own colour and the clock trunks. runs/clock_trees.png shows its
 clock trees.
 
 ## Targets
 
 The block is not signed off: only SIGNOFF PASS from the machine's
-`signoff` command signs it off, and run 5's verdict is SIGNOFF FAIL. The
-measured column gives the sign-off command's figures on run 5's routed
-database (commit e000286, `make final FINAL_INPUT=route`: the post-route
-repair stage failed in its detailed routing, see the record of run 5) and
-the project's own checks on the same database. Timing rests on the SRAM
-model, which has a typical view only, and is an estimate.
+`signoff` command signs it off, and the release run's verdict is SIGNOFF
+OPEN (every miss lies under a row of signoff/pending). The measured column gives the sign-off command's figures in the
+release run (release 1.0, below: a clean checkout at commit 9c93067, with
+`make signoff FINAL_INPUT=route`, on run 5's routed database without the
+post-route repair) and the project's own checks on the same database; they
+equal run 5's. Timing rests on the SRAM model, which has a typical view
+only, and is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 1000 fits per 1000 cycles | 1000 | bench workload |
 | Latency, samples to result | at most 20 cycles | 18 | bench workload |
-| Size | about 67,000 cells (corrected plan) | 69,082 cells in the synthesised netlist, 66,864 of them logic (run 4's count of the same synthesis), at COEF_WIDTH 12 | run 5, e000286 |
-| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1925.76 um) | run 5, e000286 |
-| Setup at ss_100C_1v60, func | no violation | -0.173 ns at 4 of 13,489 endpoints (missed) | run 5, e000286 |
-| Hold at ss and ff_n40C_1v95 | no violation | func met; shift -0.036 ns at ff at 2 endpoints (missed) | run 5, e000286 |
-| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.273 ns at the latest, mean 3.000 ns (extracted, no derates) | run 5, e000286 |
-| Skew, clk_core registers | at most 0.6 ns | 0.669 ns over 5,826 registers (extracted, no derates; missed) | run 5, e000286 |
-| Scheduled sinks | within 150 ps of the plan | no entries: no path needs an offset at the corrected derate | run 5, e000286 |
-| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.033 to +0.114 ns, 245 registers (extracted) | run 5, e000286 |
-| clk_cfg against clk_core | within 0.3 ns | -0.155 ns (extracted) | run 5, e000286 |
-| Clock slew at tt | at most 150 ps | 160.87 ps at 2 of 5,927 clock pins (missed) | run 5, e000286 |
-| Slew and capacitance | Liberty and SDC limits | 793 pins over 0.5 ns at ss (worst 1.076 ns), 49 at tt, 2 at ff; 2 SRAM outputs over 27.56 fF (missed) | run 5, e000286 |
-| Hold buffers | under 8% of cell area | 135 buffers, 1,346 um2, 0.19% | run 5, e000286 |
-| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | run 5, e000286 |
-| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | run 5, e000286 |
-| Routing | no overflow, no DRC marker | global route 0 overflow, 0 router markers | run 5, e000286 |
-| Scan | 8 chains, shift simulation | 8 chains of 740, one lockup latch; shift simulation of the final netlist passes (6,176 bits compared) | run 5, e000286 |
-| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | run 5, e000286 |
-| DRC, LVS, antenna | clean | one npc.2 marker (missed); LVS clean; antenna clean | run 5, e000286 |
-| RTL against netlist | proved equal | proved (rtl check passes) | run 5, e000286 |
+| Size | about 67,000 cells (corrected plan) | 69,082 cells in the synthesised netlist, 66,864 of them logic (run 4's count of the same synthesis), at COEF_WIDTH 12 | release, 9c93067 |
+| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1925.76 um) | release, 9c93067 |
+| Setup at ss_100C_1v60, func | no violation | -0.173 ns at 4 of 13,489 endpoints (missed) | release, 9c93067 |
+| Hold at ss and ff_n40C_1v95 | no violation | func met; shift -0.036 ns at ff at 2 endpoints (missed) | release, 9c93067 |
+| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.273 ns at the latest, mean 3.000 ns (extracted, no derates) | release, 9c93067 |
+| Skew, clk_core registers | at most 0.6 ns | 0.669 ns over 5,826 registers (extracted, no derates; missed) | release, 9c93067 |
+| Scheduled sinks | within 150 ps of the plan | no entries: no path needs an offset at the corrected derate | release, 9c93067 |
+| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.033 to +0.114 ns, 245 registers (extracted) | release, 9c93067 |
+| clk_cfg against clk_core | within 0.3 ns | -0.155 ns (extracted) | release, 9c93067 |
+| Clock slew at tt | at most 150 ps | 160.87 ps at 2 of 5,927 clock pins (missed) | release, 9c93067 |
+| Slew and capacitance | Liberty and SDC limits | 793 pins over 0.5 ns at ss (worst 1.076 ns), 49 at tt, 2 at ff; 2 SRAM outputs over 27.56 fF (missed) | release, 9c93067 |
+| Hold buffers | under 8% of cell area | 135 buffers, 1,346 um2, 0.19% | release, 9c93067 |
+| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | release, 9c93067 |
+| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | release, 9c93067 |
+| Routing | no overflow, no DRC marker | global route 0 overflow, 0 router markers | release, 9c93067 |
+| Scan | 8 chains, shift simulation | 8 chains of 740, one lockup latch; shift simulation of the final netlist passes (6,176 bits compared) | release, 9c93067 |
+| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | release, 9c93067 |
+| DRC, LVS, antenna | clean | one npc.2 marker (missed); LVS clean; antenna clean | release, 9c93067 |
+| RTL against netlist | proved equal | proved (rtl check passes) | release, 9c93067 |
 
 ## Closed and open
 
-Closed in this pass: the clock tree's groups no longer mix sinks among the
-macro rows with sinks above them, so no leaf or group net runs round a
-macro (the spine from the mux to the root drivers still does); the
-cfg tree has root drivers and long trunks have repeaters, which took the
-tree's slew violators from 62 to one; the routing stage keeps the tree's
-cells in place while it legalizes its repairs, after a moved spine had
-been rerouted round the whole block; shift-mode hold at ss, -0.558 ns in
-run 3, is met; the port registers are within 0.5 ns of the mean; the
-sign-off command's rtl check proves the routed netlist against the RTL;
-the hand-off views are written per mode and corner and read back against
-the database (`make handoff-check`, each comparison seen failing on a
-damaged view by `make handoff-check-bad`); one whole sign-off run with
-its record (runs/signoff.csv); `make signoff` now succeeds on SIGNOFF PASS
-only.
+Closed: the clock tree's groups no longer mix sinks among the macro rows
+with sinks above them (the spine from the mux to the root drivers still
+runs round u_avg1); the cfg tree has root drivers and long trunks have
+repeaters; the routing stage keeps the tree's cells in place while it
+legalizes its repairs; shift-mode hold at ss is met; the port registers
+are within 0.5 ns of the mean; the sign-off command's rtl check proves the
+routed netlist against the RTL; the hand-off views are written per mode
+and corner and read back against the database (`make handoff-check`, each
+comparison seen failing on a damaged view by `make handoff-check-bad`);
+`make signoff` and `make handoff` ran from a clean checkout (release 1.0,
+below) with the sign-off record (runs/signoff.csv).
 
-Open: the block is not signed off. The sign-off run on run 5's routed
-database ended SIGNOFF FAIL: one npc.2 marker in the GDS (an and2_0
+The post-route stage (`make eco`) now runs as rounds of separate sessions
+and restarts detailed routing from its repair's database when the router
+stops (DRT-1231, DRT-0206), which run 5's stage could not. On run 5's
+routed database it took the slew violators at ss from 793 to 56, the SRAM
+output capacitance violators from 2 to none, setup from -0.173 to
+-0.068 ns and the clock slew at tt within its limit (run 6 record). Its
+second round, however, left nine clk_cfg tree nets open that the router's
+own check passed, so its database cannot be handed off, and the release
+takes the routed database without it (`FINAL_INPUT=route`).
+
+Open: the block is not signed off. The release run, on run 5's routed
+database, ended SIGNOFF OPEN: one npc.2 marker in the GDS (an and2_0
 abutting an o21ai_1), with the setup, hold, slew, capacitance and clock
 slew misses that signoff/pending lists and the skew miss of the project's
-clock check. The post-route repair stage, which
-would take on setup, slew, capacitance and the remaining hold misses on
-extracted parasitics, failed in run 5's detailed routing: two attempts
-stopped by DRT-1231 left partial routes that the third could not clear
-(2,945 violations). Its clock step did what it should on the extracted
-parasitics before that. Run 5 was therefore signed off without it, and
-the misses above are those of the routing stage. The routed spine from
-the mux to the root drivers runs round u_avg1 (0.54 ns of slew at ss on
-the global-route estimate) and
-takes about 1.1 ns of the insertion; a repeater on it made the tree later,
-not earlier (clock tree trials 3). `make signoff` has not run from a
-clean checkout, and the release (v1.0) has not been made. CI took 23.5
-minutes on a clean clone of commit 52c67cc, against an aim of 20. The
-schedule table is empty, so the scheduled skew that the requirements name
-is not used; that stays open for a decision.
+clock check (0.669 ns against 0.6). The post-route stage, which answers
+most of them, must first route its second round without opening the
+tree's rule nets. The routed spine runs round u_avg1 and takes about
+1.1 ns of the insertion. CI took 23.5 minutes on a clean clone of commit
+52c67cc, against an aim of 20. The schedule table is empty, so the
+scheduled skew that the requirements name is not used; that stays open
+for a decision.
+
+## Release 1.0
+
+Tag v1.0 marks the commit after the release run's: that run was made in a
+clean clone at commit 9c93067 (the commits after it change only this
+README, runs/ and doc/), with `make signoff FINAL_INPUT=route
+SIGNOFF_FLAGS="--record -j 11"` (about 3,220 s for the final stage, the
+sign-off command and the project's checks, the stages up to routing built
+before in the same clone from identical inputs) and `make handoff`
+followed by `make handoff-check` (every view read back and compared: pass)
+and `make handoff-check-bad` (every comparison fails on a damaged view).
+The release holds the RTL, the constraints of both modes and the flow
+that rebuilds the block and writes its hand-off views from the final
+database with `make handoff`: GDS, LEF abstract, netlists with and without
+supply pins, SPEF, Liberty models and constraints per mode at
+ss_100C_1v60 and ff_n40C_1v95 (build outputs, not kept in the
+repository). It is not signed off: the verdict is SIGNOFF OPEN, with the
+misses listed above and in signoff/pending, and the routed database is
+run 5's, without the post-route repair. The release run's figures are in
+the run 6 record and equal run 5's.
 
 ## Known weaknesses
 
@@ -109,6 +129,13 @@ is not used; that stays open for a decision.
   tree net straight across a macro. In run 5 the first global route put
   the latest sink 0.26 ns later than the estimate, and extraction of the
   routed database 0.26 ns earlier than global routing.
+- The post-route stage's second round left nine clk_cfg tree nets open
+  (and sixteen met3 pieces of them under the minimum area) that the
+  router's own check passed; only the sign-off command's routing and
+  parasitics checks showed them (run 6 record).
+- The post-route stage buffers routed detours half-way only after its slew
+  repair, which can hide a violator from that step (the worst net of run 5
+  kept 1.08 ns through the release clone's first round).
 - The post-route stage finds a pin without an access point (DRT-1231) or
   a net left open (DRT-0206) only when the router stops on it, about ten
   minutes into an attempt; each such stop costs an attempt (run 6 record).
@@ -128,7 +155,7 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state check beside the flow to global placement, then `signoff run --early` and the floorplan check on the globally placed database; each check writes its verdict to build/ci |
-| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `stitch`, `cts`, `route`, `eco`, `final` | one stage each, redone when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics, and `final` writes the database, netlist and GDS in build/flow/final (with `FINAL_INPUT=route` from the routed database without the repair, as run 5 was signed off) |
+| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `stitch`, `cts`, `route`, `eco`, `final` | one stage each, redone when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics, and `final` writes the database, netlist and GDS in build/flow/final (with `FINAL_INPUT=route` from the routed database without the repair, as release 1.0 was built) |
 | `make signoff` | builds to GDS, runs `signoff run signoff/bpd.toml`, then every own check below, each whatever the others gave |
 | `make check-clock-tree`, `check-clock-route` | insertion, skew, clk_cfg balance, schedule, capture windows and hold-buffer area after the tree and on the routed database; writes the schedule table |
 | `make check-floorplan` | holds a database (CHECK_DB) and the flow settings to the floorplan and scan targets, the north pin order among them |

@@ -69,7 +69,7 @@ met1 along the south face of a macro row). The resizer buffers along a
 Steiner tree of the pins and judges wire by one layer's figures per
 micron, so it sees such a net's slew on the extracted parasitics but does
 not mend it. The stage therefore buffers these nets half-way along their
-global route (13 buffers in the release run's first round).
+global route (13 buffers in run 6's first round, in the release clone).
 
 The project's clock check on that round's database (extracted, ss, no
 derates)::
@@ -179,7 +179,7 @@ The open nets are clk_cfg root nets with the tree's non-default rule
 the 19 that the second round's first routing attempt had left open and
 that the second attempt routed afresh. The router's own check passed
 them. Both second rounds of this run (the development round and the
-release run's) met DRT-0206 on the same nets and neither first round
+one in the release clone) met DRT-0206 on the same nets and neither first round
 stopped on it, which points at routing the tree's rule nets again in a
 second incremental round; whether a first round's database has such opens
 was not checked (no first-round database was signed off). Until that is

@@ -84,8 +84,8 @@ slew misses that signoff/pending lists and the skew miss of the project's
 clock check (0.669 ns against 0.6). The post-route stage, which answers
 most of them, must first route its second round without opening the
 tree's rule nets. The routed spine runs round u_avg1 and takes about
-1.1 ns of the insertion. CI took 23.5 minutes on a clean clone of commit
-52c67cc, against an aim of 20. The schedule table is empty, so the
+1.1 ns of the insertion. CI took 28.2 minutes on a clean clone of commit
+aa4902e (all six checks passed), against an aim of 20. The schedule table is empty, so the
 scheduled skew that the requirements name is not used; that stays open
 for a decision.
 
@@ -170,10 +170,11 @@ pytest. `build/` may be a link to a folder outside the checkout.
 
 `bash .ci/run` installs pytest, runs `make ci` and prints a closing count
 from the verdicts that the checks wrote, a missing verdict counting as a
-failure. On a clean clone of commit 52c67cc it passed all six checks in
-23.5 minutes, against the aim of 20: the flow to global placement took
-1,159 s, most of it in the single-threaded timing-driven repair, and the
-early sign-off 248 s after it.
+failure. On a clean clone of commit aa4902e it passed all six checks in
+28.2 minutes, against the aim of 20: the flow to global placement took
+1,434 s, most of it in the single-threaded timing-driven repair, and the
+early sign-off 254 s after it (23.5 minutes at commit 52c67cc, on a
+machine less loaded).
 
 The design has one flat level, so flat timing across a hierarchy does not
 apply.

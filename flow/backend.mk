@@ -15,7 +15,7 @@ export CTS_TRUNK_REPEAT ?= 1500
 export CTS_INSERTION_LIMIT ?= 3.5
 export HOLD_MARGIN ?= 0.1
 # repair rounds of the post-route stage, each on extracted parasitics
-export ECO_ROUNDS ?= 2
+export ECO_ROUNDS ?= 3
 # leaf drivers of the post-route stage lie within this window below the
 # latest and 0.1 ns more; the registers of a leaf add up to 0.1 ns, so the
 # tree stage's 0.4 ns would leave up to 0.6 ns of skew, the limit
@@ -23,8 +23,9 @@ export ECO_BALANCE_WINDOW ?= 0.3
 # percent of the slew and capacitance limits that the post-route repair keeps
 # free; it judges the wires it adds on placement estimates
 export ECO_SLEW_MARGIN ?= 10
-# a net that still breaks the slew limit after the post-route repair and is
-# routed at least this far (um) gets a buffer half-way along its route
+# a net that breaks the slew limit on the extracted parasitics and is routed
+# at least this far (um) gets a buffer half-way along its route, ahead of
+# the post-route slew repair
 export ECO_DETOUR_LENGTH ?= 400
 # a clock leaf whose sinks see more than this at ss is split: the limit is
 # 150 ps at tt, and run 5 read 0.275 ns at ss on a clock pin at 161 ps at tt

@@ -106,13 +106,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set channel [open $result]
     set left [string trim [read $channel]]
     close $channel
+    # each round's routed database stays, to be signed off on its own
+    # when a later round does worse
     file delete $groute
-    if {$input ne "$db_dir/route.odb"} {
-        file delete $input
-    }
     set input $routed
     if {$left == 0} {
         break
     }
 }
-file rename -force $input $db_dir/eco.odb
+file copy -force $input $db_dir/eco.odb

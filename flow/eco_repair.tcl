@@ -20,6 +20,23 @@ foreach net [$block getNets] {
     }
 }
 
+# The trunks that keep the tree's non-default rule (double width and
+# spacing: the clk_cfg trunks and the clk_core spine) lose it here, and keep
+# their wires. The post-route router moves wires of nets that the repair
+# never touched, and such trunks came out of it open: 20 clk_cfg trunks
+# read back from the first round's database had no or partial parasitics
+# at sign-off, and the router's own check had passed them (run 6). On the
+# default rule the router may only narrow what it reroutes; the double
+# wires that it leaves stand.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "nets taken off the non-default rule: $ndr_nets"
+
 set input_copy $parasitics/eco_input_$round.odb
 write_db $input_copy
 read_extracted $input_copy eco_input_$round
@@ -245,10 +262,14 @@ foreach macro [sram_instances] {
 }
 puts "sram outputs buffered: $sram_buffers"
 
+# Nets routed round a macro get their half-way buffer first, while they
+# still break the limit: run after the slew repair, the step missed the
+# worst net of run 5 (place42499/A, 1.08 ns), which the repair had changed
+# without mending and which then counted no longer as a violator.
+buffer_detours $round
 # Repair with a margin: the repair judges new wires on placement estimates,
 # which draw a wire round a macro straight across it.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-buffer_detours $round
 
 # sram inputs on nets that the repair changed
 # Each gets a buffer beside the pin. The view gives an input 0.06 um2 of gate

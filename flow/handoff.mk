@@ -43,10 +43,10 @@ $(HANDOFF)_%.sdc: $(HANDOFF_LABELS:%=$(HANDOFF)_%.spef) $(TIMING_INPUTS)
 	HANDOFF_VIEW=sdc HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(corner_$(call view_label,$*)) \
 	    $(WRITE_VIEW) 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
 
-# one extraction serves both corners
-$(HANDOFF_LABELS:%=$(HANDOFF)_%.spef) &: $(VIEW_INPUTS)
+# one extraction a corner, each in a session of its own
+$(HANDOFF)_%.spef: $(VIEW_INPUTS)
 	@mkdir -p $(@D) $(LOGS)
-	HANDOFF_VIEW=spef $(WRITE_VIEW) 2>&1 | tee $(LOGS)/handoff_spef.log
+	HANDOFF_VIEW=spef HANDOFF_CORNER=$(corner_$*) $(WRITE_VIEW) 2>&1 | tee $(LOGS)/handoff_spef_$*.log
 
 # one corner per session, from that corner's functional constraints
 $(HANDOFF)_%.lib: $(HANDOFF)_%.spef $(HANDOFF)_func_%.sdc $(TIMING_INPUTS)

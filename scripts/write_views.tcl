@@ -202,16 +202,22 @@ switch $view {
             error "$::env(HANDOFF_DB) has no routing"
         }
 
-        # the platform's rules hold one process model, so every corner gets
-        # the same extraction
-        define_process_corner -ext_model_index 0 nominal
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        set corners $::env(CORNERS)
-        set first $out_dir/${design}_[corner_label [lindex $corners 0]].spef
-        write_spef $first
-        foreach corner [lrange $corners 1 end] {
-            file copy -force $first $out_dir/${design}_[corner_label $corner].spef
+        # one corner a session, extracted as the sign-off command extracts
+        # it: the kit's OpenRCX rules of that corner (max for the slow, min
+        # for the fast) and the kit's cut resistances. The platform's single
+        # nominal rule set gave every corner the same figures; on run 5's
+        # routed database it read the core clock mean 0.11 ns earlier and the
+        # skew 0.08 ns smaller than the slow rules (3.000 against 3.110 ns,
+        # 0.669 against 0.751 ns, in the project's clock check).
+        set corner $::env(HANDOFF_CORNER)
+        set rc [dict get {slow max fast min} $corner]
+        foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
         }
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file \
+            $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+        write_spef $out_dir/${design}_[corner_label $corner].spef
     }
 
     default {

@@ -31,6 +31,11 @@ export ECO_DETOUR_LENGTH ?= 400
 # 150 ps at tt, and run 5 read 0.275 ns at ss on a clock pin at 161 ps at tt
 # (1.71 times), so 0.24 ns stands for about 140 ps at tt
 export ECO_CLOCK_SLEW ?= 0.24
+# hold slack (ns) that each register on a leaf keeps when the post-route
+# stage steps the leaf's pad up for a setup miss; the hold repair that
+# follows brings what lies under HOLD_MARGIN up to it (run 7: the scan
+# inputs of the map read's capture registers bound the first step at 0.149)
+export ECO_SKEW_HOLD ?= 0.05
 # the cell library's shapes, for the abutments that break npc.2
 export NPC_SCRIPT := $(CURDIR)/scripts/npc_pairs.py
 export NPC_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -77,7 +82,7 @@ eco: $(DB_DIR)/eco.odb
 
 $(STAMPS)/eco: FORCE $(STAMPS)/route
 	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_detour.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
-	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH))
+	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH) $(ECO_SKEW_HOLD))
 
 $(DB_DIR)/eco.odb: $(STAMPS)/eco | $(DB_DIR)/route.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

@@ -48,8 +48,11 @@ if {[file exists $::env(ECO_ACCESS_PINS)]} {
     close $channel
 }
 
-set input $db_dir/route.odb
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# ECO_FIRST_ROUND restarts a run at a later round, from the routed database
+# of the round before it
+set first [expr {[info exists ::env(ECO_FIRST_ROUND)] ? $::env(ECO_FIRST_ROUND) : 1}]
+set input [expr {$first > 1 ? "$db_dir/eco_route_[expr {$first - 1}].odb" : "$db_dir/route.odb"}]
+for {set round $first} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set groute $db_dir/eco_groute_$round.odb
     set routed $db_dir/eco_route_$round.odb
     lassign [session flow/eco_repair.tcl $logs/eco_repair_$round.log \

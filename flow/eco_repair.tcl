@@ -21,21 +21,24 @@ foreach net [$block getNets] {
 }
 
 # The trunks that keep the tree's non-default rule (double width and
-# spacing: the clk_cfg trunks and the clk_core spine) lose it here, and keep
-# their wires. The post-route router moves wires of nets that the repair
-# never touched, and such trunks came out of it open: 20 clk_cfg trunks
-# read back from the first round's database had no or partial parasitics
-# at sign-off, and the router's own check had passed them (run 6). On the
-# default rule the router may only narrow what it reroutes; the double
-# wires that it leaves stand.
-set ndr_nets 0
+# spacing: the clk_cfg trunks and the clk_core spine) lose it here, with
+# their wires, and are routed again on the default rule from their global
+# route. The post-route router moves wires of nets that the repair never
+# touched, and such trunks came out of it open: 20 clk_cfg trunks read back
+# from a first round's database had no or partial parasitics at sign-off,
+# while the router's own check had passed them (run 6). With the rule taken
+# off and the double wires kept, one trunk was still open, at a met4 piece
+# under the minimum area (run 7). At about 1 mm and a clkbuf_16, single
+# width adds about 15 ps to a trunk. The wires go only after the repair,
+# which times the trunks on their extracted parasitics.
+set ndr_nets {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
-        incr ndr_nets
+        lappend ndr_nets [$net getName]
     }
 }
-puts "nets taken off the non-default rule: $ndr_nets"
+puts "nets taken off the non-default rule: [llength $ndr_nets]"
 
 set input_copy $parasitics/eco_input_$round.odb
 write_db $input_copy
@@ -71,7 +74,10 @@ violations
 proc estimate_clock_parasitics {} {}
 
 proc retune_clock_tree {report} {
-    set ::clock_count 1000000
+    # cells that a round adds are numbered from a base of its own: a second
+    # round that counted from the first one's base met that round's new
+    # trim's name and stopped (run 7)
+    set ::clock_count [expr {1000000 * $::env(ECO_ROUND)}]
     set branches [find_branches]
     set branch_registers {}
     foreach branch $branches {
@@ -262,6 +268,91 @@ foreach macro [sram_instances] {
 }
 puts "sram outputs buffered: $sram_buffers"
 
+# setup misses by a later capture clock
+# An endpoint that misses setup on the extracted parasitics at the start of
+# the round, behind a clock gate or leaf driver with a pad, gets that pad
+# stepped up while the hold slack of every register on that leaf stays above
+# ECO_SKEW_HOLD and the setup slack of every path they launch stays above
+# the endpoint's. Only a pad's master changes, so the extracted parasitics
+# stay valid. The timing repair that follows judges the wires it changes on
+# placement estimates, which drew the map read's detours straight and read
+# +0.18 ns where the routed, extracted path had -0.218 ns (run 7, round 1).
+proc setup_skew {} {
+    set pads [existing_pads]
+    set misses {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+        lappend misses [get_full_name [get_property $path endpoint]]
+    }
+    set stepped 0
+    set leaves {}
+    foreach name $misses {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set clock_pin ""
+        foreach candidate [[$iterm getInst] getITerms] {
+            if {[[$candidate getMTerm] getName] eq "CLK"} {
+                set clock_pin $candidate
+            }
+        }
+        if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
+            puts "setup skew: no clock pin at $name"
+            continue
+        }
+        set leaf [[net_driver [$clock_pin getNet]] getInst]
+        if {![dict exists $pads [$leaf getName]] || [$leaf getName] in $leaves} {
+            puts "setup skew: no pad ahead of [$leaf getName] for $name"
+            continue
+        }
+        lappend leaves [$leaf getName]
+        set pad [dict get $pads [$leaf getName]]
+        set sinks [lmap sink [input_iterms [[$leaf findITerm [expr {[$leaf findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]] {
+            sta_pin $sink
+        }]
+        set data {}
+        set outputs {}
+        foreach sink $sinks {
+            set inst [[sta::sta_to_db_pin $sink] getInst]
+            foreach other [$inst getITerms] {
+                if {[$other getNet] eq "NULL" || [[$other getMTerm] getName] eq "CLK"} {
+                    continue
+                }
+                set sta_other [sta_pin $other]
+                if {[$other isOutputSignal]} {
+                    lappend outputs $sta_other
+                } elseif {[[$other getNet] getSigType] eq "SIGNAL"} {
+                    lappend data $sta_other
+                }
+            }
+        }
+        for {set step 1} {$step <= 4} {incr step} {
+            set before [get_property $pin slack_max]
+            if {$before >= 0} {
+                break
+            }
+            if {![step_delay $pad 1]} {
+                break
+            }
+            set hold [tcl::mathfunc::min 1e9 {*}[lmap p $data {get_property $p slack_min}]]
+            set launch [tcl::mathfunc::min 1e9 {*}[lmap p $outputs {get_property $p slack_max}]]
+            set after [get_property $pin slack_max]
+            if {$hold < $::env(ECO_SKEW_HOLD) || $launch < $after || $after <= $before} {
+                step_delay $pad -1
+                puts [format "setup skew: %s stays, %s at %.3f ns (hold %.3f, launch %.3f)" \
+                    [$pad getName] $name $before $hold $launch]
+                break
+            }
+            incr stepped
+            puts [format "setup skew: %s up to %s, %s from %.3f to %.3f ns (hold %.3f, launch %.3f)" \
+                [$pad getName] [[$pad getMaster] getName] $name $before $after $hold $launch]
+        }
+    }
+    puts "setup skew steps: $stepped"
+}
+setup_skew
+
 # Nets routed round a macro get their half-way buffer first, while they
 # still break the limit: run after the slew repair, the step missed the
 # worst net of run 5 (place42499/A, 1.08 ns), which the repair had changed
@@ -387,8 +478,16 @@ if {[llength [npc_conflicts $reports/eco_npc_pairs_${round}_left.txt]]} {
 }
 puts "npc.2: [llength $npc_free] cells moved apart"
 
-# wires of nets whose pins changed or moved
+# wires of nets whose pins changed or moved, and of the trunks that had the
+# non-default rule
 set rerouted 0
+foreach name $ndr_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {

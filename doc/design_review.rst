@@ -223,10 +223,11 @@ Findings
        run 5 (3.302 ns, skew 0.500 ns); on run 5's routed database,
        extracted, the latest sink is at 3.273 ns, met, and the skew
        0.669 ns, missed, so this finding is open for the skew (the release
-       carries run 5's database). After one post-route round (run 6a)
-       the latest sink is at 3.153 ns and the skew 0.662 ns: the
-       read-capture registers stay on the trims set for the earlier mean
-       and leaves without a pad cannot be stepped
+       carries run 5's database). On run 7's post-route database
+       (three rounds, extracted with the kit's slow rules as sign-off
+       extracts) the latest sink is at 3.452 ns and the skew 0.567 ns,
+       both met; on the same rules run 5's database reads 3.406 ns and
+       0.751 ns (its 0.669 ns was read on the platform's nominal rules)
    * - R22
      - A gate copy driving 32 capture registers (about 87 fF) takes
        0.63 ns at ss. One trim ahead of both the macro pins and the gate
@@ -250,9 +251,8 @@ Findings
      - sign-off clock slew at tt on run 5's routed database (and the
        release): two clock pins at 160.87 ps (u_calib_acc.accumulator
        registers), so open. The post-route stage splits such a leaf
-       (0.275 ns at ss on that pin), and on run 6's database the sign-off
-       clock slew at tt passed; that database is not handed off (run 6
-       record)
+       (0.275 ns at ss on that pin), and on run 7's post-route database
+       the sign-off clock slew at tt passes (clocks check, run 7 record)
    * - R24
      - Padding after the last hold repair raises early sinks from 2.68 to
        3.30 ns, which delays their capture by 0.62 ns at ss and about
@@ -263,11 +263,8 @@ Findings
        the post-route stage steps the existing pads and the macro trims
        on extracted parasitics, then repairs hold and setup on the same
        parasitics and routes what changed.
-     - open: in run 5 the pad step brought the leaf drivers into its
-       window on the extracted parasitics, but the stage's detailed
-       routing failed (run 5 record), so the signed-off database carries
-       the pads set on placement estimates, with 0.669 ns of skew. In run
-       6 the stage routed and repaired hold on the extracted parasitics
-       after its pad steps (func hold -0.025 ns at ff left on a path into
-       a scan input), but its second round left nine clk_cfg tree nets
-       open, so the release still carries run 5's pads
+     - run 7: three post-route rounds stepped the pads and trims and
+       repaired hold on extracted parasitics after each step; sign-off
+       on the result passes hold in both modes at every corner, and the
+       project's clock check reads 0.567 ns of skew (run 7 record).
+       Release 1.0 still carries run 5's pads

@@ -477,6 +477,11 @@ met3 and met4. The rule is written as a layer range with multipliers. In
 the first full pass it was malformed, and the trunks were routed at
 default width. The 48 root trunks leave the root drivers side by side and
 overflowed there at double width, so they are routed on the default rule.
+The post-route stage takes the rule off the spine and the clk_cfg trunks
+too and routes them again at default width (about 15 ps more on a 1 mm
+trunk): its detailed router, which also rewrites wires of nets that the
+repair did not touch, left 20 of these trunks open in the database it
+wrote, while its own check passed them (run 7 record).
 
 The late side of the tree is made faster before anything is padded. Leaf
 drivers whose registers arrive more than 0.4 ns before the latest group
@@ -530,11 +535,17 @@ nitride poly cut shapes break npc.2, found from the kit's cell layouts, a
 site apart. Detailed routing runs in a session of its own from the
 repair's database; when it stops at a pin without an access point
 (DRT-1231) or leaves nets open (DRT-0206), the next attempt starts again
-from that database with the wires of those nets removed. A net that still
-breaks the slew limit after the repair and is routed 400 um or more gets a
-buffer half-way along its global route, since the resizer buffers along a
-Steiner tree that crosses the macros and cannot see a route that goes
-round one.
+from that database with the wires of those nets removed. Before the slew
+repair, a net that breaks the slew limit on the extracted parasitics and
+is routed 400 um or more gets a buffer half-way along its global route,
+since the resizer buffers along a Steiner tree that crosses the macros and
+cannot see a route that goes round one. A setup miss at the start of a
+round steps up the pad ahead of its capture leaf while the leaf's
+registers keep 0.05 ns of hold and the paths they launch keep more slack
+than the miss; the repair that follows judges the wires it changes on
+placement estimates, which read the map read 0.4 ns too fast once (run 7
+record). Three rounds run by default, each kept as its own routed
+database.
 
 Scan and clock gating
 ---------------------

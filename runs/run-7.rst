@@ -140,3 +140,92 @@ The slew violators left are mostly on clock nets, which the repair does not
 touch (the spine's three loads at 0.56 ns, clock_macro_end_407/A at
 0.60 ns, clock_trim_635/A), on SRAM data inputs and on the antenna diodes
 of two macro nets.
+
+Round 3 (01:44 to 02:08): 2 pad steps, one setup skew step (the balance
+step had stepped clock_balance_610 down again, to -0.153 ns on the map
+read; the setup step took it back up, to -0.010 ns, and timing repair
+then took the path to +0.021 ns), 4 cells resized for slew, one half-way
+buffer, 21 nets routed again (4 minutes)::
+
+  left: 38 slew and 0 capacitance violators, worst setup 0.021 ns, worst hold 0.105 ns
+
+Each round's figures as the stage read them, against the sign-off
+command's on the same database where it ran (round 2's database was read
+with ``--only drc,routing,parasitics,slack,clocks,electrical,antenna``,
+stopped before DRC had reported, once round 3's was ready)::
+
+  round   slew at ss   setup (ns)   hold (ns)   sign-off on the same database
+  start   793          -0.173       +0.053      run 5: -0.173, 793 pins
+  1       44           -0.125       +0.095      routing and parasitics pass
+  2       41           -0.010       +0.105      setup -0.010221 (1 endpoint), 41 pins,
+                                                hold and clocks pass (clocks failed only
+                                                on its pending row)
+  3       38           +0.021       +0.105      below
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS="--record -j 11"`` at commit a69a3cb, in the
+same build folder, on the third round's database (02:15 to 03:03 for the
+command; DRC 2,748 s), with the pending list brought to what the second
+round's partial reading and the stage's own figures showed::
+
+  OPEN  electrical   17 of 19 items passed
+        fail slew/func/ss_100C_1v60: 38 pins over; worst clock_macro_end_407/A 0.5987 ns (at most 0.5),
+             ANTENNA_1315/DIODE 0.5985 ns (at most 0.5)
+        fail slew/shift/ss_100C_1v60: the same 38 pins
+  PASS  slack        45 of 45 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  SIGNOFF OPEN bpd (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt,
+  levels, faults, record
+
+Figures: setup +0.020947 ns at ss in func (u_tables.table_address[0] to
+u_tables.tbl_rdata[11]); hold at ff +0.104891 ns in func and +0.014155
+ns in shift (the output cfg_arready; +0.055584 ns at registers); clock
+slew at tt 128.95 ps at the worst pin; port skew 0.288 ns (clk_core) and
+0.569 ns (clk_cfg) at ss; capacitance at most 20.38 fF on SRAM outputs
+(limit 27.56); 88,307 signal nets with no open, no short and no router
+marker; 236 KLayout rules with no marker; LVS compared 510,763 instances;
+IR drop 0.139% (2.5 mV); power 130.3 mW at tt on the workload (an
+estimate, the SRAMs counted from their views and the configured 5 mW);
+wire 3.448 m. runs/signoff.csv holds the recorded figures.
+
+The 38 slew pins at ss, by net (the stage's report of round 3, with the
+same count and worst pin as sign-off)::
+
+  clock_macro_root_404_clk   16 pins (15 antenna diodes, clock_trim_635/A)  0.54-0.55 ns
+                             u_avg1 clk0 branch root, 951 um between pins, routed round the macro
+  clock_macro_root_408_clk   2 pins (clock_macro_end_407/A, a diode)         0.60 ns
+                             u_avg1 clk1 branch root, 1,118 um between pins
+  clock_core_spine_313_clk   4 pins (the spine and its three root drivers)   0.53-0.56 ns
+                             from the mux at the south edge to the root drivers above u_avg1,
+                             round its east end
+  clk_scan_cfg47256          1 pin (u_clock_mux_cfg A1)                      0.53 ns
+  three SRAM data inputs     u_avg1 din0[2], din0[23], u_avg0 din0[26]       0.50-0.55 ns
+  six signal nets            2-pin nets of 120 to 140 um behind o211ai_4,
+                             a211oi_4, o22ai_4 and a31oi_4 drivers           0.50-0.54 ns
+
+The repair leaves clock nets to the tree. A repeater half-way along the
+spine would add, by a rough estimate from the spine's stage delay (0.54
+ns into 0.338 pF in round 1 of run 7a), about 0.1 ns to every clk_core
+sink, and the latest sink is at 3.452
+ns against the 3.5 ns limit, so the spine needs a shorter route (it goes
+round the east end of u_avg1 to reach the root drivers above it) rather
+than a repeater.
+
+The project's checks after the command: the clock check on the routed
+database (hand-off SPEF, now extracted with the kit's slow rules)::
+
+  PASS insertion      max 3.452 ns, mean of unscheduled 3.173 ns, over 5840 sinks, limit 3.5
+  PASS skew           0.567 ns over 5826 registers, limit 0.6
+  PASS cfg_balance    clk_cfg mean 2.879 ns, -0.295 ns from clk_core, limit 0.3
+  PASS schedule       0 entries, 0 sinks more than 150 ps off their plan
+  PASS capture        233 registers at -0.020 to +0.115 ns from their macro, window -0.2 to +0.3
+  PASS hold_area      153 hold buffers, 1526 um2, 0.22% of 704433 um2 of standard cells, limit 8%
+
+and the clock check after the tree, the floorplan check on the final
+database, the scan shift simulation of the final netlist (8 chains, 6,176
+bits compared) and the four-state simulation pass as well.

@@ -7,7 +7,8 @@ ideal clocks before the tree. Overflow and DRC counts belong to routed
 runs. The figures of the sign-off rows of runs 3 and 5 are the sign-off
 command's on the extracted routed database, where the worst hold is in
 the shift mode (at ss in run 3, at ff in run 5), and their area is the
-cell and macro area at global route.
+cell and macro area at global route (in run 7, after the post-route
+stage's third round).
 
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 Run       Commit   CW    Stage         WNS (ns) TNS (ns) hold    overflow  DRC   area (um2)
@@ -72,6 +73,18 @@ release   9c93067  12    routed, GDS   -0.173   -0.246   -0.036  0         1    
                          (sign-off,                      (shift)
                          run 5's
                          database)
+run 7a    fbfcb17  12    post-route,   -0.218   n/a      +0.095  n/a       0     n/a
+                         round 1 (on
+                         run 5; one
+                         open trunk)
+run 7     654e646  12    post-route,   -0.125   n/a      +0.095  n/a       0     n/a
+                         round 1 (on
+                         run 5)
+run 7     654e646  12    round 2       -0.010   n/a      +0.105  n/a       0     n/a
+run 7     654e646  12    round 3       +0.021   n/a      +0.105  n/a       0     n/a
+run 7     a69a3cb  12    routed, GDS   +0.021   0        +0.014  n/a       0     2,761,023
+                         (sign-off,                      (shift,
+                         OPEN: slew)                     output)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -85,7 +98,9 @@ run 4 the closure pass, the clock tree trials 3 record the hubs in the
 channels and the spine repeater (both given up) and the slew of the
 tree's roots before run 5, the record of run 5 its routed pass, and the
 record of run 6 the post-route stage's rounds (6a and 6b on run 5's build
-folder, 6 in the release clone) and the release run. The hold column of
+folder, 6 in the release clone) and the release run, and the record of
+run 7 the stage without the trunks' non-default rule (7a stopped in its
+second round) and its sign-off. The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

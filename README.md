@@ -13,81 +13,89 @@ slave at 37.5 MHz reaches every register and table.
 
 ![routed layout](runs/layout_routed.png)
 
-The picture, made by `make layout-image-routed` in the release run, shows
-the routed database of run 5 (release 1.0, commit 9c93067) without fill: the seven macros, the cells of each
-unit in its own colour and the clock trunks. runs/clock_trees.png shows its
-clock trees.
+The picture, made by `make layout-image-routed` in run 7, shows the
+post-route database of run 7 (commit a69a3cb) without fill: the seven
+macros, the cells of each unit in its own colour and the clock trunks.
+runs/clock_trees.png shows its clock trees.
 
 ## Targets
 
 The block is not signed off: only SIGNOFF PASS from the machine's
-`signoff` command signs it off, and the release run's verdict is SIGNOFF
-OPEN (every miss lies under a row of signoff/pending). The measured column gives the sign-off command's figures in the
-release run (release 1.0, below: a clean checkout at commit 9c93067, with
-`make signoff FINAL_INPUT=route`, on run 5's routed database without the
-post-route repair) and the project's own checks on the same database; they
-equal run 5's. Timing rests on the SRAM model, which has a typical view
-only, and is an estimate.
+`signoff` command signs it off. Run 7's verdict is SIGNOFF OPEN, with one
+check open: 38 pins over the 0.5 ns slew limit at ss (listed in
+signoff/pending); the other 28 checks pass, DRC, LVS, timing in both modes
+at every corner and the clock checks among them. The measured column gives
+the sign-off command's figures in run 7 (`make signoff
+SIGNOFF_FLAGS="--record -j 11"` at commit a69a3cb, in the build folder of
+run 5, on the database of three post-route rounds made by `make eco` at
+commit 654e646, which differs from a69a3cb only in runs/ and the pending
+list) and the project's own checks on the same database. Timing rests on
+the SRAM model, which has a typical view only, and is an estimate. Release
+1.0 (below) carries run 5's routed database and its figures, which the run
+6 record gives.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 1000 fits per 1000 cycles | 1000 | bench workload |
 | Latency, samples to result | at most 20 cycles | 18 | bench workload |
-| Size | about 67,000 cells (corrected plan) | 69,082 cells in the synthesised netlist, 66,864 of them logic (run 4's count of the same synthesis), at COEF_WIDTH 12 | release, 9c93067 |
-| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1925.76 um) | release, 9c93067 |
-| Setup at ss_100C_1v60, func | no violation | -0.173 ns at 4 of 13,489 endpoints (missed) | release, 9c93067 |
-| Hold at ss and ff_n40C_1v95 | no violation | func met; shift -0.036 ns at ff at 2 endpoints (missed) | release, 9c93067 |
-| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.273 ns at the latest, mean 3.000 ns (extracted, no derates) | release, 9c93067 |
-| Skew, clk_core registers | at most 0.6 ns | 0.669 ns over 5,826 registers (extracted, no derates; missed) | release, 9c93067 |
-| Scheduled sinks | within 150 ps of the plan | no entries: no path needs an offset at the corrected derate | release, 9c93067 |
-| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.033 to +0.114 ns, 245 registers (extracted) | release, 9c93067 |
-| clk_cfg against clk_core | within 0.3 ns | -0.155 ns (extracted) | release, 9c93067 |
-| Clock slew at tt | at most 150 ps | 160.87 ps at 2 of 5,927 clock pins (missed) | release, 9c93067 |
-| Slew and capacitance | Liberty and SDC limits | 793 pins over 0.5 ns at ss (worst 1.076 ns), 49 at tt, 2 at ff; 2 SRAM outputs over 27.56 fF (missed) | release, 9c93067 |
-| Hold buffers | under 8% of cell area | 135 buffers, 1,346 um2, 0.19% | release, 9c93067 |
-| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | release, 9c93067 |
-| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | release, 9c93067 |
-| Routing | no overflow, no DRC marker | global route 0 overflow, 0 router markers | release, 9c93067 |
-| Scan | 8 chains, shift simulation | 8 chains of 740, one lockup latch; shift simulation of the final netlist passes (6,176 bits compared) | release, 9c93067 |
-| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | release, 9c93067 |
-| DRC, LVS, antenna | clean | one npc.2 marker (missed); LVS clean; antenna clean | release, 9c93067 |
-| RTL against netlist | proved equal | proved (rtl check passes) | release, 9c93067 |
+| Size | about 67,000 cells (corrected plan) | 69,082 cells in the synthesised netlist, 66,864 of them logic (run 4's count of the same synthesis), at COEF_WIDTH 12 | run 7, a69a3cb |
+| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1925.76 um) | run 7, a69a3cb |
+| Setup at ss_100C_1v60, func | no violation | +0.021 ns (u_tables.table_address[0] to u_tables.tbl_rdata[11]) | run 7, a69a3cb |
+| Hold at ss, tt and ff_n40C_1v95 | no violation | met in both modes; worst +0.014 ns (shift, ff, output cfg_arready), +0.105 ns in func at ff | run 7, a69a3cb |
+| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.452 ns at the latest, mean 3.173 ns (extracted with the slow rules, no derates) | run 7, a69a3cb |
+| Skew, clk_core registers | at most 0.6 ns | 0.567 ns over 5,826 registers (same extraction) | run 7, a69a3cb |
+| Scheduled sinks | within 150 ps of the plan | no entries: no path needs an offset at the corrected derate | run 7, a69a3cb |
+| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.020 to +0.115 ns, 233 registers | run 7, a69a3cb |
+| clk_cfg against clk_core | within 0.3 ns | -0.295 ns | run 7, a69a3cb |
+| Clock slew at tt | at most 150 ps | 128.95 ps at the worst of 5,927 clock pins | run 7, a69a3cb |
+| Slew and capacitance | Liberty and SDC limits | 38 pins over 0.5 ns at ss (worst 0.599 ns, 23 of them on clock nets; missed); tt, ff and capacitance met | run 7, a69a3cb |
+| Hold buffers | under 8% of cell area | 153 buffers, 1,526 um2, 0.22% | run 7, a69a3cb |
+| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | run 7, a69a3cb |
+| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | run 7, a69a3cb |
+| Routing | no open, no short, no DRC marker | 0 opens, 0 shorts, 0 markers in the sign-off router check | run 7, a69a3cb |
+| Scan | 8 chains, shift simulation | 8 chains of 740, one lockup latch; shift simulation of the final netlist passes (6,176 bits compared) | run 7, a69a3cb |
+| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | run 7, a69a3cb |
+| DRC, LVS, antenna | clean | clean (236 KLayout rules, 510,763 instances compared, no antenna violation) | run 7, a69a3cb |
+| RTL against netlist | proved equal | proved (rtl check passes) | run 7, a69a3cb |
 
 ## Closed and open
 
 Closed: the clock tree's groups no longer mix sinks among the macro rows
-with sinks above them (the spine from the mux to the root drivers still
-runs round u_avg1); the cfg tree has root drivers and long trunks have
+with sinks above them; the cfg tree has root drivers and long trunks have
 repeaters; the routing stage keeps the tree's cells in place while it
-legalizes its repairs; shift-mode hold at ss is met; the port registers
-are within 0.5 ns of the mean; the sign-off command's rtl check proves the
-routed netlist against the RTL; the hand-off views are written per mode
-and corner and read back against the database (`make handoff-check`, each
-comparison seen failing on a damaged view by `make handoff-check-bad`);
-`make signoff` and `make handoff` ran from a clean checkout (release 1.0,
-below) with the sign-off record (runs/signoff.csv).
+legalizes its repairs; the port registers are within 0.5 ns of the mean;
+the sign-off command's rtl check proves the routed netlist against the
+RTL; the hand-off views are written per mode and corner and read back
+against the database (`make handoff-check`, each comparison seen failing
+on a damaged view by `make handoff-check-bad`); `make signoff` and `make
+handoff` ran from a clean checkout (release 1.0, below).
 
-The post-route stage (`make eco`) now runs as rounds of separate sessions
-and restarts detailed routing from its repair's database when the router
-stops (DRT-1231, DRT-0206), which run 5's stage could not. On run 5's
-routed database it took the slew violators at ss from 793 to 56, the SRAM
-output capacitance violators from 2 to none, setup from -0.173 to
--0.068 ns and the clock slew at tt within its limit (run 6 record). Its
-second round, however, left nine clk_cfg tree nets open that the router's
-own check passed, so its database cannot be handed off, and the release
-takes the routed database without it (`FINAL_INPUT=route`).
+The post-route stage (`make eco`) now closes timing, capacitance, clock
+slew, the npc.2 marker and the skew on run 5's routed database: in run 7,
+three rounds took setup from -0.173 to +0.021 ns, shift hold at ff from
+-0.036 ns to met, the slew violators at ss from 793 to 38, the SRAM
+output capacitance violators from 2 to none, the clock pins over 150 ps at
+tt from 2 to none, and the skew from 0.751 to 0.567 ns (both read on the
+slow rules), with 0 opens and clean DRC and LVS. The cause of run 6's open
+clk_cfg trunks was found (the stage's router rewrote the non-default-rule
+trunks and left them open in the database it wrote, while its own check
+passed them) and removed: the stage now routes those trunks again on the
+default rule (run 7 record).
 
-Open: the block is not signed off. The release run, on run 5's routed
-database, ended SIGNOFF OPEN: one npc.2 marker in the GDS (an and2_0
-abutting an o21ai_1), with the setup, hold, slew, capacitance and clock
-slew misses that signoff/pending lists and the skew miss of the project's
-clock check (0.669 ns against 0.6). The post-route stage, which answers
-most of them, must first route its second round without opening the
-tree's rule nets. The routed spine runs round u_avg1 and takes about
-1.1 ns of the insertion. CI took 28.2 minutes on a clean clone of commit
-aa4902e (all six checks passed), against an aim of 20. The schedule table is empty, so the
-scheduled skew that the requirements name is not used; that stays open
-for a decision.
+Open: the block is not signed off. Run 7 ends SIGNOFF OPEN on the slew
+limit at ss alone: 38 pins, 23 of them on clock nets that the repair
+leaves to the tree (the clk_core spine, which runs round u_avg1 and whose
+three loads see 0.56 ns; the u_avg1 macro branch roots, routed round that
+macro, one with 15 antenna diodes; the clk_scan input of the clk_cfg mux),
+three SRAM data inputs and six short signal nets at 0.50 to 0.54 ns. A
+repeater in the spine would take the clock insertion (3.452 ns) over its
+3.5 ns limit, so the spine needs a route that does not go round the macro
+row. The clk_cfg balance (-0.295 ns) is 5 ps inside its limit. Run 7's
+database has not been handed off (`make handoff` was last run for release
+1.0), and release 1.0 still carries run 5's database. CI took 28.2
+minutes on a clean clone of commit aa4902e (all six checks passed),
+against an aim of 20. The schedule table is empty, so the scheduled skew
+that the requirements name is not used; that stays open for a decision.
 
 ## Release 1.0
 
@@ -129,13 +137,21 @@ the run 6 record and equal run 5's.
   tree net straight across a macro. In run 5 the first global route put
   the latest sink 0.26 ns later than the estimate, and extraction of the
   routed database 0.26 ns earlier than global routing.
-- The post-route stage's second round left nine clk_cfg tree nets open
-  (and sixteen met3 pieces of them under the minimum area) that the
-  router's own check passed; only the sign-off command's routing and
-  parasitics checks showed them (run 6 record).
-- The post-route stage buffers routed detours half-way only after its slew
-  repair, which can hide a violator from that step (the worst net of run 5
-  kept 1.08 ns through the release clone's first round).
+- The post-route stage's detailed router rewrites wires of nets that the
+  repair did not touch. On the tree's non-default rule it left trunks open
+  that its own check passed (run 6, run 7a); the stage now routes those
+  trunks on the default rule, and only the sign-off command's routing and
+  parasitics checks would show such a net open again.
+- The post-route repair judges the wires it changes on placement
+  estimates. On the map read it read +0.18 ns where the routed, extracted
+  path had -0.218 ns (run 7a); the next round mends such a path on its
+  extraction, so the stage needs its rounds.
+- The clk_cfg balance is 5 ps inside its 0.3 ns limit after run 7's
+  rounds (-0.295 ns), and nothing in the stage steers it.
+- In each post-route round the pad balance step steps the pad ahead of
+  the map read's capture registers down towards the window and the setup
+  skew step steps it up again (clock_balance_610, run 7 record): the two
+  steps do not know of each other.
 - The post-route stage finds a pin without an access point (DRT-1231) or
   a net left open (DRT-0206) only when the router stops on it, about ten
   minutes into an attempt; each such stop costs an attempt (run 6 record).

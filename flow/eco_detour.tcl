@@ -112,8 +112,16 @@ proc buffer_detours {round} {
     set count 0
     foreach name [dict keys $nets] {
         set net [$block findNet $name]
-        # clock nets of either mode keep their trees
-        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [string match clk_* $name] || [string match clock_* $name]} {
+        # Clock nets keep their trees, except the roots of the macro
+        # branches: each drives one macro port's trim and its capture gate
+        # from the registers' side of the macro rows, round a macro, and a
+        # repeater there delays the macro pin and its capture registers
+        # together (run 7: clock_macro_root_404 and 408 at 0.55 and 0.60 ns
+        # at ss). The spine would take every clk_core sink later, and the
+        # latest is within 50 ps of the insertion limit.
+        set clock [string match clock_macro_root_* $name]
+        if {!$clock && ([$net getSigType] ne "SIGNAL" || [string match clk_* $name] || [string match clock_* $name])
+            || [llength [$net getBTerms]]} {
             continue
         }
         set driver {}
@@ -175,10 +183,65 @@ proc buffer_detours {round} {
         }]
         lassign $point px py
         incr count
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far \
-            -location [list [um $px] [um $py]] -buffer_name detour_${round}_$count -net_name detour_${round}_$count
+        if {$clock} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $far \
+                -location [list [um $px] [um $py]] -buffer_name clock_detour_${round}_$count \
+                -net_name clock_detour_${round}_${count}_clk
+            # the tool may append a number to the names it is given: the
+            # net is found from a load that moved to it
+            set moved [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+            if {$moved eq "NULL" || [$moved getName] eq $name} {
+                error "no repeater net on $name"
+            }
+            $moved setSigType CLOCK
+            puts "clock repeater: [[[net_driver $moved] getInst] getName] on [$moved getName]"
+        } else {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far \
+                -location [list [um $px] [um $py]] -buffer_name detour_${round}_$count -net_name detour_${round}_$count
+        }
         puts [format "detour: %s routed %.0f um for %.0f um, buffer at (%.0f, %.0f) for %d of %d loads" \
             $name [um $farthest] [um $manhattan] [um $px] [um $py] [llength $far] [llength $loads]]
     }
     puts "detour buffers: $count"
+}
+
+# Short signal nets that break the slew limit on the extracted parasitics
+# get a buffer beside their driver, which then drives only that buffer. The
+# slew repair judges such a net again on placement estimates and leaves it
+# (run 7: six 2-pin nets of 120 to 140 um behind o211ai_4, a211oi_4,
+# o22ai_4 and a31oi_4 at 0.50 to 0.54 ns after three rounds, and three
+# SRAM data inputs behind buf_2 and buf_4 at up to 0.55 ns).
+proc buffer_slow_drivers {round} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach violator [slew_violators] {
+        set iterm [$block findITerm [lindex $violator 0]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [string match clk_* [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] 1
+    }
+    set count 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [location $driver] dx dy
+        incr count
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name -location [list [um $dx] [um $dy]] \
+            -buffer_name slew_driver_${round}_$count -net_name slew_driver_${round}_$count
+        puts "slow driver: [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) on $name gets a buffer"
+    }
+    puts "slow driver buffers: $count"
 }

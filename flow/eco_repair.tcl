@@ -358,6 +358,10 @@ setup_skew
 # worst net of run 5 (place42499/A, 1.08 ns), which the repair had changed
 # without mending and which then counted no longer as a violator.
 buffer_detours $round
+# from the second round on, when the first round's repair has left them
+if {$round >= 2} {
+    buffer_slow_drivers $round
+}
 # Repair with a margin: the repair judges new wires on placement estimates,
 # which draw a wire round a macro straight across it.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)

@@ -226,7 +226,8 @@ Findings
        carries run 5's database). On run 7's post-route database
        (three rounds, extracted with the kit's slow rules as sign-off
        extracts) the latest sink is at 3.452 ns and the skew 0.567 ns,
-       both met; on the same rules run 5's database reads 3.406 ns and
+       both met, and after run 8's fourth round at 3.438 ns and
+       0.567 ns; on the same rules run 5's database reads 3.406 ns and
        0.751 ns (its 0.669 ns was read on the platform's nominal rules)
    * - R22
      - A gate copy driving 32 capture registers (about 87 fF) takes

@@ -7,8 +7,8 @@ ideal clocks before the tree. Overflow and DRC counts belong to routed
 runs. The figures of the sign-off rows of runs 3 and 5 are the sign-off
 command's on the extracted routed database, where the worst hold is in
 the shift mode (at ss in run 3, at ff in run 5), and their area is the
-cell and macro area at global route (in run 7, after the post-route
-stage's third round).
+cell and macro area at global route (in runs 7 and 8, after the
+post-route stage's last round).
 
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 Run       Commit   CW    Stage         WNS (ns) TNS (ns) hold    overflow  DRC   area (um2)
@@ -85,6 +85,13 @@ run 7     654e646  12    round 3       +0.021   n/a      +0.105  n/a       0    
 run 7     a69a3cb  12    routed, GDS   +0.021   0        +0.014  n/a       0     2,761,023
                          (sign-off,                      (shift,
                          OPEN: slew)                     output)
+run 8     29801c3  12    post-route,   +0.025   n/a      +0.105  n/a       0     n/a
+                         round 4 (on
+                         run 7)
+run 8     2001e5e  12    routed, GDS   +0.025   0        +0.018  n/a       0     2,761,252
+                         (sign-off,                      (shift,
+                         OPEN: 5                         output)
+                         slew pins)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -100,7 +107,8 @@ tree's roots before run 5, the record of run 5 its routed pass, and the
 record of run 6 the post-route stage's rounds (6a and 6b on run 5's build
 folder, 6 in the release clone) and the release run, and the record of
 run 7 the stage without the trunks' non-default rule (7a stopped in its
-second round) and its sign-off. The hold column of
+second round) and its sign-off, and the record of run 8 the fourth round
+on run 7's database, its sign-off and hand-off. The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

@@ -13,50 +13,54 @@ slave at 37.5 MHz reaches every register and table.
 
 ![routed layout](runs/layout_routed.png)
 
-The picture, made by `make layout-image-routed` in run 7, shows the
-post-route database of run 7 (commit a69a3cb) without fill: the seven
+The picture, made by `make layout-image-routed` in run 8, shows the
+post-route database of run 8 (commit 2001e5e) without fill: the seven
 macros, the cells of each unit in its own colour and the clock trunks.
 runs/clock_trees.png shows its clock trees.
 
 ## Targets
 
 The block is not signed off: only SIGNOFF PASS from the machine's
-`signoff` command signs it off. Run 7's verdict is SIGNOFF OPEN, with one
-check open: 38 pins over the 0.5 ns slew limit at ss (listed in
+`signoff` command signs it off. Run 8's verdict is SIGNOFF OPEN, with one
+check open: five clock pins over the 0.5 ns slew limit at ss, on the
+clk_core spine and on the clk_scan input of the clk_cfg mux (listed in
 signoff/pending); the other 28 checks pass, DRC, LVS, timing in both modes
 at every corner and the clock checks among them. The measured column gives
-the sign-off command's figures in run 7 (`make signoff
-SIGNOFF_FLAGS="--record -j 11"` at commit a69a3cb, in the build folder of
-run 5, on the database of three post-route rounds made by `make eco` at
-commit 654e646, which differs from a69a3cb only in runs/ and the pending
-list) and the project's own checks on the same database. Timing rests on
-the SRAM model, which has a typical view only, and is an estimate. Release
-1.0 (below) carries run 5's routed database and its figures, which the run
-6 record gives.
+the sign-off command's figures in run 8 (`make signoff
+FINAL_INPUT=eco_route_4 SIGNOFF_FLAGS="--record -j 11"` at commit 2001e5e,
+in the build folder of run 5) and the project's own checks on the same
+database. Run 8's database is run 5's routed database after three
+post-route rounds made by `make eco` at commit 654e646 (run 7) and a
+fourth made with the stage of commit 29801c3 (`ECO_FIRST_ROUND=4`); the
+commits after 654e646 change only the post-route stage, the hand-off
+SPEF, runs/, doc/ and the pending list. Timing rests on the SRAM model,
+which has a typical view only, and is an estimate. Release 1.0 (below)
+carries run 5's routed database and its figures, which the run 6 record
+gives.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 1000 fits per 1000 cycles | 1000 | bench workload |
 | Latency, samples to result | at most 20 cycles | 18 | bench workload |
-| Size | about 67,000 cells (corrected plan) | 69,082 cells in the synthesised netlist, 66,864 of them logic (run 4's count of the same synthesis), at COEF_WIDTH 12 | run 7, a69a3cb |
-| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1925.76 um) | run 7, a69a3cb |
-| Setup at ss_100C_1v60, func | no violation | +0.021 ns (u_tables.table_address[0] to u_tables.tbl_rdata[11]) | run 7, a69a3cb |
-| Hold at ss, tt and ff_n40C_1v95 | no violation | met in both modes; worst +0.014 ns (shift, ff, output cfg_arready), +0.105 ns in func at ff | run 7, a69a3cb |
-| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.452 ns at the latest, mean 3.173 ns (extracted with the slow rules, no derates) | run 7, a69a3cb |
-| Skew, clk_core registers | at most 0.6 ns | 0.567 ns over 5,826 registers (same extraction) | run 7, a69a3cb |
-| Scheduled sinks | within 150 ps of the plan | no entries: no path needs an offset at the corrected derate | run 7, a69a3cb |
-| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.020 to +0.115 ns, 233 registers | run 7, a69a3cb |
-| clk_cfg against clk_core | within 0.3 ns | -0.295 ns | run 7, a69a3cb |
-| Clock slew at tt | at most 150 ps | 128.95 ps at the worst of 5,927 clock pins | run 7, a69a3cb |
-| Slew and capacitance | Liberty and SDC limits | 38 pins over 0.5 ns at ss (worst 0.599 ns, 23 of them on clock nets; missed); tt, ff and capacitance met | run 7, a69a3cb |
-| Hold buffers | under 8% of cell area | 153 buffers, 1,526 um2, 0.22% | run 7, a69a3cb |
-| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | run 7, a69a3cb |
-| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | run 7, a69a3cb |
-| Routing | no open, no short, no DRC marker | 0 opens, 0 shorts, 0 markers in the sign-off router check | run 7, a69a3cb |
-| Scan | 8 chains, shift simulation | 8 chains of 740, one lockup latch; shift simulation of the final netlist passes (6,176 bits compared) | run 7, a69a3cb |
-| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | run 7, a69a3cb |
-| DRC, LVS, antenna | clean | clean (236 KLayout rules, 510,763 instances compared, no antenna violation) | run 7, a69a3cb |
-| RTL against netlist | proved equal | proved (rtl check passes) | run 7, a69a3cb |
+| Size | about 67,000 cells (corrected plan) | 69,082 cells in the synthesised netlist, 66,864 of them logic, at COEF_WIDTH 12 | run 8, 2001e5e |
+| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1925.76 um) | run 8, 2001e5e |
+| Setup at ss_100C_1v60, func | no violation | +0.025 ns (u_tables.table_address[0] to u_tables.tbl_rdata[11]) | run 8, 2001e5e |
+| Hold at ss, tt and ff_n40C_1v95 | no violation | met in both modes; worst +0.018 ns (shift, ff, output cfg_arready), +0.052 ns at registers in shift and +0.105 ns in func at ff | run 8, 2001e5e |
+| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.438 ns at the latest, mean 3.160 ns (extracted with the slow rules, no derates) | run 8, 2001e5e |
+| Skew, clk_core registers | at most 0.6 ns | 0.567 ns over 5,826 registers (same extraction) | run 8, 2001e5e |
+| Scheduled sinks | within 150 ps of the plan | no entries: no path needs an offset at the corrected derate | run 8, 2001e5e |
+| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.020 to +0.115 ns, 233 registers | run 8, 2001e5e |
+| clk_cfg against clk_core | within 0.3 ns | -0.281 ns | run 8, 2001e5e |
+| Clock slew at tt | at most 150 ps | 128.94 ps at the worst of 5,927 clock pins | run 8, 2001e5e |
+| Slew and capacitance | Liberty and SDC limits | 5 pins over 0.5 ns at ss, all on clock nets (worst 0.547 ns, the spine's root drivers; missed); tt, ff and capacitance met | run 8, 2001e5e |
+| Hold buffers | under 8% of cell area | 153 buffers, 1,526 um2, 0.22% | run 8, 2001e5e |
+| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | run 8, 2001e5e |
+| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | run 8, 2001e5e |
+| Routing | no open, no short, no DRC marker | 0 opens, 0 shorts, 0 markers in the sign-off router check | run 8, 2001e5e |
+| Scan | 8 chains, shift simulation | 8 chains of 740, one lockup latch; shift simulation of the final netlist passes (6,176 bits compared) | run 8, 2001e5e |
+| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | run 8, 2001e5e |
+| DRC, LVS, antenna | clean | clean (236 KLayout rules, 510,759 instances compared, no antenna violation) | run 8, 2001e5e |
+| RTL against netlist | proved equal | proved (rtl check passes) | run 8, 2001e5e |
 
 ## Closed and open
 
@@ -71,31 +75,38 @@ on a damaged view by `make handoff-check-bad`); `make signoff` and `make
 handoff` ran from a clean checkout (release 1.0, below).
 
 The post-route stage (`make eco`) now closes timing, capacitance, clock
-slew, the npc.2 marker and the skew on run 5's routed database: in run 7,
-three rounds took setup from -0.173 to +0.021 ns, shift hold at ff from
--0.036 ns to met, the slew violators at ss from 793 to 38, the SRAM
+slew at tt, the npc.2 marker and the skew on run 5's routed database: run
+7's three rounds took setup from -0.173 to +0.021 ns, shift hold at ff
+from -0.036 ns to met, the slew violators at ss from 793 to 38, the SRAM
 output capacitance violators from 2 to none, the clock pins over 150 ps at
-tt from 2 to none, and the skew from 0.751 to 0.567 ns (both read on the
-slow rules), with 0 opens and clean DRC and LVS. The cause of run 6's open
-clk_cfg trunks was found (the stage's router rewrote the non-default-rule
-trunks and left them open in the database it wrote, while its own check
-passed them) and removed: the stage now routes those trunks again on the
-default rule (run 7 record).
+tt from 2 to none and the skew from 0.751 to 0.567 ns (both read on the
+slow rules), with 0 opens and clean DRC and LVS (run 7 record). A fourth
+round with repeaters on the macro branches' clock roots and buffers behind
+slow drivers took the slew violators to 5 (run 8 record). The cause of
+run 6's open clk_cfg trunks was found (the stage's router rewrote the
+non-default-rule trunks and left them open in the database it wrote,
+while its own check passed them) and removed: the stage now routes those
+trunks again on the default rule. Run 8's database is handed off (`make
+handoff`, then `make handoff-check` passes and `make handoff-check-bad`
+fails every comparison on the damaged views), with the hand-off SPEF now
+extracted a corner a session with the kit's corner rules.
 
-Open: the block is not signed off. Run 7 ends SIGNOFF OPEN on the slew
-limit at ss alone: 38 pins, 23 of them on clock nets that the repair
-leaves to the tree (the clk_core spine, which runs round u_avg1 and whose
-three loads see 0.56 ns; the u_avg1 macro branch roots, routed round that
-macro, one with 15 antenna diodes; the clk_scan input of the clk_cfg mux),
-three SRAM data inputs and six short signal nets at 0.50 to 0.54 ns. A
-repeater in the spine would take the clock insertion (3.452 ns) over its
-3.5 ns limit, so the spine needs a route that does not go round the macro
-row. The clk_cfg balance (-0.295 ns) is 5 ps inside its limit. Run 7's
-database has not been handed off (`make handoff` was last run for release
-1.0), and release 1.0 still carries run 5's database. CI took 28.2
-minutes on a clean clone of commit aa4902e (all six checks passed),
-against an aim of 20. The schedule table is empty, so the scheduled skew
-that the requirements name is not used; that stays open for a decision.
+Open: the block is not signed off. Run 8 ends SIGNOFF OPEN on the slew
+limit at ss alone: five clock pins, the clk_core spine's driver (0.51 ns)
+and its three root drivers (0.55 ns), and the clk_scan input of the
+clk_cfg mux (0.53 ns). The spine runs from the core mux at the south edge
+round the east end of u_avg1 to the root drivers above it; a repeater in
+it would take every clk_core sink about 0.1 ns later (an estimate), past
+the 3.5 ns insertion limit (latest 3.438 ns), so it needs a shorter route
+or root drivers below the macro row, which means rebuilding the tree and
+routing again. The clk_scan branch to the clk_cfg mux runs 1.3 mm from
+its buffer; a repeater there changes the shift-mode balance of the two
+trees, which was not tried. The clk_cfg balance (-0.281 ns) is 19 ps
+inside its limit. Release 1.0 still carries run 5's database. CI took
+27.2 minutes on a clean clone of commit f3648c4 (all six checks passed,
+with a post-route round running beside it), against an aim of 20. The
+schedule table is empty, so the scheduled skew that the requirements name
+is not used; that stays open for a decision.
 
 ## Release 1.0
 
@@ -146,8 +157,14 @@ the run 6 record and equal run 5's.
   estimates. On the map read it read +0.18 ns where the routed, extracted
   path had -0.218 ns (run 7a); the next round mends such a path on its
   extraction, so the stage needs its rounds.
-- The clk_cfg balance is 5 ps inside its 0.3 ns limit after run 7's
-  rounds (-0.295 ns), and nothing in the stage steers it.
+- The clk_cfg balance is 19 ps inside its 0.3 ns limit after run 8's
+  rounds (-0.281 ns; -0.295 ns after run 7's), and nothing in the stage
+  steers it.
+- Run 8's database comes from rounds made by two versions of the
+  post-route stage (rounds 1 to 3 at commit 654e646, round 4 at
+  29801c3). `make eco` at the current commit runs every round with the
+  later stage and has not been run, so it would not give the same
+  database.
 - In each post-route round the pad balance step steps the pad ahead of
   the map read's capture registers down towards the window and the setup
   skew step steps it up again (clock_balance_610, run 7 record): the two
@@ -171,7 +188,7 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state check beside the flow to global placement, then `signoff run --early` and the floorplan check on the globally placed database; each check writes its verdict to build/ci |
-| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `stitch`, `cts`, `route`, `eco`, `final` | one stage each, redone when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics, and `final` writes the database, netlist and GDS in build/flow/final (with `FINAL_INPUT=route` from the routed database without the repair, as release 1.0 was built) |
+| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `stitch`, `cts`, `route`, `eco`, `final` | one stage each, redone when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds (ECO_ROUNDS, three by default, each kept as build/flow/db/eco_route_N.odb; ECO_FIRST_ROUND restarts at a later round when the stage is run as `make openroad-script SCRIPT=flow/eco.tcl`), and `final` writes the database, netlist and GDS in build/flow/final (`FINAL_INPUT=route` takes the routed database without the repair, as release 1.0 was built; `FINAL_INPUT=eco_route_4` a round's database, as run 8 was) |
 | `make signoff` | builds to GDS, runs `signoff run signoff/bpd.toml`, then every own check below, each whatever the others gave |
 | `make check-clock-tree`, `check-clock-route` | insertion, skew, clk_cfg balance, schedule, capture windows and hold-buffer area after the tree and on the routed database; writes the schedule table |
 | `make check-floorplan` | holds a database (CHECK_DB) and the flow settings to the floorplan and scan targets, the north pin order among them |
@@ -186,11 +203,12 @@ pytest. `build/` may be a link to a folder outside the checkout.
 
 `bash .ci/run` installs pytest, runs `make ci` and prints a closing count
 from the verdicts that the checks wrote, a missing verdict counting as a
-failure. On a clean clone of commit aa4902e it passed all six checks in
-28.2 minutes, against the aim of 20: the flow to global placement took
-1,434 s, most of it in the single-threaded timing-driven repair, and the
-early sign-off 254 s after it (23.5 minutes at commit 52c67cc, on a
-machine less loaded).
+failure. On a clean clone of commit f3648c4 it passed all six checks in
+27.2 minutes (1,630 s), against the aim of 20, with a post-route round
+running beside it: the flow to global placement took 1,299 s, most of it
+in the single-threaded timing-driven repair, and the early sign-off 329 s
+after it (28.2 minutes at commit aa4902e, 23.5 at 52c67cc on a machine
+less loaded).
 
 The design has one flat level, so flat timing across a hierarchy does not
 apply.

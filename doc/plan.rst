@@ -539,7 +539,12 @@ from that database with the wires of those nets removed. Before the slew
 repair, a net that breaks the slew limit on the extracted parasitics and
 is routed 400 um or more gets a buffer half-way along its global route,
 since the resizer buffers along a Steiner tree that crosses the macros and
-cannot see a route that goes round one. A setup miss at the start of a
+cannot see a route that goes round one; the roots of the macro branches
+take part with a clkbuf_16, since a repeater there delays a macro pin and
+its capture registers together. From the second round a short signal net
+still over the limit gets a buffer beside its driver, which the slew
+repair, judging it on placement estimates, leaves (run 8 record). A setup
+miss at the start of a
 round steps up the pad ahead of its capture leaf while the leaf's
 registers keep 0.05 ns of hold and the paths they launch keep more slack
 than the miss; the repair that follows judges the wires it changes on

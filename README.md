@@ -32,8 +32,8 @@ in the build folder of run 5) and the project's own checks on the same
 database. Run 8's database is run 5's routed database after three
 post-route rounds made by `make eco` at commit 654e646 (run 7) and a
 fourth made with the stage of commit 29801c3 (`ECO_FIRST_ROUND=4`); the
-commits after 654e646 change only the post-route stage, the hand-off
-SPEF, runs/, doc/ and the pending list. Timing rests on the SRAM model,
+commits after 654e646 change only the post-route stage, this README,
+runs/, doc/ and the pending list. Timing rests on the SRAM model,
 which has a typical view only, and is an estimate. Release 1.0 (below)
 carries run 5's routed database and its figures, which the run 6 record
 gives.

@@ -103,8 +103,8 @@ routing again. The clk_scan branch to the clk_cfg mux runs 1.3 mm from
 its buffer; a repeater there changes the shift-mode balance of the two
 trees, which was not tried. The clk_cfg balance (-0.281 ns) is 19 ps
 inside its limit. Release 1.0 still carries run 5's database. CI took
-27.2 minutes on a clean clone of commit f3648c4 (all six checks passed,
-with a post-route round running beside it), against an aim of 20. The
+23.7 minutes on a clean clone of commit e4a3fd6 (all six checks passed),
+against an aim of 20. The
 schedule table is empty, so the scheduled skew that the requirements name
 is not used; that stays open for a decision.
 
@@ -203,12 +203,13 @@ pytest. `build/` may be a link to a folder outside the checkout.
 
 `bash .ci/run` installs pytest, runs `make ci` and prints a closing count
 from the verdicts that the checks wrote, a missing verdict counting as a
-failure. On a clean clone of commit f3648c4 it passed all six checks in
-27.2 minutes (1,630 s), against the aim of 20, with a post-route round
-running beside it: the flow to global placement took 1,299 s, most of it
-in the single-threaded timing-driven repair, and the early sign-off 329 s
-after it (28.2 minutes at commit aa4902e, 23.5 at 52c67cc on a machine
-less loaded).
+failure. On a clean clone of commit e4a3fd6 it passed all six checks in
+23.7 minutes (1,422 s), against the aim of 20: the flow to global
+placement took 1,228 s, most of it in the single-threaded timing-driven
+repair, and the early sign-off 191 s after it (27.2 minutes at f3648c4
+with a post-route round running beside it, 28.2 at aa4902e). The commits
+after e4a3fd6 change only this README, doc/plan.rst and the text of a
+pending row.
 
 The design has one flat level, so flat timing across a hierarchy does not
 apply.

@@ -14,8 +14,10 @@ export CTS_ROOT_FANOUT ?= 12
 export CTS_TRUNK_REPEAT ?= 1500
 export CTS_INSERTION_LIMIT ?= 3.5
 export HOLD_MARGIN ?= 0.1
-# repair rounds of the post-route stage, each on extracted parasitics
-export ECO_ROUNDS ?= 3
+# repair rounds of the post-route stage, each on extracted parasitics; the
+# stage stops at the first round that leaves nothing (run 9 took five, its
+# first three made before the spine split and the clock drive steps)
+export ECO_ROUNDS ?= 5
 # leaf drivers of the post-route stage lie within this window below the
 # latest and 0.1 ns more; the registers of a leaf add up to 0.1 ns, so the
 # tree stage's 0.4 ns would leave up to 0.6 ns of skew, the limit
@@ -81,7 +83,7 @@ $(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
 eco: $(DB_DIR)/eco.odb
 
 $(STAMPS)/eco: FORCE $(STAMPS)/route
-	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_detour.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
+	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_detour.tcl flow/eco_clock_drive.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
 	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH) $(ECO_SKEW_HOLD))
 
 $(DB_DIR)/eco.odb: $(STAMPS)/eco | $(DB_DIR)/route.odb

@@ -27,7 +27,7 @@ proc session {script log settings} {
     set text [read $channel]
     close $channel
     foreach line [split $text "\n"] {
-        if {[regexp {^(left:|DRC markers|nets to reroute|clock leaf|clock leaves|npc.2|sram|hold delay|pad round|\[ERROR)} $line]} {
+        if {[regexp {^(left:|DRC markers|nets to reroute|clock leaf|clock leaves|cfg round|npc.2|sram|hold delay|pad round|\[ERROR)} $line]} {
             puts "  $line"
         }
     }

@@ -98,6 +98,20 @@ proc guide_distances {guides x y} {
     return [list $boxes $distance]
 }
 
+# the centre of the guide whose distance from the driver is nearest to the
+# given one
+proc guide_point_at {boxes distance target} {
+    set point {}
+    set gap Inf
+    foreach box $boxes value $distance {
+        if {$value ne "Inf" && ($gap eq "Inf" || abs($value - $target) < $gap)} {
+            set gap [expr {abs($value - $target)}]
+            set point [box_center $box]
+        }
+    }
+    return $point
+}
+
 proc buffer_detours {round} {
     set block [ord::get_db_block]
     set nets [dict create]
@@ -169,14 +183,7 @@ proc buffer_detours {round} {
             continue
         }
         set half [expr {$farthest / 2}]
-        set point {}
-        set gap Inf
-        foreach box $boxes value $distance {
-            if {$value ne "Inf" && ($gap eq "Inf" || abs($value - $half) < $gap)} {
-                set gap [expr {abs($value - $half)}]
-                set point [box_center $box]
-            }
-        }
+        set point [guide_point_at $boxes $distance $half]
         set far [lmap entry $reach {
             if {[lindex $entry 1] < $half} continue
             sta_pin [lindex $entry 0]

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] schedule.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] eco_detour.tcl]
+source [file join [file dirname [info script]] eco_clock_drive.tcl]
 
 set round $::env(ECO_ROUND)
 eco_setup $::env(ECO_INPUT_ODB)
@@ -61,6 +62,8 @@ close $channel
 puts "shift-mode hold endpoints below 0.05 ns: [llength $shift_misses]"
 report_stage_timing eco_start_$round
 violations
+# slew violators on the extracted parasitics, for the clock drives
+set start_violators [slew_violators]
 
 # clock tree tuned again on the extracted parasitics
 # The tree stage padded and trimmed on placement estimates, and global
@@ -113,9 +116,42 @@ proc retune_clock_tree {report} {
         }
     }
     tune_branch $branches
+    retune_cfg
     read_sdc $::env(SDC_FILE)
     unset_case_analysis [get_ports scan_en]
     report_figures $report [find_branches]
+}
+
+# The tree stage brought the clk_cfg mean to the clk_core mean on placement
+# estimates; routing and the pad steps above take clk_core later while
+# clk_cfg stays (run 7: -0.291 ns after three rounds; run 9: -0.328 ns after
+# five, against the 0.3 ns limit of the clock check). The trim cell ahead of
+# the configuration tree's delay buffer takes the steps again, on the
+# extracted parasitics of the unchanged nets, as the tree stage's tune did.
+proc retune_cfg {} {
+    set delay {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_cfg_delay_* [$inst getName]]} {
+            lappend delay $inst
+        }
+    }
+    if {[llength $delay] != 1} {
+        error "cfg tune: [llength $delay] configuration delay buffers, expected one"
+    }
+    set trim [[net_driver [[[lindex $delay 0] findITerm A] getNet]] getInst]
+    if {[lsearch $::delay_ladder [[$trim getMaster] getName]] < 0} {
+        error "cfg tune: [$trim getName] ahead of the configuration delay buffer is no trim cell"
+    }
+    for {set step_round 1} {$step_round <= 6} {incr step_round} {
+        set reference [lindex [arrival_stats [unscheduled_registers clk_core {}]] 1]
+        set cfg [lindex [arrival_stats [unscheduled_registers clk_cfg {}]] 1]
+        puts [format "cfg round %d: clk_cfg mean %.3f against %.3f (%+.3f), trim %s %s" $step_round $cfg $reference \
+            [expr {$cfg - $reference}] [$trim getName] [[$trim getMaster] getName]]
+        lassign [trim $trim [expr {$cfg - $reference}] 0.1] trim changed
+        if {!$changed} {
+            break
+        }
+    }
 }
 
 # clock leaves with slow edges
@@ -442,6 +478,10 @@ foreach line $shift_misses {
 }
 puts "shift-mode delay cells: $shift_cells"
 
+# the long clock drives, after every timed repair of the round
+split_spine $round $start_violators
+scan_branch_on_clock_layers $round $start_violators
+
 # legalization of new and resized cells only, and of one cell of each
 # abutting pair that breaks npc.2, which gets a site of padding each side
 set npc_free {}
@@ -504,4 +544,5 @@ foreach net [$block getNets] {
 }
 puts "nets to reroute: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+clock_drive_guides
 write_db $::env(ECO_OUTPUT_ODB)

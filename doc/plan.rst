@@ -549,8 +549,24 @@ round steps up the pad ahead of its capture leaf while the leaf's
 registers keep 0.05 ns of hold and the paths they launch keep more slack
 than the miss; the repair that follows judges the wires it changes on
 placement estimates, which read the map read 0.4 ns too fast once (run 7
-record). Three rounds run by default, each kept as its own routed
-database.
+record). The clk_core spine, 1.8 mm from the core mux round the east end
+of u_avg1 to the root drivers, and the clk_scan branch to the
+configuration mux, 1.3 mm on met1 and met2 as a signal net, were the last
+pins over the slew limit (run 8 record). A clock pin still over the limit
+at the start of a round on the spine gets an inverter pair, one beside the
+spine buffer (resized to clkbuf_8) and one half-way along its route, which
+a pi-model what-if gave as delay-neutral where a half-way clkbuf_16 added
+about 0.19 ns; on the clk_scan branch it makes the net a clock net with a
+delay cell ahead of the mux, which keeps clk_scan at both muxes together.
+Incremental global routing does not hold a net it routes again to the
+clock layers, so the guides of these nets are moved from met1 and met2 to
+met3 and met4 before detailed routing (run 9 record). Last in the tree
+step, the trim ahead of the clk_cfg roots is stepped again until the
+clk_cfg mean lies within 0.1 ns of the clk_core mean, as after the tree,
+because the pads and the spine take clk_core later while clk_cfg stays
+(-0.328 ns after run 9's fifth round, against the clock check's 0.3 ns).
+Up to five rounds run by default, each kept as its own routed database,
+and the stage stops after the first round that leaves nothing.
 
 Scan and clock gating
 ---------------------

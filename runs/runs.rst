@@ -92,6 +92,17 @@ run 8     2001e5e  12    routed, GDS   +0.025   0        +0.018  n/a       0    
                          (sign-off,                      (shift,
                          OPEN: 5                         output)
                          slew pins)
+run 9a    91b64c8  12    post-route,   +0.031   n/a      +0.067  n/a       0     n/a
+          (before)       round 5 (on
+                         run 8; no
+                         guide move)
+run 9b    91b64c8  12    round 5       n/a      n/a      n/a     n/a       n/a   n/a
+          (before)       (DRT-0218,
+                         stopped)
+run 9c    91b64c8  12    round 5       +0.045   n/a      +0.095  n/a       0     n/a
+                         (0 slew; cfg
+                         balance
+                         FAIL)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -108,7 +119,9 @@ record of run 6 the post-route stage's rounds (6a and 6b on run 5's build
 folder, 6 in the release clone) and the release run, and the record of
 run 7 the stage without the trunks' non-default rule (7a stopped in its
 second round) and its sign-off, and the record of run 8 the fourth round
-on run 7's database, its sign-off and hand-off. The hold column of
+on run 7's database, its sign-off and hand-off, and the record of run 9
+the fifth round on run 8's database (no sign-off: its build folder was
+lost with its machine). The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

@@ -94,19 +94,19 @@ extracted a corner a session with the kit's corner rules.
 Open: the block is not signed off. Run 8 ends SIGNOFF OPEN on the slew
 limit at ss alone: five clock pins, the clk_core spine's driver (0.51 ns)
 and its three root drivers (0.55 ns), and the clk_scan input of the
-clk_cfg mux (0.53 ns). The spine runs from the core mux at the south edge
-round the east end of u_avg1 to the root drivers above it; a repeater in
-it would take every clk_core sink about 0.1 ns later (an estimate), past
-the 3.5 ns insertion limit (latest 3.438 ns), so it needs a shorter route
-or root drivers below the macro row, which means rebuilding the tree and
-routing again. The clk_scan branch to the clk_cfg mux runs 1.3 mm from
-its buffer; a repeater there changes the shift-mode balance of the two
-trees, which was not tried. The clk_cfg balance (-0.281 ns) is 19 ps
-inside its limit. Release 1.0 still carries run 5's database. CI took
-23.7 minutes on a clean clone of commit e4a3fd6 (all six checks passed),
-against an aim of 20. The
-schedule table is empty, so the scheduled skew that the requirements name
-is not used; that stays open for a decision.
+clk_cfg mux (0.53 ns). Run 9, a fifth post-route round on run 8's
+database with the clock drive steps of commit 91b64c8 (the spine split by
+an inverter pair, the clk_scan branch made a clock net on met3 and met4),
+left no slew or capacitance violator on the stage's own extraction, with
+setup +0.045 ns and hold +0.095 ns, but the clk_cfg mean 0.328 ns behind
+the clk_core mean, over the clock check's 0.3 ns (run 9 record). Its build
+folder was lost with its machine before a sign-off ran on it. The stage at
+commit 91b64c8 steps the clk_cfg trim again in each round; it has not yet
+run through a full post-route stage. Release 1.0 still carries run 5's
+database. CI took 23.7 minutes on a clean clone of commit e4a3fd6 (all six
+checks passed), against an aim of 20. The schedule table is empty, so the
+scheduled skew that the requirements name is not used; that stays open
+for a decision.
 
 ## Release 1.0
 

@@ -228,7 +228,9 @@ Findings
        extracts) the latest sink is at 3.452 ns and the skew 0.567 ns,
        both met, and after run 8's fourth round at 3.438 ns and
        0.567 ns; on the same rules run 5's database reads 3.406 ns and
-       0.751 ns (its 0.669 ns was read on the platform's nominal rules)
+       0.751 ns (its 0.669 ns was read on the platform's nominal rules);
+       on run 10's database, made by ``make signoff`` from a clean clone
+       and signed off, 3.497 ns and 0.572 ns
    * - R22
      - A gate copy driving 32 capture registers (about 87 fF) takes
        0.63 ns at ss. One trim ahead of both the macro pins and the gate
@@ -268,4 +270,6 @@ Findings
        repaired hold on extracted parasitics after each step; sign-off
        on the result passes hold in both modes at every corner, and the
        project's clock check reads 0.567 ns of skew (run 7 record).
-       Release 1.0 still carries run 5's pads
+       Release 1.0 still carries run 5's pads. Run 10's three rounds, from
+       the routing stage's database, pass hold in both modes at every
+       corner at sign-off (worst +0.060 ns, shift at ff)

@@ -7,7 +7,7 @@ ideal clocks before the tree. Overflow and DRC counts belong to routed
 runs. The figures of the sign-off rows of runs 3 and 5 are the sign-off
 command's on the extracted routed database, where the worst hold is in
 the shift mode (at ss in run 3, at ff in run 5), and their area is the
-cell and macro area at global route (in runs 7 and 8, after the
+cell and macro area at global route (in runs 7, 8 and 10, after the
 post-route stage's last round).
 
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
@@ -103,6 +103,12 @@ run 9c    91b64c8  12    round 5       +0.045   n/a      +0.095  n/a       0    
                          (0 slew; cfg
                          balance
                          FAIL)
+run 10    c2f5a4a  12    post-route,   +0.025   n/a      +0.101  n/a       0     n/a
+                         3 rounds
+                         (clean clone)
+run 10    eca15ba  12    routed, GDS   +0.025   0        +0.060  0         0     2,761,414
+                         (sign-off,                      (shift,
+                         PASS)                           ff)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -121,7 +127,8 @@ run 7 the stage without the trunks' non-default rule (7a stopped in its
 second round) and its sign-off, and the record of run 8 the fourth round
 on run 7's database, its sign-off and hand-off, and the record of run 9
 the fifth round on run 8's database (no sign-off: its build folder was
-lost with its machine). The hold column of
+lost with its machine). The record of run 10 gives ``make signoff``
+from a clean clone, the first SIGNOFF PASS. The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

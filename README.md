@@ -13,100 +13,76 @@ slave at 37.5 MHz reaches every register and table.
 
 ![routed layout](runs/layout_routed.png)
 
-The picture, made by `make layout-image-routed` in run 8, shows the
-post-route database of run 8 (commit 2001e5e) without fill: the seven
-macros, the cells of each unit in its own colour and the clock trunks.
-runs/clock_trees.png shows its clock trees.
+The picture, made by `make layout-image-routed` in run 10, shows the
+final database of run 10 (commit eca15ba) without fill: the seven macros,
+the cells of each unit in its own colour and the clock trunks.
+runs/clock_trees.png shows its clock trees, with the macro branches.
 
 ## Targets
 
-The block is not signed off: only SIGNOFF PASS from the machine's
-`signoff` command signs it off. Run 8's verdict is SIGNOFF OPEN, with one
-check open: five clock pins over the 0.5 ns slew limit at ss, on the
-clk_core spine and on the clk_scan input of the clk_cfg mux (listed in
-signoff/pending); the other 28 checks pass, DRC, LVS, timing in both modes
-at every corner and the clock checks among them. The measured column gives
-the sign-off command's figures in run 8 (`make signoff
-FINAL_INPUT=eco_route_4 SIGNOFF_FLAGS="--record -j 11"` at commit 2001e5e,
-in the build folder of run 5) and the project's own checks on the same
-database. Run 8's database is run 5's routed database after three
-post-route rounds made by `make eco` at commit 654e646 (run 7) and a
-fourth made with the stage of commit 29801c3 (`ECO_FIRST_ROUND=4`); the
-commits after 654e646 change only the post-route stage, this README,
-runs/, doc/ and the pending list. Timing rests on the SRAM model,
-which has a typical view only, and is an estimate. Release 1.0 (below)
-carries run 5's routed database and its figures, which the run 6 record
-gives.
+The block is signed off: `make signoff` in a clean clone gave SIGNOFF
+PASS with every project check passing (run 10). The flow ran end to end
+from an empty build folder at commit c2f5a4a (2 h 21 min); that first
+verdict failed only because signoff/pending still listed the slew row that
+the run had closed. With the row removed at commit eca15ba, which changes
+no input of any stage, `make signoff SIGNOFF_FLAGS="--record -j 11"` in the
+same clone reran the sign-off command and the project's checks (34
+minutes): SIGNOFF PASS, 29 checks passed, none open. The measured column
+gives that run's figures (sign-off command and the project's checks on the
+same database). Timing rests on the SRAM model, which has a typical view
+only, and is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 1000 fits per 1000 cycles | 1000 | bench workload |
 | Latency, samples to result | at most 20 cycles | 18 | bench workload |
-| Size | about 67,000 cells (corrected plan) | 69,082 cells in the synthesised netlist, 66,864 of them logic, at COEF_WIDTH 12 | run 8, 2001e5e |
-| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1925.76 um) | run 8, 2001e5e |
-| Setup at ss_100C_1v60, func | no violation | +0.025 ns (u_tables.table_address[0] to u_tables.tbl_rdata[11]) | run 8, 2001e5e |
-| Hold at ss, tt and ff_n40C_1v95 | no violation | met in both modes; worst +0.018 ns (shift, ff, output cfg_arready), +0.052 ns at registers in shift and +0.105 ns in func at ff | run 8, 2001e5e |
-| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.438 ns at the latest, mean 3.160 ns (extracted with the slow rules, no derates) | run 8, 2001e5e |
-| Skew, clk_core registers | at most 0.6 ns | 0.567 ns over 5,826 registers (same extraction) | run 8, 2001e5e |
-| Scheduled sinks | within 150 ps of the plan | no entries: no path needs an offset at the corrected derate | run 8, 2001e5e |
-| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.020 to +0.115 ns, 233 registers | run 8, 2001e5e |
-| clk_cfg against clk_core | within 0.3 ns | -0.281 ns | run 8, 2001e5e |
-| Clock slew at tt | at most 150 ps | 128.94 ps at the worst of 5,927 clock pins | run 8, 2001e5e |
-| Slew and capacitance | Liberty and SDC limits | 5 pins over 0.5 ns at ss, all on clock nets (worst 0.547 ns, the spine's root drivers; missed); tt, ff and capacitance met | run 8, 2001e5e |
-| Hold buffers | under 8% of cell area | 153 buffers, 1,526 um2, 0.22% | run 8, 2001e5e |
-| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | run 8, 2001e5e |
-| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | run 8, 2001e5e |
-| Routing | no open, no short, no DRC marker | 0 opens, 0 shorts, 0 markers in the sign-off router check | run 8, 2001e5e |
-| Scan | 8 chains, shift simulation | 8 chains of 740, one lockup latch; shift simulation of the final netlist passes (6,176 bits compared) | run 8, 2001e5e |
-| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | run 8, 2001e5e |
-| DRC, LVS, antenna | clean | clean (236 KLayout rules, 510,759 instances compared, no antenna violation) | run 8, 2001e5e |
-| RTL against netlist | proved equal | proved (rtl check passes) | run 8, 2001e5e |
+| Size | about 67,000 cells (corrected plan) | 69,082 cells in the synthesised netlist, 66,864 of them logic, at COEF_WIDTH 12 | run 10, eca15ba |
+| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1925.76 um) | run 10, eca15ba |
+| Setup at ss_100C_1v60, func | no violation | +0.025 ns (u_tables.slot_bank[16] to u_tables.tbl_rdata[11], the map read) | run 10, eca15ba |
+| Hold at ss, tt and ff_n40C_1v95 | no violation | met in both modes; worst +0.060 ns (shift, ff, beam_dump to u_input.dump), +0.101 ns in func at ff, outputs at least +0.163 ns | run 10, eca15ba |
+| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.497 ns at the latest, mean 3.213 ns (extracted with the slow rules, no derates) | run 10, eca15ba |
+| Skew, clk_core registers | at most 0.6 ns | 0.572 ns over 5,826 registers (same extraction) | run 10, eca15ba |
+| Scheduled sinks | within 150 ps of the plan | no entries: no path needs an offset at the corrected derate | run 10, eca15ba |
+| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.016 to +0.117 ns, 233 registers | run 10, eca15ba |
+| clk_cfg against clk_core | within 0.3 ns | +0.001 ns | run 10, eca15ba |
+| Clock slew at tt | at most 150 ps | 127.42 ps at the worst of 5,927 clock pins | run 10, eca15ba |
+| Slew and capacitance | Liberty and SDC limits | no pin over at any corner in either mode; worst slew 0.462 ns at ss (limit 0.5), SRAM outputs at most 21.74 fF (limit 27.56) | run 10, eca15ba |
+| Hold buffers | under 8% of cell area | 152 buffers, 1,516 um2, 0.22% | run 10, eca15ba |
+| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | run 10, eca15ba |
+| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | run 10, eca15ba |
+| Routing | no open, no short, no DRC marker | 0 of 88,333 nets open, 0 shorts, 0 markers in the sign-off router check | run 10, eca15ba |
+| Scan | 8 chains, shift simulation | 8 chains of 740, one lockup latch; shift simulation of the final netlist passes (6,176 bits compared) | run 10, eca15ba |
+| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | run 10, eca15ba |
+| DRC, LVS, antenna | clean | clean (236 KLayout rules, 510,747 instances compared, no antenna violation) | run 10, eca15ba |
+| RTL against netlist | proved equal | proved (rtl check passes) | run 10, eca15ba |
 
 ## Closed and open
 
-Closed: the clock tree's groups no longer mix sinks among the macro rows
-with sinks above them; the cfg tree has root drivers and long trunks have
-repeaters; the routing stage keeps the tree's cells in place while it
-legalizes its repairs; the port registers are within 0.5 ns of the mean;
-the sign-off command's rtl check proves the routed netlist against the
-RTL; the hand-off views are written per mode and corner and read back
-against the database (`make handoff-check`, each comparison seen failing
-on a damaged view by `make handoff-check-bad`); `make signoff` and `make
-handoff` ran from a clean checkout (release 1.0, below).
+Closed: every miss of the first full pass. The clock tree's groups no
+longer mix sinks among the macro rows with sinks above them; the cfg tree
+has root drivers and long trunks have repeaters; the routing stage keeps
+the tree's cells in place while it legalizes its repairs; the port
+registers are within 0.5 ns of the mean; the sign-off command's rtl check
+proves the routed netlist against the RTL; the hand-off views are written
+per mode and corner and read back against the database (`make
+handoff-check`, each comparison seen failing on a damaged view by `make
+handoff-check-bad`).
 
-The post-route stage (`make eco`) now closes timing, capacitance, clock
-slew at tt, the npc.2 marker and the skew on run 5's routed database: run
-7's three rounds took setup from -0.173 to +0.021 ns, shift hold at ff
-from -0.036 ns to met, the slew violators at ss from 793 to 38, the SRAM
-output capacitance violators from 2 to none, the clock pins over 150 ps at
-tt from 2 to none and the skew from 0.751 to 0.567 ns (both read on the
-slow rules), with 0 opens and clean DRC and LVS (run 7 record). A fourth
-round with repeaters on the macro branches' clock roots and buffers behind
-slow drivers took the slew violators to 5 (run 8 record). The cause of
-run 6's open clk_cfg trunks was found (the stage's router rewrote the
-non-default-rule trunks and left them open in the database it wrote,
-while its own check passed them) and removed: the stage now routes those
-trunks again on the default rule. Run 8's database is handed off (`make
-handoff`, then `make handoff-check` passes and `make handoff-check-bad`
-fails every comparison on the damaged views), with the hand-off SPEF now
-extracted a corner a session with the kit's corner rules.
+The post-route stage (`make eco`) closes timing, slew, capacitance, clock
+slew at tt, the npc.2 marker, the skew and the clk_cfg balance on the
+routed database in three rounds (run 10 record): from 793 slew and 2
+capacitance violators and setup at -0.173 ns to none and +0.025 ns. The
+last clock pins over the slew limit, the clk_core spine round the east
+end of u_avg1 and the clk_scan branch to the clk_cfg mux, are split by an
+inverter pair and moved to a clock net on met3 and met4 (run 9 record),
+and the clk_cfg trim is stepped again on extracted parasitics, which took
+the clk_cfg balance from -0.328 ns (run 9) to +0.001 ns.
 
-Open: the block is not signed off. Run 8 ends SIGNOFF OPEN on the slew
-limit at ss alone: five clock pins, the clk_core spine's driver (0.51 ns)
-and its three root drivers (0.55 ns), and the clk_scan input of the
-clk_cfg mux (0.53 ns). Run 9, a fifth post-route round on run 8's
-database with the clock drive steps of commit 91b64c8 (the spine split by
-an inverter pair, the clk_scan branch made a clock net on met3 and met4),
-left no slew or capacitance violator on the stage's own extraction, with
-setup +0.045 ns and hold +0.095 ns, but the clk_cfg mean 0.328 ns behind
-the clk_core mean, over the clock check's 0.3 ns (run 9 record). Its build
-folder was lost with its machine before a sign-off ran on it. The stage at
-commit 91b64c8 steps the clk_cfg trim again in each round; it has not yet
-run through a full post-route stage. Release 1.0 still carries run 5's
-database. CI took 23.7 minutes on a clean clone of commit e4a3fd6 (all six
-checks passed), against an aim of 20. The schedule table is empty, so the
-scheduled skew that the requirements name is not used; that stays open
-for a decision.
+Open: the schedule table is empty, so the scheduled skew on SRAM and loop
+paths that the requirements name is not used (signoff/pending); that stays
+open for a decision. The latest clk_core sink is 3 ps inside the 3.5 ns
+insertion limit. Release 1.0 carries run 5's database, which is not
+signed off.
 
 ## Release 1.0
 
@@ -124,8 +100,8 @@ database with `make handoff`: GDS, LEF abstract, netlists with and without
 supply pins, SPEF, Liberty models and constraints per mode at
 ss_100C_1v60 and ff_n40C_1v95 (build outputs, not kept in the
 repository). It is not signed off: the verdict is SIGNOFF OPEN, with the
-misses listed above and in signoff/pending, and the routed database is
-run 5's, without the post-route repair. The release run's figures are in
+misses that the run 6 record lists, and the routed database is run 5's,
+without the post-route repair. The release run's figures are in
 the run 6 record and equal run 5's.
 
 ## Known weaknesses
@@ -157,14 +133,13 @@ the run 6 record and equal run 5's.
   estimates. On the map read it read +0.18 ns where the routed, extracted
   path had -0.218 ns (run 7a); the next round mends such a path on its
   extraction, so the stage needs its rounds.
-- The clk_cfg balance is 19 ps inside its 0.3 ns limit after run 8's
-  rounds (-0.281 ns; -0.295 ns after run 7's), and nothing in the stage
-  steers it.
-- Run 8's database comes from rounds made by two versions of the
-  post-route stage (rounds 1 to 3 at commit 654e646, round 4 at
-  29801c3). `make eco` at the current commit runs every round with the
-  later stage and has not been run, so it would not give the same
-  database.
+- The latest clk_core sink is 3 ps inside the 3.5 ns insertion limit
+  (run 10). The spine split takes the latest leaf group about 0.09 ns
+  later, where a pi-model what-if gave no change; a larger spine buffer
+  than clkbuf_8 was not tried.
+- The clk_cfg trim's ladder steps are not monotonic on its net (run 10:
+  clkbuf_2 at -0.113 ns, clkbuf_1 at -0.125 ns); it settles within 0.1 ns
+  or one step past it.
 - In each post-route round the pad balance step steps the pad ahead of
   the map read's capture registers down towards the window and the setup
   skew step steps it up again (clock_balance_610, run 7 record): the two
@@ -188,7 +163,7 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state check beside the flow to global placement, then `signoff run --early` and the floorplan check on the globally placed database; each check writes its verdict to build/ci |
-| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `stitch`, `cts`, `route`, `eco`, `final` | one stage each, redone when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds (ECO_ROUNDS, three by default, each kept as build/flow/db/eco_route_N.odb; ECO_FIRST_ROUND restarts at a later round when the stage is run as `make openroad-script SCRIPT=flow/eco.tcl`), and `final` writes the database, netlist and GDS in build/flow/final (`FINAL_INPUT=route` takes the routed database without the repair, as release 1.0 was built; `FINAL_INPUT=eco_route_4` a round's database, as run 8 was) |
+| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `stitch`, `cts`, `route`, `eco`, `final` | one stage each, redone when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds (ECO_ROUNDS, five by default, stopping after the first round that leaves nothing, each kept as build/flow/db/eco_route_N.odb; ECO_FIRST_ROUND restarts at a later round when the stage is run as `make openroad-script SCRIPT=flow/eco.tcl`), and `final` writes the database, netlist and GDS in build/flow/final (`FINAL_INPUT=route` takes the routed database without the repair, as release 1.0 was built; `FINAL_INPUT=eco_route_4` a round's database, as run 8 was; by default the stage's last round, as run 10 was) |
 | `make signoff` | builds to GDS, runs `signoff run signoff/bpd.toml`, then every own check below, each whatever the others gave |
 | `make check-clock-tree`, `check-clock-route` | insertion, skew, clk_cfg balance, schedule, capture windows and hold-buffer area after the tree and on the routed database; writes the schedule table |
 | `make check-floorplan` | holds a database (CHECK_DB) and the flow settings to the floorplan and scan targets, the north pin order among them |
@@ -203,13 +178,9 @@ pytest. `build/` may be a link to a folder outside the checkout.
 
 `bash .ci/run` installs pytest, runs `make ci` and prints a closing count
 from the verdicts that the checks wrote, a missing verdict counting as a
-failure. On a clean clone of commit e4a3fd6 it passed all six checks in
-23.7 minutes (1,422 s), against the aim of 20: the flow to global
-placement took 1,228 s, most of it in the single-threaded timing-driven
-repair, and the early sign-off 191 s after it (27.2 minutes at f3648c4
-with a post-route round running beside it, 28.2 at aa4902e). The commits
-after e4a3fd6 change only this README, doc/plan.rst and the text of a
-pending row.
+failure. On a clean clone of commit eca15ba, with an empty HOME, it passed
+all six checks in 14.6 minutes (875 s), with the sign-off command of run
+10 running beside it.
 
 The design has one flat level, so flat timing across a hierarchy does not
 apply.

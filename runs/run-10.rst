@@ -147,3 +147,11 @@ What is thin
 - The clk_cfg trim's first step set a new delay cell ahead of the trim,
   whose ladder steps were not monotonic on this net (clkbuf_2 at -0.113 ns,
   clkbuf_1 at -0.125 ns), and it settled at +0.060 ns.
+
+Hand-off
+--------
+
+In the same clone after the sign-off: ``make handoff`` and then ``make
+handoff-check``, which passed every read-back comparison (abstract,
+netlist equivalence, Liberty arcs, the constraints of each mode and
+corner). ``make handoff-check-bad`` was not run on this database.

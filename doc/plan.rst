@@ -405,43 +405,131 @@ the leaf buffer. The mean unscheduled insertion is therefore planned at
 3.0 ns or less and late offsets at +0.3 ns at most. Skew among unscheduled
 clk_core registers must stay within 0.6 ns.
 
-Each macro's offset is planned from its own read and address paths at the
-2.30 late derate. These paths were timed at ss on the routed database of
-the first full pass (run 3 in the run records) with its extracted
-parasitics:
+The schedule holds every offset that timing needs or that a flow step sets
+on purpose, each planned from its own paths. Every SRAM port and loop path
+was timed for it on the routed database of run 10 (in the run records)
+with its extracted parasitics: setup at ss_100C_1v60 with the 2.30 late
+derate on the macro arcs, and hold at ff_n40C_1v95, in the functional mode
+and, for the scan inputs of the capture registers, in the shift mode
+(``make schedule-paths``). Worst slacks in ns, setup at ss over hold at ff:
 
-=================================== ============== =========================
-Paths                               Slack (ns)     Note
-=================================== ============== =========================
-capture registers onward            4.74 to 7.93   with that run's offsets
-                                                   of -0.6 to -1.1 ns, so at
-                                                   least 3.7 ns without any
-logic band to the macro inputs      4.11 to 7.15
-macro to capture register (read)    1.04 to 4.87   not changed by an offset
-                                                   on both ends
-=================================== ============== =========================
+============== ============== =============== ================= ============== ==========
+Port           Into macro     Read            Capture onward    Shift hold     Row
+                                                                into capture
+============== ============== =============== ================= ============== ==========
+u_avg0 port 0  9.231 / 0.302  dout0 unused    \-                \-             none
+u_avg0 port 1  7.226 / 0.479  4.314 / 6.817   7.273 / 0.982     0.231          none
+u_avg1 port 0  10.099 / 0.219 dout0 unused    \-                \-             none
+u_avg1 port 1  7.457 / 0.691  2.756 / 6.853   7.263 / 0.880     0.178          none
+u_base port 0  7.508 / 0.320  4.643 / 6.808   8.601 / 0.569     0.101          none
+u_base port 1  9.865 / 0.246  4.529 / 6.849   4.061 / 0.124     0.106          none
+u_hist0 port 0 8.338 / 0.665  dout0 unused    \-                \-             none
+u_hist0 port 1 6.104 / 0.399  4.500 / 6.849   4.440 / 0.635     0.252          none
+u_hist1 port 0 8.950 / 0.424  dout0 unused    \-                \-             none
+u_hist1 port 1 7.944 / 0.394  4.214 / 6.843   8.957 / 0.441     0.049          none
+u_hist2 port 0 7.677 / 0.610  dout0 unused    \-                \-             none
+u_hist2 port 1 5.891 / 0.792  4.513 / 6.843   8.973 / 0.476     0.042          none
+u_hist3 port 0 7.214 / 0.893  dout0 unused    \-                \-             none
+u_hist3 port 1 4.883 / 0.772  4.496 / 6.853   8.738 / 0.661     0.101          none
+============== ============== =============== ================= ============== ==========
 
-The register-to-register paths of the calibration accumulators and of the
-averaging write-back were not near critical either. The only clk_core
-setup miss of that run was the read of the 512-bit map into tbl_rdata
-(-0.17 ns), whose launch clock came 0.9 ns after its capture clock.
+No port needs an offset. An early branch would keep about half its ss
+offset at ff and spend hold on the paths that its capture registers
+launch, which hold some of the block's tightest hold paths (0.124 ns from
+the u_base port 1 registers, 0.042 ns of shift hold into the u_hist2
+ones), for no setup gain. Every port therefore stays out of the table and
+its branch is trimmed to the mean. A port that needs an offset later gets
+two rows, one for its clock pin and one for its read-capture gate, each
+with its own planned offset, and capture minus macro is still checked per
+port against -0.2 and +0.3 ns with the planned difference at least 0.1 ns
+inside those ends. No offset is planned earlier than the untrimmed
+arrival of its leaf or branch less the mean plus 0.15 ns, which leaves
+the trim room on both sides of the plan.
 
-A row that timing does not need leaves the schedule, because every early
-clock costs hold on the paths that its capture registers launch. No sink
-is therefore offset. The schedule table (``constraints/bpd_schedule.csv``)
-and its check are kept, and the table has no rows. This departs from the
-scheduled skew first intended on the SRAM and loop paths, because the
-corrected timing shows no path that needs it. The mechanism stays in
-place for a row that later timing needs, and such an offset is never
-planned earlier than its branch's untrimmed arrival less the mean plus
-0.15 ns.
+The averaging banks read, add and write back a word each cycle. Their
+loops were timed in three parts:
+
+====== ================================== ======================== ======================
+Loop   Read half (dout1 to average_word)  Average to update words  Write-back into port 0
+====== ================================== ======================== ======================
+u_avg0 2.405 / 6.932                      1.334 / 0.619            9.231 / 0.302
+u_avg1 1.490 / 6.939                      1.334 / 0.619            10.099 / 0.219
+====== ================================== ======================== ======================
+
+Both halves have margin, so neither loop carries an offset. The
+calibration accumulators are one-register loops (2.873 / 0.342), which no
+offset can help. Their operand registers, u_correct.s5_c among 101, reach
+them with 0.540 ns.
+
+Three groups had less than 0.4 ns of setup slack at ss, the size of the
+setup uncertainty. Each was judged from the paths on both sides of its
+sinks: an early launch costs setup into the launch registers and hold on
+what they launch, and a late capture costs setup on what the capture
+registers launch and hold on what they capture, their scan inputs among
+them. Arrivals are offsets from the mean clk_core arrival (3.213 ns) on
+the same database:
+
+================ ====== ================================ ================================== ===================================
+Group            Setup  Launch registers                 Capture registers                  Decision
+================ ====== ================================ ================================== ===================================
+map read         0.025  u_tables.slot_bank[16] and       u_tables.tbl_rdata, 32 registers   row: capture gate
+                        u_tables.g_slot[16], 12          behind u_tables.u_gate_table at    u_tables.u_gate_table planned
+                        registers at -0.292 to +0.068,   -0.029 to +0.155, from them 8.425, at +0.08 ns
+                        into them 11.277, hold from      hold into them 0.441 (shift 0.144)
+                        them 0.209
+calibration dump 0.391  u_correct.s5_c, 64 registers at  u_calib_acc.dump_stats, 480        none
+                        -0.220 to +0.154, into them      registers at -0.190 to +0.270,
+                        2.360, hold from them 0.173      from them 3.514, hold into them
+                                                         0.249 (shift 0.135)
+s2_e from bucket 0.352  u_input.bucket, 9 registers at   u_correct.s2_e, 52 registers at    open (see below)
+                        -0.107 to -0.010, into them      -0.023 to +0.234, from them 5.126,
+                        7.828, hold from them 0.328      hold into them 0.362 (shift 0.166)
+================ ====== ================================ ================================== ===================================
+
+The map read is the worst setup path of the block, and the setup step of
+the post-route stage used to pad its capture leaves by hand, up to
++0.155 ns (3.368 ns) in run 10. Its launch registers hang unpadded from
+the tree at the tree stage (-0.12 to -0.20 ns there), so no early offset
+can be built on them under the rule above. Its capture gate is therefore
+planned late, as far as the 3.35 ns ceiling on a scheduled sink allows
+with the trim's tolerance: +0.08 ns, about 3.29 ns at the routed mean.
+The paths that tbl_rdata launches keep 8.4 ns, and its hold paths keep
+0.144 ns or more before the late offset, which the hold repair restores
+to its margin where needed.
+
+The calibration dump cannot be helped. Its launch registers hang from
+the tree without a pad to remove, and the 106 copies of the dump gate hang
+without pads up to +0.270 ns, so a late row would hold its latest sinks
+neither within 150 ps of a plan under the ceiling nor under 3.35 ns. The
+group keeps 0.391 ns after the full setup uncertainty.
+
+s2_e from the bucket register can be helped from the launch side: the
+bucket registers share leaves whose pads sit three to five ladder steps
+above the fastest, so on a leaf of their own they can come about 0.1 ns
+earlier, and the paths into and out of them can spare it (7.828 ns of
+setup into them, 0.328 ns of hold from them at ff). A trial of nine
+register rows at -0.10 ns held every bucket register within 150 ps after
+the tree (-0.112 to -0.175 ns). Release 1.1 does not carry these rows,
+because they were not taken through routing before the release run, and
+the group stays open with 0.352 ns after the full setup uncertainty.
+
+The schedule table (``constraints/bpd_schedule.csv``) holds the one row
+with its reason. The tree stage gives each scheduled register row a leaf
+of its own and steps a pad ahead of each scheduled leaf driver until its
+registers sit at the plan. The post-route stage steps the same pads on
+the extracted parasitics in each round. The balance steps go on padding
+the unscheduled leaves into their window and never move a scheduled
+sink, and no step moves a clock for setup: a setup miss behind an
+unscheduled leaf is left to the repair, and a clock offset for it needs
+a row first.
 
 A read-capture register is clocked between 0.2 ns before and 0.3 ns after
 its macro, because the macro model drives dout to X 1 ns after the next
 rising edge and the Liberty view has no arc that shows it. No port
-register, clock gate or clk_cfg register carries an offset. Offsets are
-planned and checked at the slow corner against the mean unscheduled
-arrival, and fast-corner values are reported beside them.
+register or clk_cfg register carries an offset. Offsets are planned and
+checked at the slow corner against the mean unscheduled arrival, every
+scheduled sink within 150 ps of its plan and at 3.35 ns or less, and the
+fast-corner values are reported beside them.
 
 Clock trees
 -----------

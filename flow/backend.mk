@@ -33,11 +33,6 @@ export ECO_DETOUR_LENGTH ?= 400
 # 150 ps at tt, and run 5 read 0.275 ns at ss on a clock pin at 161 ps at tt
 # (1.71 times), so 0.24 ns stands for about 140 ps at tt
 export ECO_CLOCK_SLEW ?= 0.24
-# hold slack (ns) that each register on a leaf keeps when the post-route
-# stage steps the leaf's pad up for a setup miss; the hold repair that
-# follows brings what lies under HOLD_MARGIN up to it (run 7: the scan
-# inputs of the map read's capture registers bound the first step at 0.149)
-export ECO_SKEW_HOLD ?= 0.05
 # the cell library's shapes, for the abutments that break npc.2
 export NPC_SCRIPT := $(CURDIR)/scripts/npc_pairs.py
 export NPC_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -84,7 +79,7 @@ eco: $(DB_DIR)/eco.odb
 
 $(STAMPS)/eco: FORCE $(STAMPS)/route
 	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_detour.tcl flow/eco_clock_drive.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
-	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH) $(ECO_SKEW_HOLD))
+	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH))
 
 $(DB_DIR)/eco.odb: $(STAMPS)/eco | $(DB_DIR)/route.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
@@ -114,6 +109,26 @@ scan-sim:
 
 # clock checks after the tree and on the routed database
 .PHONY: check-clock-tree check-clock-route
-check-clock-tree: $(DB_DIR)/cts.odb
+check-clock-tree: $(DB_DIR)/cts.odb $(REPORT_DIR)/offsets_tree_ff_n40C_1v95.csv
 	@mkdir -p $(LOGS)
 	CLOCK_DB=$< CLOCK_STAGE=cts CLOCK_SPEF= $(OPENROAD) -threads 4 scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_cts.log
+	$(call fast_offsets,$(REPORT_DIR)/offsets_tree_ff_n40C_1v95.csv)
+
+# the scheduled rows at ff, beside the check at ss
+define fast_offsets
+@awk -F, '$$1 == "reference" { printf "ff_n40C_1v95: clk_core mean %s ns\n", $$5 } \
+	    $$1 == "scheduled" { printf "ff_n40C_1v95: %s planned %+.3f, offset %+.3f (%+.3f to %+.3f)\n", $$2, $$(NF-3), $$(NF-2), $$(NF-1), $$NF }' $(1)
+endef
+
+# the schedule check on a damaged copy of the table, with every planned
+# offset moved by 0.2 ns: passes only when the check fails on the schedule
+BAD_SCHEDULE := $(FLOW_BUILD)/bad_schedule.csv
+.PHONY: check-clock-bad
+check-clock-bad: $(DB_DIR)/cts.odb
+	@mkdir -p $(LOGS)
+	awk -F, -v OFS=, 'NR == 1 { print; next } NF { $$2 = sprintf("%+.3f", $$2 + 0.2) } { print }' $(SCHEDULE_FILE) > $(BAD_SCHEDULE)
+	@test $$(awk 'END { print NR }' $(BAD_SCHEDULE)) -gt 1 || { echo "no schedule rows to damage"; exit 1; }
+	SCHEDULE_FILE=$(BAD_SCHEDULE) CLOCK_DB=$< CLOCK_STAGE=bad CLOCK_SPEF= $(OPENROAD) -threads 4 scripts/check_clock.tcl \
+	    > $(LOGS)/check_clock_bad.log 2>&1 && { echo "the check passed a damaged schedule"; exit 1; } || true
+	@grep '^FAIL schedule' $(LOGS)/check_clock_bad.log || { echo "the check did not fail on the schedule"; tail -n 20 $(LOGS)/check_clock_bad.log; exit 1; }
+	@echo "check-clock-bad: the damaged schedule fails the check"

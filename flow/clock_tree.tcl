@@ -7,6 +7,7 @@ set leaf_sinks $::env(CTS_LEAF_SINKS)
 set net_load_ff $::env(CTS_NET_LOAD)
 set leaf_load_ff $::env(CTS_LEAF_LOAD)
 set clock_count 0
+set own_leaf_rows [dict create]
 
 # slowest last
 set delay_ladder {
@@ -200,16 +201,23 @@ proc build_gate_leaves {gate prefix} {
 proc build_leaves {root_net prefix} {
     set top {}
     set ungated {}
+    set own [dict create]
     foreach iterm [input_iterms $root_net] {
         set inst [$iterm getInst]
         if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             lappend top {*}[build_gate_leaves $inst $prefix]
+        } elseif {[dict exists $::own_leaf_rows [$inst getName]]} {
+            dict lappend own [dict get $::own_leaf_rows [$inst getName]] $iterm
         } else {
             lappend ungated $iterm
         }
     }
     foreach group [leaf_groups $ungated $::leaf_sinks] {
         set leaf [drive $::clock_cell ${prefix}_leaf $group]
+        lappend top [$leaf findITerm A]
+    }
+    dict for {row iterms} $own {
+        set leaf [drive $::clock_cell_leg ${prefix}_scheduled $iterms]
         lappend top [$leaf findITerm A]
     }
     foreach iterm $top {
@@ -437,7 +445,8 @@ proc unscheduled_registers {domain skip} {
     }
     return [lmap pin [all_registers -clock $domain -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        if {[info exists skipped([[$iterm getInst] getName])] || [[[$iterm getInst] getMaster] isBlock]} continue
+        if {[info exists skipped([[$iterm getInst] getName])] || [[[$iterm getInst] getMaster] isBlock]
+            || [is_scheduled $iterm]} continue
         set iterm
     }]
 }
@@ -680,6 +689,61 @@ proc balance_leaves {early} {
         }
     }
     puts "balance: [array size padded] leaf drivers padded"
+}
+
+# A scheduled leaf driver that comes before its planned offset from the
+# mean of the unscheduled registers gets a pad of its own, stepped until
+# its registers sit at the plan. Without a pad, or with its pad at the fast
+# end of the ladder, a leaf can come no earlier, which the clock check then
+# shows.
+proc tune_schedule {schedule} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set pads [existing_pads]
+    for {set round 1} {$round <= 12} {incr round} {
+        estimate_clock_parasitics
+        set reference [lindex [arrival_stats [unscheduled_registers clk_core {}]] 1]
+        set changed 0
+        set worst 0.0
+        foreach entry $schedule {
+            lassign $entry name planned reason sinks
+            set by_driver [dict create]
+            foreach iterm $sinks {
+                dict lappend by_driver [[net_driver [$iterm getNet]] getInst] [sta_arrival $iterm]
+            }
+            dict for {driver values} $by_driver {
+                set error [expr {[mean $values] - $reference - $planned}]
+                set worst [expr {max($worst, abs($error))}]
+                set driver_name [$driver getName]
+                if {![dict exists $pads $driver_name]} {
+                    if {$error < -0.04} {
+                        set pin [expr {[$driver findITerm CLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+                        dict set pads $driver_name [delay_pin $pin balance]
+                        incr changed
+                    }
+                    continue
+                }
+                lassign [trim [dict get $pads $driver_name] $error 0.04] pad step
+                dict set pads $driver_name $pad
+                incr changed $step
+            }
+        }
+        puts [format "schedule round %d: mean %.3f, worst error %.3f, %d steps" $round $reference $worst $changed]
+        if {!$changed} {
+            break
+        }
+    }
+}
+
+# leaf drivers of the scheduled sinks
+proc scheduled_drivers {schedule} {
+    set drivers [dict create]
+    foreach entry $schedule {
+        foreach iterm [lindex $entry 3] {
+            dict set drivers [[[net_driver [$iterm getNet]] getInst] getName] [lindex $entry 0]
+        }
+    }
+    return $drivers
 }
 
 proc arrival_stats {iterms} {

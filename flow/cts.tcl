@@ -48,6 +48,21 @@ foreach gate $capture_gates {
     [$gate findITerm CLK] disconnect
 }
 
+# registers of the schedule's register rows, which get leaves of their own
+set schedule_entries [read_schedule $::env(SCHEDULE_FILE)]
+set own_leaf_rows [dict create]
+foreach entry $schedule_entries {
+    set sink [lindex $entry 0]
+    set pin_name [lindex [split $sink /] end]
+    set inst [find_instance [string range $sink 0 end-[expr {[string length $pin_name] + 1}]]]
+    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
+        error "schedule row $sink: the tree stage builds no offset for a macro pin"
+    }
+    if {$pin_name eq "CLK"} {
+        dict set own_leaf_rows [$inst getName] $sink
+    }
+}
+
 # leaves
 # Clock gates are copied until no copy drives more than CTS_GATE_SINKS
 # registers, and registers without an enable get leaf buffers of
@@ -82,7 +97,12 @@ set branch_registers {}
 foreach branch $branches {
     lappend branch_registers {*}[lindex $branch 3]
 }
+set schedule [schedule_sinks $schedule_entries]
+note_scheduled $schedule
 balance_leaves $branch_registers
+if {[llength $schedule]} {
+    tune_schedule $schedule
+}
 tune_branch $branches
 tune_cfg $cfg_delay
 tune_scan $core_mux $cfg_mux

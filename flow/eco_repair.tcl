@@ -11,6 +11,8 @@ set round $::env(ECO_ROUND)
 eco_setup $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
+set schedule [schedule_sinks [read_schedule $::env(SCHEDULE_FILE)]]
+note_scheduled $schedule
 
 # clock nets renamed as in the final stage
 # A SPEF names internal nodes net:index, which reads as a pin of the clock
@@ -114,6 +116,9 @@ proc retune_clock_tree {report} {
         if {!$steps} {
             break
         }
+    }
+    if {[llength $::schedule]} {
+        tune_schedule $::schedule
     }
     tune_branch $branches
     retune_cfg
@@ -304,88 +309,31 @@ foreach macro [sram_instances] {
 }
 puts "sram outputs buffered: $sram_buffers"
 
-# setup misses by a later capture clock
-# An endpoint that misses setup on the extracted parasitics at the start of
-# the round, behind a clock gate or leaf driver with a pad, gets that pad
-# stepped up while the hold slack of every register on that leaf stays above
-# ECO_SKEW_HOLD and the setup slack of every path they launch stays above
-# the endpoint's. Only a pad's master changes, so the extracted parasitics
-# stay valid. The timing repair that follows judges the wires it changes on
-# placement estimates, which drew the map read's detours straight and read
-# +0.18 ns where the routed, extracted path had -0.218 ns (run 7, round 1).
+# setup misses and the clock
+# No step moves a clock for setup unless the schedule plans it: a scheduled
+# leaf has been brought to its planned offset above, and a miss behind any
+# other leaf is left to the repair and named here, since moving its clock
+# needs a row in the schedule first.
 proc setup_skew {} {
-    set pads [existing_pads]
-    set misses {}
+    set drivers [scheduled_drivers $::schedule]
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-        lappend misses [get_full_name [get_property $path endpoint]]
-    }
-    set stepped 0
-    set leaves {}
-    foreach name $misses {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+        set clock_pin [[$iterm getInst] findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            puts [format "setup miss: %s at %.3f ns, no clock pin" $name $slack]
             continue
         }
-        set iterm [sta::sta_to_db_pin $pin]
-        set clock_pin ""
-        foreach candidate [[$iterm getInst] getITerms] {
-            if {[[$candidate getMTerm] getName] eq "CLK"} {
-                set clock_pin $candidate
-            }
-        }
-        if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
-            puts "setup skew: no clock pin at $name"
-            continue
-        }
-        set leaf [[net_driver [$clock_pin getNet]] getInst]
-        if {![dict exists $pads [$leaf getName]] || [$leaf getName] in $leaves} {
-            puts "setup skew: no pad ahead of [$leaf getName] for $name"
-            continue
-        }
-        lappend leaves [$leaf getName]
-        set pad [dict get $pads [$leaf getName]]
-        set sinks [lmap sink [input_iterms [[$leaf findITerm [expr {[$leaf findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]] {
-            sta_pin $sink
-        }]
-        set data {}
-        set outputs {}
-        foreach sink $sinks {
-            set inst [[sta::sta_to_db_pin $sink] getInst]
-            foreach other [$inst getITerms] {
-                if {[$other getNet] eq "NULL" || [[$other getMTerm] getName] eq "CLK"} {
-                    continue
-                }
-                set sta_other [sta_pin $other]
-                if {[$other isOutputSignal]} {
-                    lappend outputs $sta_other
-                } elseif {[[$other getNet] getSigType] eq "SIGNAL"} {
-                    lappend data $sta_other
-                }
-            }
-        }
-        for {set step 1} {$step <= 4} {incr step} {
-            set before [get_property $pin slack_max]
-            if {$before >= 0} {
-                break
-            }
-            if {![step_delay $pad 1]} {
-                break
-            }
-            set hold [tcl::mathfunc::min 1e9 {*}[lmap p $data {get_property $p slack_min}]]
-            set launch [tcl::mathfunc::min 1e9 {*}[lmap p $outputs {get_property $p slack_max}]]
-            set after [get_property $pin slack_max]
-            if {$hold < $::env(ECO_SKEW_HOLD) || $launch < $after || $after <= $before} {
-                step_delay $pad -1
-                puts [format "setup skew: %s stays, %s at %.3f ns (hold %.3f, launch %.3f)" \
-                    [$pad getName] $name $before $hold $launch]
-                break
-            }
-            incr stepped
-            puts [format "setup skew: %s up to %s, %s from %.3f to %.3f ns (hold %.3f, launch %.3f)" \
-                [$pad getName] [[$pad getMaster] getName] $name $before $after $hold $launch]
+        set leaf [[[net_driver [$clock_pin getNet]] getInst] getName]
+        if {[dict exists $drivers $leaf]} {
+            puts [format "setup miss: %s at %.3f ns, capture leaf %s held at its plan (%s)" $name $slack $leaf \
+                [dict get $drivers $leaf]]
+        } else {
+            puts [format "setup miss: %s at %.3f ns, capture leaf %s has no schedule row, left to the repair" \
+                $name $slack $leaf]
         }
     }
-    puts "setup skew steps: $stepped"
 }
 setup_skew
 

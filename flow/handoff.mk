@@ -58,10 +58,11 @@ $(HANDOFF_DIR)/pins.rst: $(HANDOFF_DB) scripts/pin_table.tcl flow/common.tcl
 	$(OPENROAD) -threads 4 scripts/pin_table.tcl 2>&1 | tee $(LOGS)/handoff_pins.log
 
 # clock checks on the routed database, with its extracted parasitics
-check-clock-route: $(HANDOFF_DB) $(HANDOFF)_ss_100C_1v60.spef
+check-clock-route: $(HANDOFF_DB) $(HANDOFF)_ss_100C_1v60.spef $(REPORT_DIR)/offsets_route_ff_n40C_1v95.csv
 	@mkdir -p $(LOGS)
 	CLOCK_DB=$< CLOCK_STAGE=route CLOCK_SPEF=$(HANDOFF)_ss_100C_1v60.spef $(OPENROAD) -threads 4 scripts/check_clock.tcl 2>&1 \
 	    | tee $(LOGS)/check_clock_route.log
+	$(call fast_offsets,$(REPORT_DIR)/offsets_route_ff_n40C_1v95.csv)
 
 # read-back comparisons of the views with the database that they came from;
 # CHECK_VIEWS and CHECK_DIR point them at other copies of the views
@@ -166,3 +167,25 @@ $(REPORT_DIR)/offsets_route_%.csv: $(HANDOFF_DB) $(HANDOFF)_%.spef scripts/clock
 .PHONY: schedule-table
 schedule-table: $(OFFSETS) scripts/schedule_table.py
 	python3 scripts/schedule_table.py --schedule $(SCHEDULE_FILE) --reports $(REPORT_DIR) --out $(SCHEDULE_DOC)
+
+# worst slack on both sides of the macro ports, the loops and the register
+# groups that a skew schedule would move: setup at ss, hold at ff, one
+# session for each mode and corner. An empty SCHEDULE_PATHS_SPEF times on
+# the placement estimate; a % in it stands for the corner label.
+SCHEDULE_PATHS_DB ?= $(HANDOFF_DB)
+SCHEDULE_PATHS_SPEF ?= $(HANDOFF)_%.spef
+SCHEDULE_PATHS := $(HANDOFF_LABELS:%=$(REPORT_DIR)/schedule_paths_%.csv)
+
+$(REPORT_DIR)/schedule_paths_%.csv: $(SCHEDULE_PATHS_DB) $(SCHEDULE_PATHS_SPEF) scripts/schedule_paths.tcl flow/common.tcl \
+        flow/schedule.tcl constraints/bpd_common.sdc constraints/bpd_func.sdc constraints/bpd_shift.sdc $(ADDITIONAL_LIBS)
+	@mkdir -p $(@D) $(LOGS)
+	rm -f $@
+	for mode in func shift; do \
+	    SCHEDULE_PATHS_DB=$(SCHEDULE_PATHS_DB) SCHEDULE_PATHS_SPEF=$(subst %,$*,$(SCHEDULE_PATHS_SPEF)) \
+	        SCHEDULE_PATHS_LABEL=$* SCHEDULE_PATHS_CORNER=$(corner_$*) SCHEDULE_PATHS_MODE=$$mode SCHEDULE_PATHS_OUT=$@ \
+	        $(OPENROAD) -threads 4 scripts/schedule_paths.tcl 2>&1 | tee $(LOGS)/schedule_paths_$*_$$mode.log; \
+	done
+
+.PHONY: schedule-paths
+schedule-paths: $(SCHEDULE_PATHS)
+	SCHEDULE_PATHS_SUMMARY="$^" $(OPENROAD) -no_splash -threads 1 scripts/schedule_paths.tcl | tee $(REPORT_DIR)/schedule_paths.txt

@@ -81,13 +81,19 @@ proc gate_and_copies {gate} {
 }
 
 # every sink of the table: {name planned reason {iterm ...}}
+# A row names a clock gate's GCLK (every register behind the gate and its
+# copies), a register's CLK or a macro's clock pin.
 proc schedule_sinks {entries} {
     set found {}
     foreach entry $entries {
         lassign $entry name planned reason
-        lassign [split $name /] inst_name pin_name
+        set pin_name [lindex [split $name /] end]
+        set inst_name [string range $name 0 end-[expr {[string length $pin_name] + 1}]]
         set inst [find_instance $inst_name]
         set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "schedule row $name: no pin $pin_name on $inst_name"
+        }
         if {$pin_name eq "GCLK"} {
             set sinks {}
             foreach copy [gate_and_copies $inst] {
@@ -95,6 +101,9 @@ proc schedule_sinks {entries} {
             }
         } else {
             set sinks [list $iterm]
+        }
+        if {[llength $sinks] == 0} {
+            error "schedule row $name has no sinks"
         }
         lappend found [list $name $planned $reason $sinks]
     }
@@ -136,4 +145,19 @@ proc unscheduled_sinks {scheduled} {
         lappend found $iterm
     }
     return $found
+}
+
+# the sinks of the table, which every balance step and mean leaves out
+set scheduled_names [dict create]
+proc note_scheduled {schedule} {
+    set ::scheduled_names [dict create]
+    foreach entry $schedule {
+        foreach iterm [lindex $entry 3] {
+            dict set ::scheduled_names [[$iterm getInst] getName] 1
+        }
+    }
+}
+
+proc is_scheduled {iterm} {
+    return [dict exists $::scheduled_names [[$iterm getInst] getName]]
 }

@@ -96,10 +96,14 @@ if {[llength $registers] < $chain_count} {
     error "[llength $registers] scan registers for $chain_count chains"
 }
 
-# early registers, behind the capture gates of the schedule
+# early registers, behind the early capture gates of the schedule
+# A shift path from a register on the mean to an early one gains hold, so
+# these end each chain. Single registers of the schedule keep their place,
+# since a small offset costs a shift path no more hold than the repair of
+# both modes restores.
 foreach entry [read_schedule $::env(SCHEDULE_FILE)] {
-    set sink [lindex $entry 0]
-    if {![string match */GCLK $sink]} {
+    lassign $entry sink planned
+    if {![string match */GCLK $sink] || $planned >= 0} {
         continue
     }
     set gate [find_instance [lindex [split $sink /] 0]]

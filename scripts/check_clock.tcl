@@ -54,6 +54,7 @@ file mkdir $::env(REPORT_DIR)
 set table [open $::env(REPORT_DIR)/schedule_$stage.csv w]
 puts $table "sink,reason,planned_ns,${stage}_ns,${stage}_min_ns,${stage}_max_ns"
 set missed {}
+set scheduled_latest 0.0
 foreach entry $schedule {
     lassign $entry name planned reason sinks
     if {[llength $sinks] == 0 || ![string is double -strict $planned]} {
@@ -64,15 +65,19 @@ foreach entry $schedule {
     puts $table [format "%s,\"%s\",%.3f,%.3f,%.3f,%.3f" $name $reason $planned [mean $offsets] \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     foreach iterm $sinks offset $offsets {
-        if {abs($offset - $planned) > 0.15} {
-            lappend missed [format "%s/%s %+.3f planned %+.3f" [plain_name [[$iterm getInst] getName]] \
-                [[$iterm getMTerm] getName] $offset $planned]
+        set sink_arrival [expr {$reference + $offset}]
+        set scheduled_latest [expr {max($scheduled_latest, $sink_arrival)}]
+        if {abs($offset - $planned) > 0.15 || $sink_arrival > $limit - 0.15} {
+            lappend missed [format "%s/%s %+.3f planned %+.3f, at %.3f ns" [plain_name [[$iterm getInst] getName]] \
+                [[$iterm getMTerm] getName] $offset $planned $sink_arrival]
         }
     }
 }
 close $table
+# a scheduled sink keeps the 150 ps tolerance under the insertion limit
 verdict schedule [expr {[llength $missed] == 0}] \
-    "[llength $schedule] entries, [llength $missed] sinks more than 150 ps off their plan"
+    [format "%d entries, %d sinks more than 150 ps off their plan or above %.2f ns, latest scheduled sink %.3f ns" \
+        [llength $schedule] [llength $missed] [expr {$limit - 0.15}] $scheduled_latest]
 foreach line [lrange $missed 0 5] {
     puts "    $line"
 }

@@ -700,6 +700,7 @@ proc tune_schedule {schedule} {
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
     set pads [existing_pads]
+    set best [dict create]
     for {set round 1} {$round <= 12} {incr round} {
         estimate_clock_parasitics
         set reference [lindex [arrival_stats [unscheduled_registers clk_core {}]] 1]
@@ -723,7 +724,11 @@ proc tune_schedule {schedule} {
                     }
                     continue
                 }
-                lassign [trim [dict get $pads $driver_name] $error 0.04] pad step
+                set pad [dict get $pads $driver_name]
+                if {![dict exists $best $driver_name] || abs($error) < [lindex [dict get $best $driver_name] 0]} {
+                    dict set best $driver_name [list [expr {abs($error)}] $pad [[$pad getMaster] getName]]
+                }
+                lassign [trim $pad $error 0.04] pad step
                 dict set pads $driver_name $pad
                 incr changed $step
             }
@@ -731,6 +736,17 @@ proc tune_schedule {schedule} {
         puts [format "schedule round %d: mean %.3f, worst error %.3f, %d steps" $round $reference $worst $changed]
         if {!$changed} {
             break
+        }
+    }
+
+    # The ladder's steps are uneven, so a pad can end a step past its best
+    # one after the tolerance has widened: it goes back to the step that
+    # came nearest the plan, unless a delay cell has gone in ahead of it.
+    dict for {driver_name state} $best {
+        lassign $state error pad master
+        if {[dict get $pads $driver_name] eq $pad && [[$pad getMaster] getName] ne $master} {
+            $pad swapMaster [[ord::get_db] findMaster $master]
+            puts [format "schedule: %s back to %s (%.3f ns from the plan)" [$pad getName] $master $error]
         }
     }
 }

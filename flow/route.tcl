@@ -106,7 +106,15 @@ around_clock {repair_antennas -iterations 5 -ratio_margin 30}
 check_placement -verbose
 check_antennas -report_file $reports/route_antennas_global.rpt
 
-estimate_parasitics -global_routing
+# With overflow left, the antenna repair's own rerouting can end with no
+# global routes (EST-0005 here in run 11), so global routing runs again
+# from the repaired netlist before the parasitics are estimated.
+if {[catch {estimate_parasitics -global_routing} error]} {
+    puts "no global routes after the antenna repair: $error"
+    global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion_antennas.rpt -verbose \
+        -allow_congestion
+    estimate_parasitics -global_routing
+}
 report_stage_timing global_route
 write_db $::env(DB_DIR)/global_route.odb
 

@@ -10,7 +10,8 @@ requirement. A second reading of the plan gave findings R11 to R16, which
 were taken into the specification before the RTL was written. Findings R20
 to R24 come from reading the plan against the first full pass (run 3 in
 the run records), and the plan's size, SRAM derate, skew schedule and
-clock trees were corrected for them.
+clock trees were corrected for them. Findings R25 to R29 come from
+reading the skew schedule of release 1.1 against the sign-off of run 10.
 
 Findings
 --------
@@ -273,3 +274,65 @@ Findings
        Release 1.0 still carries run 5's pads. Run 10's three rounds, from
        the routing stage's database, pass hold in both modes at every
        corner at sign-off (worst +0.060 ns, shift at ff)
+   * - R25
+     - A pin planned at -0.40 ns and its capture registers at -0.20 ns
+       share one planned value. Written at the midpoint, a pin at -0.15 ns
+       and capture at -0.20 ns pass both the 150 ps check and the window,
+       yet the pin is 0.25 ns off its own plan and the read gets 0.25 ns
+       less.
+     - medium
+     - A port with an offset has two rows, clock pin and read-capture
+       registers, each with its own planned offset, and capture minus
+       macro is still checked per port.
+     - the schedule check holds each row's sinks to that row's own plan,
+       and the capture check every read-capture register to its macro
+       (check-clock-tree, check-clock-route). No port has an offset in
+       the schedule of release 1.1: each port's slacks on run 10's
+       database are in the plan's schedule section
+   * - R26
+     - The post-route balance step stepped 67 pads on unscheduled leaves
+       in run 10's first round; without it, run 6 left skew at 0.662 ns
+       against 0.6. Scheduling those leaves would take them out of the
+       skew set.
+     - medium
+     - Only the setup step is bound to planned offsets; the balance step
+       keeps stepping unscheduled leaves, and no step moves a scheduled
+       sink away from its plan.
+     - the balance steps of the tree and post-route stages leave out the
+       scheduled sinks, a schedule step brings those to their plan, and
+       the setup step moves no clock and names a miss behind an
+       unscheduled leaf (flow/eco_repair.tcl); run 11 record, where the
+       schedule step held the row and the balance step left it alone in
+       every round
+   * - R27
+     - Run 10's latest sink is 3.497 ns. An unsplit clkbuf_16 spine gave
+       3.405 ns with root drivers at 0.55 ns of slew, and a half-way
+       repeater about 0.19 ns later.
+     - medium
+     - Release 1.1 keeps the present tree and mean and plans no offset
+       that puts a sink above 3.35 ns; the map read is planned early on
+       its launch side or late only within 3.35 ns.
+     - the map read's capture gate is planned at +0.08 ns, and the
+       schedule check fails a scheduled sink above 3.35 ns as well as one
+       more than 150 ps off its plan (check-clock-bad shows the failure
+       on a damaged table). In run 11 the check fails on that ceiling
+       (latest scheduled sink 3.436 ns), so this stays open
+   * - R28
+     - Run 10 trims every macro branch to the mean each round. Sending a
+       free port early keeps about half its offset at ff and spends hold
+       on the block's tightest hold paths for no setup gain.
+     - medium
+     - A port whose paths need no offset stays out of the table and is
+       trimmed to the mean; each port's slacks are written down as the
+       reason either way.
+     - the plan's schedule section gives every port's slacks on run 10's
+       routed database (make schedule-paths), and no port has a row
+   * - R29
+     - A late capture of tbl_rdata loses hold on the paths it captures,
+       its scan input among them, and gains it on what it launches.
+     - low
+     - An early sink costs hold on what it launches, a late sink on what
+       it captures.
+     - the plan states it so, and gives the hold into the tbl_rdata
+       registers (0.441 ns in func, 0.144 ns shift at ff in run 10)
+       before the late offset; hold is repaired at both corners after it

@@ -109,6 +109,14 @@ run 10    c2f5a4a  12    post-route,   +0.025   n/a      +0.101  n/a       0    
 run 10    eca15ba  12    routed, GDS   +0.025   0        +0.060  0         0     2,761,414
                          (sign-off,                      (shift,
                          PASS)                           ff)
+run 11    71aef4b  12    global route  -0.324   n/a      +0.101  48        n/a   n/a
+                         (EST-0005,
+                         stopped)
+run 11    1397936  12    post-route,   +0.005   n/a      +0.103  48        0     n/a
+                         round 4       (stage)           (stage)  rerouted
+                         (schedule and
+                         insertion
+                         FAIL)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -128,7 +136,8 @@ second round) and its sign-off, and the record of run 8 the fourth round
 on run 7's database, its sign-off and hand-off, and the record of run 9
 the fifth round on run 8's database (no sign-off: its build folder was
 lost with its machine). The record of run 10 gives ``make signoff``
-from a clean clone, the first SIGNOFF PASS. The hold column of
+from a clean clone, the first SIGNOFF PASS, and the record of run 11
+the two attempts at release 1.1 with the skew schedule. The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

@@ -20,8 +20,10 @@ runs/clock_trees.png shows its clock trees, with the macro branches.
 
 ## Targets
 
-The block is signed off: `make signoff` in a clean clone gave SIGNOFF
-PASS with every project check passing (run 10). The flow ran end to end
+The design of commit 71dda6a is signed off: `make signoff` in a clean
+clone gave SIGNOFF PASS with every project check passing (run 10). The
+skew schedule added from commit 71aef4b on is not signed off yet (see
+Closed and open). The flow ran end to end
 from an empty build folder at commit c2f5a4a (2 h 21 min); that first
 verdict failed only because signoff/pending still listed the slew row that
 the run had closed. With the row removed at commit eca15ba, which changes
@@ -42,7 +44,7 @@ only, and is an estimate.
 | Hold at ss, tt and ff_n40C_1v95 | no violation | met in both modes; worst +0.060 ns (shift, ff, beam_dump to u_input.dump), +0.101 ns in func at ff, outputs at least +0.163 ns | run 10, eca15ba |
 | Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.497 ns at the latest, mean 3.213 ns (extracted with the slow rules, no derates) | run 10, eca15ba |
 | Skew, clk_core registers | at most 0.6 ns | 0.572 ns over 5,826 registers (same extraction) | run 10, eca15ba |
-| Scheduled sinks | within 150 ps of the plan | no entries: no path needs an offset at the corrected derate | run 10, eca15ba |
+| Scheduled sinks | within 150 ps of the plan | no entries in run 10; from 71aef4b the map read's capture gate at +0.08 ns, in run 11 within 150 ps but above the 3.35 ns ceiling (open) | run 10, eca15ba; run 11, 1397936 |
 | Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.016 to +0.117 ns, 233 registers | run 10, eca15ba |
 | clk_cfg against clk_core | within 0.3 ns | +0.001 ns | run 10, eca15ba |
 | Clock slew at tt | at most 150 ps | 127.42 ps at the worst of 5,927 clock pins | run 10, eca15ba |
@@ -78,11 +80,29 @@ inverter pair and moved to a clock net on met3 and met4 (run 9 record),
 and the clk_cfg trim is stepped again on extracted parasitics, which took
 the clk_cfg balance from -0.328 ns (run 9) to +0.001 ns.
 
-Open: the schedule table is empty, so the scheduled skew on SRAM and loop
-paths that the requirements name is not used (signoff/pending); that stays
-open for a decision. The latest clk_core sink is 3 ps inside the 3.5 ns
-insertion limit. Release 1.0 carries run 5's database, which is not
-signed off.
+Open: release 1.1. The skew schedule is decided and built (the plan's
+schedule section): every SRAM port and loop path was timed on run 10's
+routed database, no port needs an offset, and the map read's capture gate
+u_tables.u_gate_table is planned at +0.08 ns, which the tree and
+post-route stages build and the clock check holds within 150 ps and under
+3.35 ns. Two of the three attempts at it are recorded in run 11, neither
+signed off. The first stopped in the route stage (EST-0005 after the
+antenna repair, with global-routing overflow at the top edge of the south
+macros), which commit 1397936 routes past. The second, at that commit,
+ended the post-route stage with setup at +0.014 ns, hold at +0.103 ns and
+two slew violators, and its clock check found the row within 150 ps of
+its plan but twelve of its registers above the 3.35 ns ceiling (latest
+3.436 ns) and the latest clk_core sink at 3.534 ns against 3.5.
+signoff/pending lists both (clock_schedule, clock_insertion). The
+commits from 71aef4b on are therefore not signed off, and the signed-off
+design remains run 10's, at commit 71dda6a, with an empty schedule; the
+targets below are run 10's. Release 1.1 is not made, and tag v1.0 still
+marks release 1.0, whose database (run 5's) is not signed off. The path
+from u_input.bucket into u_correct.s2_e (0.352 ns in run 10) could take
+an early row that is not built yet. The clock schedule document
+(doc/schedule.rst) and the integration notes still give run 5's
+database, the one release 1.0 carries; they are written again from the
+database that release 1.1 signs off.
 
 ## Release 1.0
 
@@ -140,10 +160,25 @@ the run 6 record and equal run 5's.
 - The clk_cfg trim's ladder steps are not monotonic on its net (run 10:
   clkbuf_2 at -0.113 ns, clkbuf_1 at -0.125 ns); it settles within 0.1 ns
   or one step past it.
-- In each post-route round the pad balance step steps the pad ahead of
-  the map read's capture registers down towards the window and the setup
-  skew step steps it up again (clock_balance_610, run 7 record): the two
-  steps do not know of each other.
+- The read-capture registers are found by their D pin on a macro output
+  net, so a register behind a repair buffer on that net is missed: on the
+  stitched database of run 10, three of the 256 capture registers
+  (u_avg0 and u_avg1 dout1). The capture check and the macro branches'
+  trims leave those out, and the post-route stage's output buffers add
+  more (233 found on run 10's final database).
+- Global routing leaves a few edges over on the gcell row at the top edge
+  of the south macros, where the met4 dout1 pins of u_hist1 and u_hist2
+  straddle the gcell boundary (run 11: 48 edges). The route stage goes on
+  with them and detailed routing reaches those pins; whether the router
+  clears them depends on the rest of the netlist (run 10 did, after 37 of
+  50 extra iterations).
+- No step moves a clock for setup any more. A setup miss behind an
+  unscheduled leaf is left to the timing repair and named in the
+  post-route log, and a clock offset for it needs a schedule row first.
+- The tune of a scheduled gate's pads works with the ladder's uneven
+  steps: on run 10's routed database one copy alternated between 0.098
+  and 0.305 ns from its plan before it settled, and registers behind one
+  copy still spread by up to 0.17 ns.
 - The post-route stage finds a pin without an access point (DRT-1231) or
   a net left open (DRT-0206) only when the router stops on it, about ten
   minutes into an attempt; each such stop costs an attempt (run 6 record).
@@ -165,7 +200,9 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state check beside the flow to global placement, then `signoff run --early` and the floorplan check on the globally placed database; each check writes its verdict to build/ci |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `stitch`, `cts`, `route`, `eco`, `final` | one stage each, redone when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds (ECO_ROUNDS, five by default, stopping after the first round that leaves nothing, each kept as build/flow/db/eco_route_N.odb; ECO_FIRST_ROUND restarts at a later round when the stage is run as `make openroad-script SCRIPT=flow/eco.tcl`), and `final` writes the database, netlist and GDS in build/flow/final (`FINAL_INPUT=route` takes the routed database without the repair, as release 1.0 was built; `FINAL_INPUT=eco_route_4` a round's database, as run 8 was; by default the stage's last round, as run 10 was) |
 | `make signoff` | builds to GDS, runs `signoff run signoff/bpd.toml`, then every own check below, each whatever the others gave |
-| `make check-clock-tree`, `check-clock-route` | insertion, skew, clk_cfg balance, schedule, capture windows and hold-buffer area after the tree and on the routed database; writes the schedule table |
+| `make check-clock-tree`, `check-clock-route` | insertion, skew, clk_cfg balance, the schedule (each scheduled sink within 150 ps of its plan and at 3.35 ns or less at ss, the ff offsets beside), capture windows and hold-buffer area after the tree and on the routed database |
+| `make check-clock-bad` | the clock check on a copy of the schedule with every plan moved by 0.2 ns; passes only when the schedule check fails |
+| `make schedule-paths` | worst setup at ss and hold at ff on both sides of every SRAM port, the averaging loops, the accumulators and the register groups that a schedule row would move, on the final database with the hand-off SPEF (SCHEDULE_PATHS_DB and SCHEDULE_PATHS_SPEF for another) |
 | `make check-floorplan` | holds a database (CHECK_DB) and the flow settings to the floorplan and scan targets, the north pin order among them |
 | `make scan-sim` | shifts flush patterns through all eight chains of the final netlist in Icarus |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
@@ -178,9 +215,9 @@ pytest. `build/` may be a link to a folder outside the checkout.
 
 `bash .ci/run` installs pytest, runs `make ci` and prints a closing count
 from the verdicts that the checks wrote, a missing verdict counting as a
-failure. On a clean clone of commit eca15ba, with an empty HOME, it passed
-all six checks in 14.6 minutes (875 s), with the sign-off command of run
-10 running beside it.
+failure. On a clean clone of commit 1397936, with an empty HOME, it passed
+all six checks in 12.6 minutes (756 s), with the flow of run 11 running
+beside it.
 
 The design has one flat level, so flat timing across a hierarchy does not
 apply.

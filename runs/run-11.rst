@@ -117,8 +117,7 @@ tolerance that its widened steps leave::
   schedule: clock_balance_630 back to sky130_fd_sc_hd__clkbuf_2 (0.094 ns from the plan)
 
 The project's clock check on round 4's database, with the stage's own
-extraction at ss (run on round 4's database while the fifth round ran;
-the sign-off command did not run on this attempt)::
+extraction at ss (run on round 4's database while the fifth round ran)::
 
   FAIL insertion      max 3.534 ns, mean of unscheduled 3.248 ns, over 5840 sinks, limit 3.5
   PASS skew           0.566 ns over 5794 registers, limit 0.6
@@ -136,6 +135,19 @@ spine's leaf group again, now over the limit (3.497 ns in run 10). The
 fifth round ended the stage with two slew violators left, so the stage
 itself did not close either.
 
+The final stage and the sign-off command then ran on the fifth round's
+database (the make invocation was stopped after it had started them, so
+the project's own checks did not follow)::
+
+  FAIL  electrical   17 of 19 items passed, 341 s
+        fail slew/func/ss_100C_1v60: 2 pins over; worst clk_scan_cfg47257/A 0.5821 ns (at most 0.5), clock_core_tree_252/A 0.5304 ns (at most 0.5)
+  SIGNOFF FAIL bpd (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, among them slack (setup +0.013593 ns, hold
++0.056063 ns), clocks, routing, DRC and LVS; power 130.96 mW at tt (an
+estimate). The two slew pins are the two violators that the fifth round
+left, the clk_scan branch to the clk_cfg mux and one core tree buffer.
+
 What is open
 ------------
 
@@ -148,4 +160,5 @@ What is open
   routed past. It cost 1.6 ns of setup at the start of the post-route
   stage and four rounds to recover.
 - The insertion limit is missed by 0.034 ns in this routing.
-- No sign-off command ran on either attempt; release 1.1 is not made.
+- The sign-off command failed on attempt 2 on two clock slew pins, and
+  release 1.1 is not made.

@@ -117,6 +117,10 @@ run 11    1397936  12    post-route,   +0.005   n/a      +0.103  48        0    
                          (schedule and
                          insertion
                          FAIL)
+run 11    1397936  12    routed, GDS   +0.014   0        +0.056  48        0     n/a
+                         (sign-off,                      (any)   rerouted
+                         FAIL: 2 slew
+                         pins)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of

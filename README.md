@@ -92,7 +92,9 @@ macros), which commit 1397936 routes past. The second, at that commit,
 ended the post-route stage with setup at +0.014 ns, hold at +0.103 ns and
 two slew violators, and its clock check found the row within 150 ps of
 its plan but twelve of its registers above the 3.35 ns ceiling (latest
-3.436 ns) and the latest clk_core sink at 3.534 ns against 3.5.
+3.436 ns) and the latest clk_core sink at 3.534 ns against 3.5. The
+sign-off command on its final database gave SIGNOFF FAIL on those two
+slew pins alone (setup +0.014 ns, hold +0.056 ns, 28 checks passed).
 signoff/pending lists both (clock_schedule, clock_insertion). The
 commits from 71aef4b on are therefore not signed off, and the signed-off
 design remains run 10's, at commit 71dda6a, with an empty schedule; the

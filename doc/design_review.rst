@@ -11,7 +11,9 @@ were taken into the specification before the RTL was written. Findings R20
 to R24 come from reading the plan against the first full pass (run 3 in
 the run records), and the plan's size, SRAM derate, skew schedule and
 clock trees were corrected for them. Findings R25 to R29 come from
-reading the skew schedule of release 1.1 against the sign-off of run 10.
+reading the skew schedule of release 1.1 against the sign-off of run 10,
+and R30 to R34 from reading the plan's revision for release 1.1 against
+the two attempts of run 11.
 
 Findings
 --------
@@ -336,3 +338,68 @@ Findings
      - the plan states it so, and gives the hold into the tbl_rdata
        registers (0.441 ns in func, 0.144 ns shift at ff in run 10)
        before the late offset; hold is repaired at both corners after it
+   * - R30
+     - u_tables.average_word takes dout1 of u_avg0 or u_avg1 through the
+       bank mux, so a capture query that looks for a D pin on a dout net
+       misses it, and it also misses registers behind repair buffers
+       (253, 233, then 188 found). With the u_avg pins 0.20 ns early and
+       its gate at the latest unscheduled sink, average_word would be
+       +0.45 ns after its macro and no check would report it.
+     - high
+     - One capture query follows buffers, inverters and up to two levels
+       of other logic (the bank mux) from every used dout pin to its
+       first registers; the tree stage, the post-route trims, the clock
+       check and the schedule paths use it. The check fails when it finds
+       fewer pairs than the synthesized netlist holds. average_word's gate
+       hangs from a tap that both u_avg legs share and is checked against
+       both macros.
+     - the query finds 320 pairs (288 registers, average_word counted
+       for both banks) on the synthesized netlist and again on run 11's
+       final database; the clock check's capture_count verdict compares
+       against the floorplan stage's count; make check-capture-bad shows
+       the capture verdict failing on a copy with one capture register
+       moved out of its window
+   * - R31
+     - The trim accepts a leg within 0.08 ns of its target and the
+       registers spread about 0.07 ns above their mean, so a planned
+       capture difference of +0.20 ns can reach +0.35 ns, outside the
+       +0.3 ns end, while both 150 ps row checks pass.
+     - medium
+     - The u_avg pins are planned at -0.15 ns and their capture
+       registers at 0.00 ns, so the planned difference stays 0.15 ns
+       inside the window end.
+     - the schedule table's rows; the clock check's capture verdict
+       holds every pair within -0.2 to +0.3 ns
+   * - R32
+     - If the new mean lands at 3.17 ns or later, the map read row at
+       +0.08 ns plus run 11's settling error of 0.1 ns reaches 3.35 ns
+       again, and the plan gave neither release nor hand-off for that
+       case.
+     - medium
+     - Attempts on the rebuilt tree are counted afresh; after three that
+       differ in cause and fix, a miss stays pending with its figure, and
+       the hand-off and release 1.1 go on from the best routed database
+       with the README saying that it is not signed off.
+     - the run records of release 1.1 and signoff/pending
+   * - R33
+     - The bucket rows were held only at the tree stage of the old tree,
+       and the u_avg rows are new, so one unproven row could stop the
+       release run.
+     - medium
+     - Every row is first taken through routing in a trial run; the
+       release run carries only rows that a routed trial held within
+       150 ps.
+     - the trial run's clock check on its routed database, in the run
+       records
+   * - R34
+     - The dout1 pins of row S (468.94 to 470.0 um) straddle the gcell
+       line at 469.2 um under the 0.8 um grid offset of the macro tops,
+       where global routing overflowed in run 11.
+     - medium
+     - Macro tops sit 1.27 um above a multiple of the 6.9 um gcell, so
+       the 1.06 um deep pin rows on the top and bottom edges of every
+       macro stay inside one gcell; clock trunks run through the
+       channels, not over those pins' gcells.
+     - MACRO_GRID_OFFSET in the flow configuration; the route stage
+       fails on any overflow left after global routing, and the run
+       records give the overflow of each candidate

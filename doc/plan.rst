@@ -544,12 +544,22 @@ clock pin passes 150 ps of slew at tt. Registers without an enable hang on
 leaf buffers of at most 14 registers. Gate copies and leaf buffers form
 one level. Above that level, buffers are added level by level while each
 net stays under an estimated 200 fF, until at most 48 buffers are left at
-the top. Each top buffer gets a root buffer and a trunk of its own, with a
-repeater half-way where the trunk is longer than 1.8 mm. The roots sit
-30 um above the macro rows and hang on root drivers of 12 roots each, and
-one spine from the core mux, which sits between two macros of the south
-row, takes the clock past the rows to the root drivers. The core mux is a
-sky130_fd_sc_hd__mux2_8.
+the top. The core mux is a sky130_fd_sc_hd__mux2_8 at the clk_core pin,
+in the middle channel of row S.
+
+From release 1.1 the trunk splits after the mux. The mux drives two split
+buffers in the gap between the macro rows, straight above it, and each
+drives a trunk west or east along the gap and north through a row-M
+channel (u_avg0 to u_avg1, u_avg1 to u_base) to a hub 30 um above the
+macro rows at the channel's centre, near a third and two thirds of the
+core's width. Each top buffer belongs to the hub nearer in x, moves to it
+and drives its own trunk to its group, so that a hub's top buffers are the
+loads of its split trunk. No trunk runs round a macro, and one stage is
+saved: until run 11 one spine from the mux ran round the east end of
+u_avg1 to root drivers above the rows, and each top buffer hung from a
+root of its own there (mux, spine, root driver, root, top buffer, against
+mux, split buffer, top buffer now). The tree trials of release 1.1 in the
+run records give the arrivals of each form.
 
 The macros obstruct met1 to met4 and clock nets are held to met3 and met4,
 so a tree net between a sink among the macros and one above them runs
@@ -560,8 +570,8 @@ records). No leaf, gate copy or tree group therefore mixes sinks below the
 top of the macro rows with sinks above it. The sinks among the macros get
 subtrees of their own, whose tops are reached by their own trunks.
 
-The spine and the clk_cfg trunks take double width and double spacing on
-met3 and met4. The rule is written as a layer range with multipliers. In
+The split trunks, the top buffers' trunks and the clk_cfg trunks take
+double width and double spacing on met3 and met4 (the spine until run 11). The rule is written as a layer range with multipliers. In
 the first full pass it was malformed, and the trunks were routed at
 default width. The 48 root trunks leave the root drivers side by side and
 overflowed there at double width, so they are routed on the default rule.
@@ -577,14 +587,43 @@ then get a delay cell in front of their clock pin. The latest group sets
 the target, so the padding narrows the skew without raising insertion.
 
 The macro clock pins and the gates of the read-capture registers leave the
-main tree for a macro branch. One buffer beside the mux drives a trim cell
-for each macro port. Each trim cell drives a root beside the mux, the root
-drives a trunk to a tap among the port's loads, and the tap drives the
-copies of the capture gate and a leg to the macro pin. The leg is a trim
-cell driving a clkbuf_4 at the pin, so no delay cell drives a clock pin.
-The root trims bring each port's capture registers to the mean arrival of
-the rest of clk_core, and the leg trims bring each macro pin 50 ps ahead of
-its capture registers, inside their window of -0.2 to +0.3 ns.
+main tree for macro branches. Each macro port has a leg, a trim cell
+driving a clkbuf_4 at the pin, so no delay cell drives a clock pin. Ports
+whose capture registers share a clock gate share one branch: the averaging
+read's capture register u_tables.average_word takes dout1 of u_avg0 or
+u_avg1 through the bank mux, so the port 1 legs of both averaging banks and
+the gates of their capture registers, average_word's among them, hang from
+one branch. A branch's root sits among its legs and its taps, one tap for
+each group of gate copies under the load limit, and drives them on a
+short net. Its trim sits at the branch's origin and drives the trunk to
+the root, with a repeater half-way where the trunk is longer than 1.5 mm;
+it keeps to the strong end of the ladder (clkbuf_16 to clkbuf_4), and
+delay cells go in front of it beyond that. A branch without capture gates
+whose root lies level with row M or above it (the port 0 legs of row M)
+takes its origin at the nearest hub, on that hub's split trunk; the others
+take theirs beside the mux. There the mux drives the trims of branches
+whose roots lie level with row M or above, and one buffer beside it the
+others, so that the near branches do not load the mux. The split tree has one stage less than the spine tree, and the
+branches lost one, the end buffer between root and legs, with which they
+came up to 0.48 ns after the mean.
+Rooted at a hub, a branch with capture gates came 0.2 to 1.0 ns after the
+mean, since the hub is reached only after the split trunk (tree trials of
+release 1.1 in the run records). A trim
+cell ahead of each root brings the branch's capture registers to the mean
+arrival of the rest of clk_core, or to their planned offset, and the leg
+trims bring each macro pin to its planned distance from its capture
+registers (a row's planned offset less theirs), or 50 ps ahead of them
+where the pin has no row, inside their window of -0.2 to +0.3 ns, so that
+a branch which cannot reach the mean misses its row but not the window.
+
+The read-capture registers are found by one query, shared by the tree
+stage, the post-route stage, the clock check and the schedule paths: from
+every used dout pin through buffers, inverters and at most two levels of
+other logic (the bank mux is two nand2 levels after synthesis) to the
+first registers. A register counts once for each macro port that reaches
+it. The synthesized netlist holds 320 such pairs (288 registers,
+average_word for both banks), the floorplan stage records the count, and
+the clock check fails when it finds fewer.
 
 Delay and trim cells are clock buffers and clock delay buffers taken from
 a ladder that runs from clkbuf_16 down to clkdlybuf4s50_2. The ladder's
@@ -593,8 +632,10 @@ cell's tolerance.
 
 clk_cfg is built the same way from its own mux and brought to the mean
 clk_core arrival by a delay cell ahead of its roots. clk_scan reaches the
-core mux from a buffer at its pin, and the configuration mux over a second
-buffer half-way along the south and west edges. In the shift mode each
+core mux from a buffer at its pin, and the configuration mux over clock
+buffers every 600 um along its path: up the middle channel of row S, west
+along the gap between the rows and north beside the west edge. One buffer
+half-way left that branch over the slew limit in runs 8 and 11. In the shift mode each
 tree is balanced from its own mux (review finding R16), so clk_scan must
 reach both muxes together. A delay cell ahead of the core mux's clk_scan
 input is tuned until the two arrivals lie within about 0.2 ns.
@@ -693,7 +734,12 @@ on the west edge. South of the band, row M holds u_avg0, u_avg1 and u_base
 to u_hist3 along the south edge. Channels of at least 40 um separate the
 macros of row S and the end macros from the core edges, and 90 um separate
 the rows. Row M spreads its three macros with four equal channels of about
-220 um. Every macro has the data and mask pins of port 0 on its south face,
+220 um. Every macro's top edge lies 1.27 um above a multiple of the 6.9 um
+gcell. The pins on a macro's top and bottom edges are 1.06 um deep and the
+macro is 416.54 um tall, so an offset from 1.06 to 1.48 um keeps both pin
+rows inside one gcell each. Until run 11 the offset was 0.8 um, the top
+pins of row S (468.94 to 470.0 um) straddled the gcell line at 469.2 um,
+and global routing overflowed there (run 11). Every macro has the data and mask pins of port 0 on its south face,
 most of the port 0 address on its west face and the port 1 data on its
 north face, so the nets from the logic band to the port 0 pins of row M,
 and all those to row S, run down between the row M macros. A global-route trial with row M in the 40 um columns of row S

@@ -12,6 +12,24 @@ export CTS_ROOT_FANOUT ?= 12
 # um of met3 and met4 came to 0.55 ns of slew at ss (limit 0.5), and the
 # longest core trunk is about 1,470 um
 export CTS_TRUNK_REPEAT ?= 1500
+# 1: the core tree's trunk splits after the mux into a west and an east
+# trunk through the middle row's channels, to one hub each at the south edge
+# of the logic band; 0: one spine round the middle row to one hub above the
+# mux (runs 5 to 11)
+export CTS_SPLIT ?= 1
+# repeater pitch (um) on the clk_scan branch to the clk_cfg mux
+export CTS_SCAN_REPEAT ?= 600
+# roots that a split trunk drives without root drivers
+export CTS_HUB_FANOUT ?= 24
+# edge: split hubs at the south edge of the logic band; centroid: at the
+# mean height of their top buffers
+export CTS_HUB_PLACE ?= edge
+# 1: a top buffer within CTS_MERGE_DISTANCE um of its hub moves to the hub
+# and drives its trunk and loads itself, one stage where a root and a top
+# were two (tree trials of release 1.1: latest leaf driver 3.10 ns against
+# 3.39 ns, mean 2.79 ns against 3.05 ns, at the tree stage)
+export CTS_MERGE_TOPS ?= 1
+export CTS_MERGE_DISTANCE ?= 2000
 export CTS_INSERTION_LIMIT ?= 3.5
 export HOLD_MARGIN ?= 0.1
 # repair rounds of the post-route stage, each on extracted parasitics; the
@@ -61,7 +79,7 @@ $(DB_DIR)/stitch.odb: $(STAMPS)/stitch | $(DB_DIR)/place.odb
 # clock tree and timing repair
 $(STAMPS)/cts: FORCE $(STAMPS)/stitch
 	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/schedule.tcl constraints/bpd_schedule.csv scripts/check_supplies.tcl \
-	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_TRUNK_REPEAT) $(HOLD_MARGIN))
+	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_TRUNK_REPEAT) $(CTS_SPLIT) $(CTS_SCAN_REPEAT) $(CTS_HUB_FANOUT) $(CTS_HUB_PLACE) $(CTS_MERGE_TOPS) $(CTS_MERGE_DISTANCE) $(HOLD_MARGIN))
 
 $(DB_DIR)/cts.odb: $(STAMPS)/cts | $(DB_DIR)/stitch.odb
 	THREADS=8 $(OPENROAD) -threads 8 flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
@@ -132,3 +150,13 @@ check-clock-bad: $(DB_DIR)/cts.odb
 	    > $(LOGS)/check_clock_bad.log 2>&1 && { echo "the check passed a damaged schedule"; exit 1; } || true
 	@grep '^FAIL schedule' $(LOGS)/check_clock_bad.log || { echo "the check did not fail on the schedule"; tail -n 20 $(LOGS)/check_clock_bad.log; exit 1; }
 	@echo "check-clock-bad: the damaged schedule fails the check"
+
+# the capture window check on a copy with one capture register moved out
+# of its window: passes only when the check fails on the capture verdict
+.PHONY: check-capture-bad
+check-capture-bad: $(DB_DIR)/cts.odb
+	@mkdir -p $(LOGS)
+	CLOCK_DAMAGE_CAPTURE=1 CLOCK_DB=$< CLOCK_STAGE=capture_bad CLOCK_SPEF= $(OPENROAD) -threads 4 scripts/check_clock.tcl \
+	    > $(LOGS)/check_capture_bad.log 2>&1 && { echo "the check passed a damaged copy"; exit 1; } || true
+	@grep '^FAIL capture ' $(LOGS)/check_capture_bad.log || { echo "the check did not fail on the capture windows"; tail -n 20 $(LOGS)/check_capture_bad.log; exit 1; }
+	@echo "check-capture-bad: the moved capture register fails the check"

@@ -7,6 +7,7 @@ set leaf_sinks $::env(CTS_LEAF_SINKS)
 set net_load_ff $::env(CTS_NET_LOAD)
 set leaf_load_ff $::env(CTS_LEAF_LOAD)
 set clock_count 0
+set core_hub_nets {}
 set own_leaf_rows [dict create]
 
 # slowest last
@@ -58,6 +59,111 @@ proc macro_rows_top {} {
         }
     }
     return $::macro_rows_top
+}
+
+# the rows of macros: the south row's top edge and the middle row's
+# bottom edge bound the gap between them
+proc macro_row_edges {} {
+    set south_top {}
+    set middle_bottom {}
+    foreach macro [sram_instances] {
+        set box [$macro getBBox]
+        if {$south_top eq {} || [$box yMax] < $south_top} {
+            set south_top [$box yMax]
+        }
+        if {$middle_bottom eq {} || [$box yMin] > $middle_bottom} {
+            set middle_bottom [$box yMin]
+        }
+    }
+    return [list $south_top $middle_bottom]
+}
+
+proc macro_gap_y {} {
+    lassign [macro_row_edges] south_top middle_bottom
+    return [expr {($south_top + $middle_bottom) / 2}]
+}
+
+# the middle row's macros from west to east, as {x_min x_max}
+proc middle_row_spans {} {
+    set middle_bottom [lindex [macro_row_edges] 1]
+    set spans {}
+    foreach macro [sram_instances] {
+        set box [$macro getBBox]
+        if {[$box yMin] == $middle_bottom} {
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    return [lsort -integer -index 0 $spans]
+}
+
+# hub x positions: the centres of the channels between the middle row's
+# macros with CTS_SPLIT, else the mux
+proc core_hubs {mux_x} {
+    if {!$::env(CTS_SPLIT)} {
+        return [list $mux_x]
+    }
+    set hubs {}
+    set spans [middle_row_spans]
+    for {set k 1} {$k < [llength $spans]} {incr k} {
+        lappend hubs [expr {([lindex $spans $k-1 1] + [lindex $spans $k 0]) / 2}]
+    }
+    return $hubs
+}
+
+# A chain of buffers along a path of waypoints from a net's driver to one
+# load pin, one buffer at every step um along the path, counted from the
+# driver, none within half a step of the load.
+proc buffer_along {load waypoints step prefix} {
+    set net [$load getNet]
+    set points [list [location [net_driver $net]]]
+    foreach point $waypoints {
+        lappend points $point
+    }
+    lappend points [location $load]
+    set spots {}
+    set walked 0.0
+    set next [dbu $step]
+    for {set k 1} {$k < [llength $points]} {incr k} {
+        lassign [lindex $points $k-1] x0 y0
+        lassign [lindex $points $k] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$next <= $walked + $length} {
+            set f [expr {double($next - $walked) / max($length, 1)}]
+            lappend spots [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+            set next [expr {$next + [dbu $step]}]
+        }
+        set walked [expr {$walked + $length}]
+    }
+    while {[llength $spots] && [path_left $points [lindex $spots end]] < [dbu [expr {$step / 2.0}]]} {
+        set spots [lrange $spots 0 end-1]
+    }
+    set loads [list $load]
+    set buffers {}
+    foreach spot [lreverse $spots] {
+        set buffer [drive $::clock_cell $prefix $loads]
+        $buffer setLocation [expr {round([lindex $spot 0])}] [expr {round([lindex $spot 1])}]
+        set loads [list [$buffer findITerm A]]
+        lappend buffers $buffer
+    }
+    [lindex $loads 0] connect $net
+    puts [format "%s: %d buffers along %.0f um" $prefix [llength $buffers] [um $walked]]
+    return [lreverse $buffers]
+}
+
+# path length from a spot to the end of a path (Manhattan, along the waypoints)
+proc path_left {points spot} {
+    lassign $spot sx sy
+    set best {}
+    set after 0.0
+    for {set k [expr {[llength $points] - 1}]} {$k > 0} {incr k -1} {
+        lassign [lindex $points $k-1] x0 y0
+        lassign [lindex $points $k] x1 y1
+        if {$sx >= min($x0, $x1) - 1 && $sx <= max($x0, $x1) + 1 && $sy >= min($y0, $y1) - 1 && $sy <= max($y0, $y1) + 1} {
+            return [expr {$after + abs($x1 - $sx) + abs($y1 - $sy)}]
+        }
+        set after [expr {$after + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $after
 }
 
 proc split_by_side {iterms} {
@@ -252,31 +358,86 @@ proc build_upper {iterms root_net prefix with_delay} {
     }
     set ::net_load_ff $::env(CTS_NET_LOAD)
     if {!$with_delay} {
-        # The mux sits between two macros of the south row, so one trunk
-        # takes the clock north past the macro rows. There root drivers of
-        # CTS_ROOT_FANOUT drive the roots, each with a trunk of its own to
-        # one top buffer.
+        # Each top buffer hangs from a root at the hub nearest to it, with a
+        # trunk of its own. With CTS_SPLIT the hubs sit at the south edge of the logic
+        # band above the two row-M channels, and a split buffer in the gap
+        # between the macro rows, above the mux, drives each hub's root
+        # drivers through its channel, so no trunk runs round a macro. Without
+        # it one hub sits above the mux and a spine beside the mux drives it,
+        # the tree of runs 5 to 11, whose spine ran round u_avg1.
         lassign [location [net_driver $root_net]] x y
         set hub_y [expr {[macro_rows_top] + [dbu 30]}]
-        set roots {}
-        set trunks {}
+        set hubs [core_hubs $x]
+        set by_hub [dict create]
+        foreach hub_x $hubs {
+            dict set by_hub $hub_x {}
+        }
         foreach iterm $iterms {
-            set root [build_trunk $iterm $root_net $prefix [list $x $hub_y]]
-            lappend roots [$root findITerm A]
-            lappend trunks [[$root findITerm X] getNet]
+            set ix [lindex [location $iterm] 0]
+            set nearest [lindex $hubs 0]
+            foreach hub_x $hubs {
+                if {abs($ix - $hub_x) < abs($ix - $nearest)} {
+                    set nearest $hub_x
+                }
+            }
+            dict lappend by_hub $nearest $iterm
         }
-        set drivers {}
-        set count [expr {int(ceil(double([llength $roots]) / $::env(CTS_ROOT_FANOUT)))}]
-        for {set k 0} {$k < $count} {incr k} {
-            set chunk [lrange $roots [expr {$k * $::env(CTS_ROOT_FANOUT)}] [expr {($k + 1) * $::env(CTS_ROOT_FANOUT) - 1}]]
-            set driver [drive $::clock_cell ${prefix}_root_driver $chunk]
-            $driver setLocation [expr {round($x)}] [expr {round($hub_y)}]
-            lappend drivers [$driver findITerm A]
+        set trunks {}
+        set ::core_hub_nets {}
+        dict for {hub_x tops} $by_hub {
+            # With CTS_HUB_PLACE centroid a split hub sits straight north of
+            # its channel at the mean height of its top buffers, which
+            # shortens the longest root trunks.
+            set hub_y [expr {[macro_rows_top] + [dbu 30]}]
+            if {[llength $hubs] > 1 && $::env(CTS_HUB_PLACE) eq "centroid" && [llength $tops]} {
+                set hub_y [expr {max($hub_y, round([lindex [centroid $tops] 1]))}]
+            }
+            set roots {}
+            foreach iterm $tops {
+                # With CTS_MERGE_TOPS a top buffer within CTS_MERGE_DISTANCE
+                # um of its hub moves to the hub and drives its trunk and
+                # its loads itself, one stage where a root and a top were
+                # two.
+                set top [$iterm getInst]
+                lassign [location $iterm] top_x top_y
+                set distance [um [expr {abs($top_x - $hub_x) + abs($top_y - $hub_y)}]]
+                if {[llength $hubs] > 1 && $::env(CTS_MERGE_TOPS) && $distance <= $::env(CTS_MERGE_DISTANCE)} {
+                    $top setLocation [expr {round($hub_x)}] [expr {round($hub_y)}]
+                    lappend roots $iterm
+                    lappend trunks [[$top findITerm X] getNet]
+                    continue
+                }
+                set root [build_trunk $iterm $root_net $prefix [list $hub_x $hub_y]]
+                lappend roots [$root findITerm A]
+                lappend trunks [[$root findITerm X] getNet]
+            }
+            # A split trunk drives up to CTS_HUB_FANOUT roots itself,
+            # which saves a level; more take root drivers of
+            # CTS_ROOT_FANOUT, as the spine always did.
+            set drivers $roots
+            if {[llength $hubs] == 1 || [llength $roots] > $::env(CTS_HUB_FANOUT)} {
+                set drivers {}
+                set count [expr {int(ceil(double([llength $roots]) / $::env(CTS_ROOT_FANOUT)))}]
+                for {set k 0} {$k < $count} {incr k} {
+                    set chunk [lrange $roots [expr {$k * $::env(CTS_ROOT_FANOUT)}] [expr {($k + 1) * $::env(CTS_ROOT_FANOUT) - 1}]]
+                    set driver [drive $::clock_cell ${prefix}_root_driver $chunk]
+                    $driver setLocation [expr {round($hub_x)}] [expr {round($hub_y)}]
+                    lappend drivers [$driver findITerm A]
+                }
+            }
+            if {[llength $hubs] > 1} {
+                set head [drive $::clock_cell ${prefix}_split $drivers]
+                $head setLocation [expr {round($x)}] [expr {round([macro_gap_y])}]
+            } else {
+                set head [drive $::clock_cell ${prefix}_spine $drivers]
+                $head setLocation [expr {round($x)}] [expr {round($y)}]
+            }
+            [$head findITerm A] connect $root_net
+            set head_net [[$head findITerm X] getNet]
+            lappend trunks $head_net
+            lappend ::core_hub_nets [list $hub_x $hub_y $head_net]
+            puts [format "hub at %.1f um: %d top buffers, %d loads on [$head getName]" [um $hub_x] [llength $tops] [llength $drivers]]
         }
-        set spine [drive $::clock_cell ${prefix}_spine $drivers]
-        $spine setLocation [expr {round($x)}] [expr {round($y)}]
-        [$spine findITerm A] connect $root_net
-        lappend trunks [[$spine findITerm X] getNet]
         return [list {} $trunks]
     }
     lassign [location [net_driver $root_net]] x y
@@ -335,28 +496,47 @@ proc net_driver {net} {
     error "net [$net getName] has no driver"
 }
 
-# The macros get a branch of their own from the mux: a root beside the mux
-# for each macro port, over a trunk to the port. There a buffer drives a tap
-# among the gates of the registers that capture the port, and a leg to the
-# macro pin, a trim cell driving a buffer at the pin. The leg passes as many
-# stages as the gates but drives less, so its trim can bring the pin just
-# ahead of the capture registers. A trim cell ahead of each root brings the branch to
-# the mean arrival of the rest of the tree, and one buffer beside the mux
-# drives the trims.
+# The macros get branches of their own. A branch's root sits among the
+# gates of the registers that capture its port, where it drives taps among
+# them and a leg to the macro pin, a trim cell driving a buffer at the pin.
+# The leg passes as many stages as the gates but drives less, so its trim
+# can bring the pin to its place against the capture registers. Ports
+# whose capture registers share a gate share one branch: u_tables.
+# average_word takes dout1 of u_avg0 or u_avg1 through the bank mux, so its
+# gate hangs from the branch that both u_avg port 1 legs share. A trim cell
+# at the branch's origin drives the trunk to the root and brings the branch
+# to the mean arrival of the rest of the tree. A branch without capture
+# registers whose root lies level with the middle row or above it takes its
+# origin at the nearest hub of the core tree, on the hub's split trunk; the
+# others take theirs beside the mux, behind one buffer there that drives
+# their trims, so that the trims do not load the mux. A branch
+# with capture gates rooted at a hub came 0.2 to 1.0 ns after the mean
+# (tree trials of release 1.1): the hub is reached only after the split
+# trunk, and the branch's stages follow it.
 proc build_macro_branch {macro_pins capture_gates root_net} {
-    set by_port [dict create]
     set legs [dict create]
+    set group_of [dict create]
     foreach iterm $macro_pins {
         set buffer [drive $::clock_cell_leg macro_leg [list $iterm]]
         set trim [drive [lindex $::delay_ladder 3] macro_trim [list [$buffer findITerm A]]]
-        dict set by_port [pin_name $iterm] {}
         dict set legs [pin_name $iterm] [list $iterm $trim]
+        dict set group_of [pin_name $iterm] [pin_name $iterm]
     }
     foreach gate $capture_gates {
-        lassign [capture_macro $gate] macro port
-        foreach copy $::gate_copies([$gate getName]) {
-            dict lappend by_port "[$macro getName]/clk$port" [$copy findITerm CLK]
+        set ports [dict get $::gate_ports [$gate getName]]
+        set first [dict get $group_of [lindex $ports 0]]
+        foreach port [lrange $ports 1 end] {
+            set other [dict get $group_of $port]
+            dict for {name group} $group_of {
+                if {$group eq $other} {
+                    dict set group_of $name $first
+                }
+            }
         }
+    }
+    set groups [dict create]
+    dict for {name group} $group_of {
+        dict lappend groups $group $name
     }
     lassign [location [net_driver $root_net]] x y
     set fanout [place_buffer $::clock_cell macro_fanout $x $y]
@@ -366,57 +546,102 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
     [$fanout findITerm A] connect $root_net
     set branches {}
     set trunks {}
-    dict for {port loads} $by_port {
-        lassign [dict get $legs $port] pin leg_trim
-        set ends [list [$leg_trim findITerm A]]
-        if {[llength $loads]} {
-            lappend ends [[drive $::clock_cell macro_tap $loads] findITerm A]
-        }
-        set load [lindex $ends 0]
-        if {[llength $ends] > 1} {
-            set load [[drive $::clock_cell macro_end $ends] findITerm A]
-        }
-        set root [build_trunk $load $root_net macro]
-        lappend trunks [[$root findITerm X] getNet]
-        set root_trim [drive [lindex $::delay_ladder 3] macro_root_trim [list [$root findITerm A]]]
-        $root_trim setLocation [expr {round($x)}] [expr {round($y)}]
-        [$root_trim findITerm A] connect $fanout_net
-        set registers {}
+    dict for {group ports} $groups {
+        set gates {}
         foreach gate $capture_gates {
-            lassign [capture_macro $gate] macro gate_port
-            if {"[$macro getName]/clk$gate_port" eq $port} {
-                lappend registers {*}[capture_registers [list $gate]]
+            if {[dict get $group_of [lindex [dict get $::gate_ports [$gate getName]] 0]] eq $group} {
+                lappend gates $gate
             }
         }
-        lappend branches [list $pin $leg_trim $root_trim $registers]
+        set pins {}
+        set leg_trims {}
+        set ends {}
+        foreach port $ports {
+            lassign [dict get $legs $port] pin leg_trim
+            lappend pins $pin
+            lappend leg_trims $leg_trim
+            lappend ends [$leg_trim findITerm A]
+        }
+        set loads {}
+        foreach gate $gates {
+            foreach copy $::gate_copies([$gate getName]) {
+                lappend loads [$copy findITerm CLK]
+            }
+        }
+        # one tap for each group of gate copies under the load limit: one
+        # tap for the twelve copies of the shared u_avg branch, spread over
+        # 1.3 mm, left its registers 0.8 ns behind its pins
+        if {[llength $loads]} {
+            foreach group [split_by_load $loads] {
+                lappend ends [[drive $::clock_cell macro_tap $group] findITerm A]
+            }
+        }
+        # The root drives the legs and taps itself over its trunk, with a
+        # repeater half-way where the trunk is long, and the mux drives the
+        # root trims: with a buffer beside the mux ahead of the trims and an
+        # end buffer ahead of the legs and taps, the branches came up to
+        # 0.48 ns after the mean of the split tree, which has a stage less.
+        lassign [centroid $ends] end_x end_y
+        set origin [list $x $y]
+        # a branch whose root lies level with the middle row or above it is
+        # fed from the mux itself: behind the buffer beside the mux, the
+        # shared u_avg branch and the u_base port 1 branch came 0.28 to
+        # 0.30 ns after the mean at their fastest trims (tree trials of
+        # release 1.1)
+        set feed [expr {$end_y > [lindex [macro_row_edges] 1] ? $root_net : $fanout_net}]
+        if {[llength $::core_hub_nets] > 1 && ![llength $gates] && $end_y > [lindex [macro_row_edges] 1]} {
+            set nearest {}
+            foreach hub $::core_hub_nets {
+                if {$nearest eq {} || abs($end_x - [lindex $hub 0]) < abs($end_x - [lindex $nearest 0])} {
+                    set nearest $hub
+                }
+            }
+            lassign $nearest hub_x hub_y feed
+            set origin [list $hub_x $hub_y]
+        }
+        # The root sits among its legs and taps and drives them on a short
+        # net; its trim sits at the origin and drives the trunk, with a
+        # repeater half-way where the trunk is long. The trim stays a
+        # clkbuf_16, and delay cells go in front of it when the branch must
+        # come later. A root at the origin that drove its trunk and the
+        # spread legs and taps on one net saw 1.17 ns of slew at a tap after
+        # global routing (run 12's first trial).
+        lassign $origin origin_x origin_y
+        set root [drive $::clock_cell macro_root $ends]
+        lappend trunks [[$root findITerm X] getNet]
+        set loads [list [$root findITerm A]]
+        if {[um [expr {abs($end_x - $origin_x) + abs($end_y - $origin_y)}]] > $::env(CTS_TRUNK_REPEAT)} {
+            set repeater [drive $::clock_cell macro_repeater $loads]
+            $repeater setLocation [expr {round(($origin_x + $end_x) / 2)}] [expr {round(($origin_y + $end_y) / 2)}]
+            set loads [list [$repeater findITerm A]]
+        }
+        set root_trim [drive [lindex $::delay_ladder 0] macro_root_trim $loads]
+        $root_trim setLocation [expr {round($origin_x)}] [expr {round($origin_y)}]
+        [$root_trim findITerm A] connect $feed
+        lappend branches [list $pins $leg_trims $root_trim [capture_registers $gates]]
+        puts [format "macro branch %s: root at %.0f %.0f um, %d gates" [join $ports " "] \
+            [um [lindex $origin 0]] [um [lindex $origin 1]] [llength $gates]]
     }
     return [list $branches $trunks]
 }
 
-# clock gates whose registers take a macro output into D
+# clock gates whose registers capture macro read data, and the macro ports
+# that each gate's registers capture (::gate_ports)
 proc capture_gates {} {
     set gates [dict create]
+    set ::gate_ports [dict create]
     foreach pair [read_capture_registers] {
-        set driver [[net_driver [[lindex $pair 0] getNet]] getInst]
+        lassign $pair register macro_pin
+        set driver [[net_driver [$register getNet]] getInst]
         if {[string match *__sdlclkp_* [[$driver getMaster] getName]]} {
             dict set gates [$driver getName] $driver
-        }
-    }
-    return [dict values $gates]
-}
-
-# the macro and port whose output a gate's registers capture
-proc capture_macro {gate} {
-    foreach register [capture_registers [list $gate]] {
-        set d [[[$register getInst] findITerm D] getNet]
-        foreach iterm [$d getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-                regexp {dout(\d)} [[$iterm getMTerm] getName] -> port
-                return [list [$iterm getInst] $port]
+            set ports [expr {[dict exists $::gate_ports [$driver getName]] ? [dict get $::gate_ports [$driver getName]] : {}}]
+            if {[pin_name $macro_pin] ni $ports} {
+                dict lappend ::gate_ports [$driver getName] [pin_name $macro_pin]
             }
         }
     }
-    error "no macro output reaches the registers of [$gate getName]"
+    return [dict values $gates]
 }
 
 # register clock pins below a set of gates, through leaves and copies
@@ -451,10 +676,18 @@ proc unscheduled_registers {domain skip} {
     }]
 }
 
+# A macro root trim drives its branch's trunk, so it stays a clkbuf_16, and
+# delay cells go in front of it instead: trims of clkbuf_8 and clkbuf_4
+# left 0.64 to 0.87 ns of slew at the roots after global routing (tree
+# trials of release 1.1).
 proc step_delay {cell direction {steps 1}} {
     set step [lsearch $::delay_ladder [[$cell getMaster] getName]]
     set next [expr {$step + $direction * $steps}]
-    set next [expr {min(max($next, 0), [llength $::delay_ladder] - 1)}]
+    set slowest [expr {[llength $::delay_ladder] - 1}]
+    if {[string match clock_macro_root_trim_* [$cell getName]]} {
+        set slowest 0
+    }
+    set next [expr {min(max($next, 0), max($slowest, $step))}]
     if {$next == $step} {
         return 0
     }
@@ -463,10 +696,11 @@ proc step_delay {cell direction {steps 1}} {
 }
 
 # Arrivals are tuned without the OCV derates, which the constraints restore
-# afterwards. The root trim brings each port's capture registers to the mean
-# of the rest of the clk_core registers, and the leg trim brings the macro
-# pin just ahead of them. A port without capture registers follows the
-# mean.
+# afterwards. The root trim brings a branch's capture registers to the mean
+# of the rest of the clk_core registers, or to their planned offset from it
+# where the schedule names them, and each leg trim brings its macro pin to
+# its planned offset, or just ahead of the capture registers where the pin
+# has no row. A branch without capture registers follows the mean.
 proc tune_branch {branches} {
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
@@ -474,6 +708,7 @@ proc tune_branch {branches} {
     foreach branch $branches {
         lappend branch_registers {*}[lindex $branch 3]
     }
+    set best [dict create]
     for {set round 1} {$round <= 16} {incr round} {
         estimate_clock_parasitics
         set reference [lindex [arrival_stats [unscheduled_registers clk_core $branch_registers]] 1]
@@ -481,24 +716,42 @@ proc tune_branch {branches} {
         set worst 0.0
         set tuned {}
         foreach branch $branches {
-            lassign $branch pin leg_trim root_trim registers
+            lassign $branch pins leg_trims root_trim registers
+            set step 0
+            set root_error 0.0
+            set captured $reference
             if {[llength $registers]} {
                 set captured [mean [lmap iterm $registers {sta_arrival $iterm}]]
-                set root_error [expr {$captured - $reference}]
+                set planned [mean [lmap iterm $registers {planned_offset $iterm 0.0}]]
+                set root_error [expr {$captured - $reference - $planned}]
                 lassign [trim $root_trim $root_error 0.1] root_trim step
                 incr changed $step
-            } else {
-                set captured $reference
-                set root_error 0.0
-                set step 0
             }
-            set leg_error [expr {[sta_arrival $pin] - ($captured - 0.05)}]
-            if {!$step} {
-                lassign [trim $leg_trim $leg_error 0.08] leg_trim step
-                incr changed $step
+            set worst [expr {max($worst, abs($root_error))}]
+            # A planned pin keeps its planned distance from its capture
+            # registers, so that a branch which cannot reach the mean misses
+            # its row but not the capture window.
+            set capture_plan [expr {[llength $registers] ? [mean [lmap iterm $registers {planned_offset $iterm 0.0}]] : 0.0}]
+            set tuned_legs {}
+            foreach pin $pins leg_trim $leg_trims {
+                set planned [planned_offset $pin {}]
+                set target [expr {$planned eq {} ? $captured - 0.05 : $captured + $planned - $capture_plan}]
+                set leg_error [expr {[sta_arrival $pin] - $target}]
+                if {!$step} {
+                    set name [$leg_trim getName]
+                    if {![dict exists $best $name] || abs($leg_error) < [lindex [dict get $best $name] 0]} {
+                        dict set best $name [list [expr {abs($leg_error)}] $leg_trim [[$leg_trim getMaster] getName]]
+                    }
+                    # single steps: the slow end of the ladder moves up to
+                    # 0.5 ns a step, and a leg sent there in one jump ended
+                    # 0.68 ns late behind a delay cell in run 12's first tree
+                    lassign [trim $leg_trim $leg_error 0.08 1] leg_trim leg_step
+                    incr changed $leg_step
+                }
+                set worst [expr {max($worst, abs($leg_error))}]
+                lappend tuned_legs $leg_trim
             }
-            set worst [expr {max($worst, abs($root_error), abs($leg_error))}]
-            lappend tuned [list $pin $leg_trim $root_trim $registers]
+            lappend tuned [list $pins $tuned_legs $root_trim $registers]
         }
         set branches $tuned
         puts [format "branch round %d: mean %.3f, worst error %.3f" $round $reference $worst]
@@ -506,13 +759,55 @@ proc tune_branch {branches} {
             break
         }
     }
+
+    # The ladder's steps are uneven, so a leg trim can end a step past its
+    # best one once its tolerance has widened (run 12's first tree put the
+    # u_avg1 port 1 pin 0.59 ns late): it goes back to the step that came
+    # nearest its target, unless a delay cell has gone in ahead of it.
+    dict for {name state} $best {
+        lassign $state error cell master
+        set current {}
+        foreach branch $branches {
+            foreach leg [lindex $branch 1] {
+                if {[$leg getName] eq $name} {
+                    set current $leg
+                }
+            }
+        }
+        if {$current ne {} && [[$cell getMaster] getName] ne $master} {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            puts [format "branch: %s back to %s (%.3f ns from its target)" $name $master $error]
+        }
+    }
+}
+
+# rows that a macro branch builds: a macro pin's row, or a row whose sinks
+# sit on a branch; tune_schedule leaves them to tune_branch
+proc rows_off_branches {schedule branch_registers} {
+    set on [dict create]
+    foreach iterm $branch_registers {
+        dict set on [[$iterm getInst] getName] 1
+    }
+    set rows {}
+    foreach entry $schedule {
+        set branch 0
+        foreach iterm [lindex $entry 3] {
+            if {[[[$iterm getInst] getMaster] isBlock] || [dict exists $on [[$iterm getInst] getName]]} {
+                set branch 1
+            }
+        }
+        if {!$branch} {
+            lappend rows $entry
+        }
+    }
+    return $rows
 }
 
 # one step of a trim cell against an arrival error: {cell changed}. Once
 # the ladder ends, a delay cell goes in front of it and takes the steps.
 # Ladder steps are coarse and not all of equal delay, so each reversal of
 # direction widens the tolerance and leaves single steps only.
-proc trim {cell error tolerance} {
+proc trim {cell error tolerance {single 0}} {
     set name [$cell getName]
     if {![info exists ::trim_reversals($name)]} {
         set ::trim_reversals($name) 0
@@ -527,7 +822,7 @@ proc trim {cell error tolerance} {
         incr ::trim_reversals($name)
     }
     set ::trim_direction($name) $direction
-    set steps [expr {$::trim_reversals($name) ? 1 : max(1, int(abs($error) / 0.2))}]
+    set steps [expr {$::trim_reversals($name) || $single ? 1 : max(1, int(abs($error) / 0.2))}]
     if {[step_delay $cell $direction $steps]} {
         return [list $cell 1]
     }
@@ -617,14 +912,15 @@ proc existing_pads {} {
     return $found
 }
 
-# the macro branches of a built tree: {pin leg_trim root_trim registers}
+# the macro branches of a built tree: {pins leg_trims root_trim registers},
+# the pins that share a root trim in one branch
 proc find_branches {} {
     set captured [dict create]
     foreach pair [read_capture_registers] {
         lassign $pair register pin
         dict lappend captured [pin_name $pin] $register
     }
-    set branches {}
+    set by_root [dict create]
     foreach macro [sram_instances] {
         foreach port {0 1} {
             set pin [$macro findITerm clk$port]
@@ -638,12 +934,25 @@ proc find_branches {} {
                 }
             }
             set root_trim [[net_driver [[$inst findITerm A] getNet]] getInst]
-            set registers {}
-            if {[dict exists $captured [pin_name $pin]]} {
-                set registers [dict get $captured [pin_name $pin]]
-            }
-            lappend branches [list $pin $leg_trim $root_trim $registers]
+            dict lappend by_root [$root_trim getName] [list $pin $leg_trim $root_trim]
         }
+    }
+    set branches {}
+    dict for {name legs} $by_root {
+        set pins {}
+        set leg_trims {}
+        set registers [dict create]
+        foreach leg $legs {
+            lassign $leg pin leg_trim root_trim
+            lappend pins $pin
+            lappend leg_trims $leg_trim
+            if {[dict exists $captured [pin_name $pin]]} {
+                foreach register [dict get $captured [pin_name $pin]] {
+                    dict set registers [[$register getInst] getName] $register
+                }
+            }
+        }
+        lappend branches [list $pins $leg_trims $root_trim [dict values $registers]]
     }
     return $branches
 }
@@ -780,16 +1089,22 @@ proc report_figures {file branches} {
     report_figure $channel clk_cfg_sinks $count
     report_figure $channel clk_cfg_mean_ns [format %.3f $mean]
     report_figure $channel clk_cfg_mean_offset_ns [format %.3f [expr {$mean - $reference}]]
+    set captured [dict create]
+    foreach pair [read_capture_registers] {
+        lassign $pair register pin
+        dict lappend captured [pin_name $pin] $register
+    }
     foreach branch $branches {
-        lassign $branch pin leg_trim root_trim registers
-        set arrival [sta_arrival $pin]
-        if {[llength $registers]} {
-            lassign [arrival_stats $registers] low mean high
-            set detail [format "capture %+.3f to %+.3f" [expr {$low - $arrival}] [expr {$high - $arrival}]]
-        } else {
-            set detail "no capture registers"
+        foreach pin [lindex $branch 0] {
+            set arrival [sta_arrival $pin]
+            if {[dict exists $captured [pin_name $pin]]} {
+                lassign [arrival_stats [dict get $captured [pin_name $pin]]] low mean high
+                set detail [format "capture %+.3f to %+.3f" [expr {$low - $arrival}] [expr {$high - $arrival}]]
+            } else {
+                set detail "no capture registers"
+            }
+            report_figure $channel [plain_name [pin_name $pin]] [format "%.3f %+.3f %s" $arrival [expr {$arrival - $reference}] $detail]
         }
-        report_figure $channel [plain_name [pin_name $pin]] [format "%.3f %s" $arrival $detail]
     }
     close $channel
 }

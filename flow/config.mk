@@ -43,7 +43,12 @@ export MACRO_CHANNEL = 40
 export MACRO_HALO = 10
 export MACRO_ROW_GAP = 90
 export MACRO_GRID = 6.9
-export MACRO_GRID_OFFSET = 0.8
+# Macro tops sit this far above a multiple of the 6.9 um gcell. The pins on
+# the top and bottom edges are 1.06 um deep and the macro 416.54 um tall, so
+# an offset from 1.06 to 1.48 um keeps both pin rows inside one gcell each.
+# At 0.8 um the top pins straddled the gcell line (run 11: 48 overflowed
+# edges above the south row).
+export MACRO_GRID_OFFSET ?= 1.27
 # 44 met2 tracks
 export NORTH_PIN_PITCH = 20.24
 

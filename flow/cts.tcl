@@ -20,18 +20,21 @@ set core_net [[$core_mux findITerm X] getNet]
 $core_mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
 set cfg_net [[$cfg_mux findITerm X] getNet]
 
-# clk_scan reaches the core mux beside its pin and the configuration mux on
-# the west edge over a buffer half-way
+# clk_scan reaches the core mux beside its pin, and the configuration mux on
+# the west edge over repeaters every CTS_SCAN_REPEAT um along its path: up
+# the south row's middle channel, west along the gap between the macro rows
+# and north beside the west edge. One buffer half-way left 1.45 mm to each
+# end and the mux input over the slew limit at ss (runs 8 and 11).
 set scan_pin [[$block findBTerm clk_scan] getBBox]
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk_scan \
     -location [list [um [$scan_pin xMin]] [expr {[um [$scan_pin yMax]] + 5}]] \
     -buffer_name clk_scan_input -net_name clk_scan_buffered
+[[$core_mux findITerm A1] getNet] setSigType CLOCK
 set cfg_mux_box [$cfg_mux getBBox]
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[[$cfg_mux findITerm A1] getNet] getName] \
-    -load_pins [get_pins u_clock_mux_cfg.u_cell/A1] \
-    -location [list [expr {([um [$scan_pin xMin]] + [um [$cfg_mux_box xMin]]) / 2}] \
-        [expr {([um [$scan_pin yMax]] + [um [$cfg_mux_box yMin]]) / 2}]] \
-    -buffer_name clk_scan_cfg -net_name clk_scan_cfg
+set west_edge [expr {([[$block getCoreArea] xMin] + [lindex [middle_row_spans] 0 0]) / 2}]
+set cfg_mux_y [expr {([$cfg_mux_box yMin] + [$cfg_mux_box yMax]) / 2}]
+buffer_along [$cfg_mux findITerm A1] [list [list [$scan_pin xMin] [macro_gap_y]] [list $west_edge [macro_gap_y]] \
+    [list $west_edge $cfg_mux_y]] $::env(CTS_SCAN_REPEAT) scan_cfg
 
 # macro clock pins and the gates of their capture registers
 # They leave the root net for a branch of their own.
@@ -55,12 +58,20 @@ foreach entry $schedule_entries {
     set sink [lindex $entry 0]
     set pin_name [lindex [split $sink /] end]
     set inst [find_instance [string range $sink 0 end-[expr {[string length $pin_name] + 1}]]]
-    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
-        error "schedule row $sink: the tree stage builds no offset for a macro pin"
+    if {[[$inst getMaster] isBlock] && $pin_name ni {clk0 clk1}} {
+        error "schedule row $sink: a macro row names a clock pin"
     }
+    # register rows of one plan and reason share a leaf
     if {$pin_name eq "CLK"} {
-        dict set own_leaf_rows [$inst getName] $sink
+        dict set own_leaf_rows [$inst getName] [lrange $entry 1 2]
     }
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_entries $entry
+    }
+}
+# the macro pins' plans, which the macro branches are built for
+if {[info exists macro_entries]} {
+    note_scheduled [schedule_sinks $macro_entries]
 }
 
 # leaves
@@ -100,8 +111,9 @@ foreach branch $branches {
 set schedule [schedule_sinks $schedule_entries]
 note_scheduled $schedule
 balance_leaves $branch_registers
-if {[llength $schedule]} {
-    tune_schedule $schedule
+set free_rows [rows_off_branches $schedule $branch_registers]
+if {[llength $free_rows]} {
+    tune_schedule $free_rows
 }
 tune_branch $branches
 tune_cfg $cfg_delay

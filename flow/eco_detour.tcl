@@ -132,8 +132,11 @@ proc buffer_detours {round} {
         # repeater there delays the macro pin and its capture registers
         # together (run 7: clock_macro_root_404 and 408 at 0.55 and 0.60 ns
         # at ss). The spine would take every clk_core sink later, and the
-        # latest is within 50 ps of the insertion limit.
-        set clock [string match clock_macro_root_* $name]
+        # latest is within 50 ps of the insertion limit. From release 1.1
+        # the top buffers of the core tree sit at their hubs and drive their
+        # trunks and loads themselves, so a top buffer's net that breaks the
+        # limit gets a repeater too, which delays its group alone.
+        set clock [expr {[string match clock_macro_root_* $name] || [string match clock_core_tree_* $name]}]
         if {!$clock && ([$net getSigType] ne "SIGNAL" || [string match clk_* $name] || [string match clock_* $name])
             || [llength [$net getBTerms]]} {
             continue

@@ -117,8 +117,9 @@ proc retune_clock_tree {report} {
             break
         }
     }
-    if {[llength $::schedule]} {
-        tune_schedule $::schedule
+    set free_rows [rows_off_branches $::schedule $branch_registers]
+    if {[llength $free_rows]} {
+        tune_schedule $free_rows
     }
     tune_branch $branches
     retune_cfg

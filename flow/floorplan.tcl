@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] schedule.tcl]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -252,6 +253,9 @@ report_figure $report aspect_ratio [format %.2f [expr {$core_width / $core_heigh
 report_figure $report row_s_bottom_top_um [format "%.2f %.2f" $south_bottom $south_top]
 report_figure $report row_m_bottom_top_um [format "%.2f %.2f" $middle_bottom $middle_top]
 report_figure $report utilization_pct [format %.1f [expr {100 * $cells_now / ($core_width * $core_height)}]]
+# read-capture registers of the synthesized netlist, one for each macro
+# port that reaches them, which the clock checks must find again
+report_figure $report capture_pairs [llength [read_capture_registers]]
 report_figure $report planned_after_scan_pct [format %.1f [expr {100 * ($cells_now + $scan_growth) / ($core_width * $core_height)}]]
 close $report
 

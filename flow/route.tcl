@@ -71,15 +71,11 @@ proc around_clock {command} {
 }
 
 # global route
-# Global routing may finish with overflow on the gcell row at the top
-# edge of the south macros (469.2 to 476.1 um), which their met4 pins
-# straddle and where the edges count no capacity. Run 10 cleared it after
-# 37 of 50 extra iterations, and with the map read's capture gate
-# scheduled 48 edges there stayed over after 50, so routing goes on with
-# them, the incremental sessions allow them too, and detailed routing
-# reaches those pins on their own tracks.
+# Global routing must end without overflow: routing on with it (run 11)
+# cost 1.6 ns of setup on the detoured nets. The router stops with an error
+# when overflow remains after its iterations.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # repair with global-route parasitics
 # The leaf pads stay as the tree stage set them on placement estimates.
@@ -90,7 +86,7 @@ report_figures $reports/route_clock.rpt [find_branches]
 global_route -start_incremental
 repair_design
 around_clock detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 
 estimate_parasitics -global_routing
 set before [lmap inst [$block getInsts] {$inst getName}]
@@ -98,7 +94,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 around_clock detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 global_connect
 
 # antennas, against the margin the SRAM pins need
@@ -106,17 +102,12 @@ around_clock {repair_antennas -iterations 5 -ratio_margin 30}
 check_placement -verbose
 check_antennas -report_file $reports/route_antennas_global.rpt
 
-# With overflow left, the antenna repair's own rerouting can end with no
-# global routes (EST-0005 here in run 11), so global routing runs again
-# from the repaired netlist before the parasitics are estimated.
-if {[catch {estimate_parasitics -global_routing} error]} {
-    puts "no global routes after the antenna repair: $error"
-    global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion_antennas.rpt -verbose \
-        -allow_congestion
-    estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 report_stage_timing global_route
 write_db $::env(DB_DIR)/global_route.odb
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
+    exit
+}
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1

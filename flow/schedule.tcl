@@ -1,5 +1,7 @@
 # offset sinks of the skew schedule, shared by the tree stage and its check
 
+package require csv
+
 proc read_schedule {file} {
     set entries {}
     set channel [open $file]
@@ -8,9 +10,11 @@ proc read_schedule {file} {
         if {[string trim $line] eq ""} {
             continue
         }
-        set fields [split $line ,]
-        set reason [join [lrange $fields 2 end] ,]
-        lappend entries [list [lindex $fields 0] [lindex $fields 1] $reason]
+        set fields [::csv::split $line]
+        if {[llength $fields] != 3} {
+            error "schedule row with [llength $fields] fields: $line"
+        }
+        lappend entries $fields
     }
     close $channel
     return $entries
@@ -110,19 +114,63 @@ proc schedule_sinks {entries} {
     return $found
 }
 
-# registers whose D comes straight from a macro output: {register macro_pin}
+# Read-capture registers: the first registers after every used dout pin,
+# found through buffers and inverters, which repair adds and which cost no
+# logic level, and through at most two levels of other logic, the bank mux
+# ahead of u_tables.average_word (two nand2 levels after synthesis). A
+# register counts once for each macro port that reaches it: {register_clk
+# macro_clk}.
 proc read_capture_registers {} {
     set found {}
     foreach macro [sram_instances] {
+        set registers [dict create]
         foreach iterm [$macro getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
+                    || ![regexp {^dout(\d)} [[$iterm getMTerm] getName] -> port]} {
                 continue
             }
-            regexp {dout(\d)} [[$iterm getMTerm] getName] -> port
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
-                    lappend found [list [[$load getInst] findITerm CLK] [$macro findITerm clk$port]]
-                }
+            foreach register [capture_search [$iterm getNet] 0] {
+                dict set registers "$port [$register getName]" [list $register $port]
+            }
+        }
+        foreach {key entry} $registers {
+            lassign $entry register port
+            lappend found [list [$register findITerm CLK] [$macro findITerm clk$port]]
+        }
+    }
+    return $found
+}
+
+proc capture_search {net levels} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [$load getMTerm] eq "NULL"} {
+            continue
+        }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set name [$master getName]
+        if {[$inst findITerm CLK] ne "NULL" || [string match *dlclkp* $name] || [string match *__dl* $name]} {
+            # a register, a clock gate or a latch ends the search; only a
+            # register's D pin counts
+            if {[[$load getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL" && ![string match *dlclkp* $name]} {
+                lappend found $inst
+            }
+            continue
+        }
+        set next $levels
+        if {![regexp {__(clk)?(buf|inv|dlygate\d+sd\d+|dlymetal\d+s\d+|clkdlybuf4s\d+)_} $name]} {
+            incr next
+        }
+        if {$next > 2} {
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend found {*}[capture_search [$out getNet] $next]
             }
         }
     }
@@ -147,17 +195,30 @@ proc unscheduled_sinks {scheduled} {
     return $found
 }
 
-# the sinks of the table, which every balance step and mean leaves out
+# the sinks of the table, which every balance step and mean leaves out, and
+# the planned offset of each
 set scheduled_names [dict create]
+set planned_pins [dict create]
 proc note_scheduled {schedule} {
     set ::scheduled_names [dict create]
+    set ::planned_pins [dict create]
     foreach entry $schedule {
         foreach iterm [lindex $entry 3] {
-            dict set ::scheduled_names [[$iterm getInst] getName] 1
+            dict set ::scheduled_names [[$iterm getInst] getName] [lindex $entry 1]
+            dict set ::planned_pins [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] [lindex $entry 1]
         }
     }
 }
 
 proc is_scheduled {iterm} {
     return [dict exists $::scheduled_names [[$iterm getInst] getName]]
+}
+
+# a sink's planned offset, or the default where no row names it
+proc planned_offset {iterm default} {
+    set key [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {[dict exists $::planned_pins $key]} {
+        return [dict get $::planned_pins $key]
+    }
+    return $default
 }

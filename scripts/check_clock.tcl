@@ -39,6 +39,14 @@ set worst [tcl::mathfunc::max {*}$all_values]
 verdict insertion [expr {$worst <= $limit}] \
     [format "max %.3f ns, mean of unscheduled %.3f ns, over %d sinks, limit %.1f" $worst $reference [llength $all_values] $limit]
 
+# tree targets of release 1.1: the mean unscheduled insertion within the
+# clock budget's 3.0 ns and the latest unscheduled sink 0.1 ns under the
+# 3.35 ns ceiling of a scheduled sink, so that late rows fit under it
+set latest_unscheduled [tcl::mathfunc::max {*}$values]
+verdict tree_mean [expr {$reference <= 3.0}] [format "mean unscheduled insertion %.3f ns, target 3.0" $reference]
+verdict tree_latest [expr {$latest_unscheduled <= 3.25}] \
+    [format "latest unscheduled sink %.3f ns, target 3.25" $latest_unscheduled]
+
 # skew among unscheduled registers
 set skew [spread $values]
 verdict skew [expr {$skew <= 0.6}] [format "%.3f ns over %d registers, limit 0.6" $skew [llength $values]]
@@ -83,8 +91,37 @@ foreach line [lrange $missed 0 5] {
 }
 
 # read-capture registers within their macro's window (R3)
+# With CLOCK_DAMAGE_CAPTURE set, a copy in memory has one capture register
+# moved out of its window by delay cells ahead of its clock pin, which the
+# verdict must fail.
 set outside {}
 set pairs [read_capture_registers]
+if {[info exists ::env(CLOCK_DAMAGE_CAPTURE)] && $::env(CLOCK_DAMAGE_CAPTURE) ne ""} {
+    set victim [lindex $pairs 0 0]
+    set victim_name "[[$victim getInst] getName]/CLK"
+    foreach k {1 2 3} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -load_pins [get_pins $victim_name] \
+            -buffer_name damage_$k -net_name damage_$k
+    }
+    puts "damaged copy: three clkdlybuf4s50_2 ahead of [plain_name $victim_name]"
+}
+# every capture register of the synthesized netlist is found again
+set expected {}
+if {[file exists $::env(REPORT_DIR)/floorplan.rpt]} {
+    set channel [open $::env(REPORT_DIR)/floorplan.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] eq "capture_pairs"} {
+            set expected [lindex $line 1]
+        }
+    }
+    close $channel
+}
+if {![string is integer -strict $expected]} {
+    verdict capture_count 0 "no capture_pairs figure in $::env(REPORT_DIR)/floorplan.rpt"
+} else {
+    verdict capture_count [expr {[llength $pairs] >= $expected}] \
+        [format "%d read-capture pairs found, %d in the synthesized netlist" [llength $pairs] $expected]
+}
 set differences {}
 foreach pair $pairs {
     lassign $pair register macro_pin

@@ -170,26 +170,13 @@ proc worst_from {group side cells} {
     }
 }
 
-# Placement repair buffers some long dout nets, so the read-capture
-# registers are found through buffers, which read_capture_registers does not.
-proc capture_registers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D"} {
-            lappend found [dict get $::registers [plain_name [$inst getName]]]
-        } elseif {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[capture_registers [$output getNet]]
-                }
-            }
-        }
-    }
-    return $found
+# read-capture registers of each macro port, by the flow's one capture
+# query (through repair buffers, inverters and the bank mux)
+set port_captures [dict create]
+foreach pair [read_capture_registers] {
+    lassign $pair register macro_pin
+    dict lappend port_captures "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]" \
+        [dict get $::registers [plain_name [[$register getInst] getName]]]
 }
 
 # sram ports
@@ -209,10 +196,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
             set net [$iterm getNet]
             if {[regexp "^dout$port\\\[" [[$iterm getMTerm] getName]] && $net ne "NULL"} {
                 incr loaded [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
-                lappend capture {*}[capture_registers $net]
             }
         }
-        set capture [lsort -unique $capture]
+        set key "[$inst getName]/clk$port"
+        if {[dict exists $port_captures $key]} {
+            set capture [lsort -unique [dict get $port_captures $key]]
+        }
         if {![llength $capture]} {
             # the averaging and history banks leave dout0 open
             if {$loaded} {

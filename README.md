@@ -202,8 +202,9 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state check beside the flow to global placement, then `signoff run --early` and the floorplan check on the globally placed database; each check writes its verdict to build/ci |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `stitch`, `cts`, `route`, `eco`, `final` | one stage each, redone when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds (ECO_ROUNDS, five by default, stopping after the first round that leaves nothing, each kept as build/flow/db/eco_route_N.odb; ECO_FIRST_ROUND restarts at a later round when the stage is run as `make openroad-script SCRIPT=flow/eco.tcl`), and `final` writes the database, netlist and GDS in build/flow/final (`FINAL_INPUT=route` takes the routed database without the repair, as release 1.0 was built; `FINAL_INPUT=eco_route_4` a round's database, as run 8 was; by default the stage's last round, as run 10 was) |
 | `make signoff` | builds to GDS, runs `signoff run signoff/bpd.toml`, then every own check below, each whatever the others gave |
-| `make check-clock-tree`, `check-clock-route` | insertion, skew, clk_cfg balance, the schedule (each scheduled sink within 150 ps of its plan and at 3.35 ns or less at ss, the ff offsets beside), capture windows and hold-buffer area after the tree and on the routed database |
+| `make check-clock-tree`, `check-clock-route` | insertion, the tree targets of release 1.1 (mean unscheduled insertion at most 3.0 ns, latest unscheduled sink at most 3.25 ns), skew, clk_cfg balance, the schedule (each scheduled sink within 150 ps of its plan and at 3.35 ns or less at ss, the ff offsets beside), the count of read-capture registers against the synthesized netlist's, capture windows and hold-buffer area after the tree and on the routed database |
 | `make check-clock-bad` | the clock check on a copy of the schedule with every plan moved by 0.2 ns; passes only when the schedule check fails |
+| `make check-capture-bad` | the clock check on a copy of the tree database with one read-capture register moved out of its window by delay cells; passes only when the capture check fails |
 | `make schedule-paths` | worst setup at ss and hold at ff on both sides of every SRAM port, the averaging loops, the accumulators and the register groups that a schedule row would move, on the final database with the hand-off SPEF (SCHEDULE_PATHS_DB and SCHEDULE_PATHS_SPEF for another) |
 | `make check-floorplan` | holds a database (CHECK_DB) and the flow settings to the floorplan and scan targets, the north pin order among them |
 | `make scan-sim` | shifts flush patterns through all eight chains of the final netlist in Icarus |

@@ -50,6 +50,10 @@ while {[check_antennas -report_file $reports/eco_antennas.rpt] > 0 && [incr ante
     route_detail
 }
 
+# the antenna repair places its diodes without the tie cells' padding, so
+# the padding is dropped for the filler and its check, as in the route
+# stage; the next round's npc.2 step finds any abutment that breaks the rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -403,7 +403,10 @@ the budget is 0.5 ns for the mux, 0.8 ns for 1.9 mm of trunk, 0.6 ns for
 the branches across the logic band, 0.6 ns for a clock gate and 0.4 ns for
 the leaf buffer. The mean unscheduled insertion is therefore planned at
 3.0 ns or less and late offsets at +0.3 ns at most. Skew among unscheduled
-clk_core registers must stay within 0.6 ns.
+clk_core registers must stay within 0.6 ns. From release 1.1 the latest
+unscheduled sink must also stay at 3.25 ns or less on the routed database,
+so that late rows fit under the 3.35 ns ceiling; the clock check holds the
+mean and the latest to these targets.
 
 The schedule holds every offset that timing needs or that a flow step sets
 on purpose, each planned from its own paths. Every SRAM port and loop path
@@ -433,7 +436,9 @@ u_hist3 port 0 7.214 / 0.893  dout0 unused    \-                \-             n
 u_hist3 port 1 4.883 / 0.772  4.496 / 6.853   8.738 / 0.661     0.101          none
 ============== ============== =============== ================= ============== ==========
 
-No port needs an offset. An early branch would keep about half its ss
+On run 10's tree no port needed an offset for its own paths; the
+revision of release 1.1 below gives the u_avg ports rows for the reason
+given there. An early branch would keep about half its ss
 offset at ff and spend hold on the paths that its capture registers
 launch, which hold some of the block's tightest hold paths (0.124 ns from
 the u_base port 1 registers, 0.042 ns of shift hold into the u_hist2
@@ -509,19 +514,57 @@ above the fastest, so on a leaf of their own they can come about 0.1 ns
 earlier, and the paths into and out of them can spare it (7.828 ns of
 setup into them, 0.328 ns of hold from them at ff). A trial of nine
 register rows at -0.10 ns held every bucket register within 150 ps after
-the tree (-0.112 to -0.175 ns). Release 1.1 does not carry these rows,
-because they were not taken through routing before the release run, and
-the group stays open with 0.352 ns after the full setup uncertainty.
+the tree (-0.112 to -0.175 ns), and the revision below carries them on
+a leaf of their own.
 
-The schedule table (``constraints/bpd_schedule.csv``) holds the one row
-with its reason. The tree stage gives each scheduled register row a leaf
-of its own and steps a pad ahead of each scheduled leaf driver until its
-registers sit at the plan. The post-route stage steps the same pads on
-the extracted parasitics in each round. The balance steps go on padding
-the unscheduled leaves into their window and never move a scheduled
-sink, and no step moves a clock for setup: a setup miss behind an
-unscheduled leaf is left to the repair, and a clock offset for it needs
-a row first.
+Release 1.1 revises the table on the rebuilt tree (its clock trees
+section). It holds these rows, each with its reason in the table:
+
+======================================== ========= ==========================================
+Sinks                                    Planned   Reason
+======================================== ========= ==========================================
+u_avg0 and u_avg1, clk0 and clk1         -0.15 ns  the averaging read (dout1 into
+(four rows)                                        u_tables.average_word) is the tightest
+                                                   SRAM path and rests on the typical-only
+                                                   view under its 2.30 derate, while the
+                                                   write-back half keeps more than 9 ns; the
+                                                   requirements ask for scheduled skew on
+                                                   SRAM and loop paths, so the offset moves
+                                                   0.15 ns of margin to the side that is an
+                                                   estimate, and the hold into the macros
+                                                   gains
+gates of g_capture_average[0], [1] and   0.00 ns   the capture registers of both banks stay
+u_gate_capture (three rows)                        on the mean: capture minus macro is
+                                                   +0.15 ns, 0.15 ns inside the window's end,
+                                                   and no hold is spent on what they launch
+u_tables.u_gate_table                    +0.08 ns  the map read, the worst setup path; its
+                                                   launch registers hang unpadded from the
+                                                   tree
+u_input.bucket[0] to [8] (nine rows)     -0.10 ns  into u_correct.s2_e (0.352 ns after the
+                                                   full uncertainty in run 10), with 7.8 ns
+                                                   into the bucket registers and 0.33 ns of
+                                                   hold from them at ff
+======================================== ========= ==========================================
+
+The five other macros read with 4.2 ns or more and stay at the mean, and
+the calibration dump keeps no row, for the reasons above. The planned
+difference between a capture register and its macro stays at least
+0.15 ns inside the -0.2 to +0.3 ns window, since the trim accepts a leg
+within 0.08 ns and the registers spread about 0.07 ns above their mean
+(review finding R31).
+
+The tree stage builds the rows. The u_avg pins and their capture gates
+hang from one macro branch (the clock trees section): its root trim
+brings the capture registers to their plan, and each leg trim holds its
+pin at the planned distance from them. The bucket registers, rows of one
+plan and reason, share a leaf of their own, and the map read's gate
+copies get pads; the tree stage steps those pads until their registers
+sit at the plan, and the post-route stage steps the same trims and pads
+on the extracted parasitics in each round. The balance steps go on
+padding the unscheduled leaves into their window and never move a
+scheduled sink, and no step moves a clock for setup: a setup miss behind
+an unscheduled leaf is left to the repair, and a clock offset for it
+needs a row first.
 
 A read-capture register is clocked between 0.2 ns before and 0.3 ns after
 its macro, because the macro model drives dout to X 1 ns after the next

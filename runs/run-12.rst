@@ -71,3 +71,90 @@ drivers, offset 1.27 um
 Both candidates on the 1.27 um offset converged, where run 11 on 0.8 um
 did not. The offset alone (B) took global routing from 37 extra
 iterations in run 10 to 17.
+
+Macro branches on the split tree
+--------------------------------
+
+With the top buffers at the hubs the core tree has one stage less, and
+the macro branches, built for the spine tree, came late. Each form below
+was built by the tree stage on candidate A's stitched database (placement
+estimates, the tree stage's report with the 1.05 late derate, offsets from
+the mean of the unscheduled registers):
+
+=========================================== ================= ============== ===============
+Branch form                                 u_avg port 1 pins capture minus  other
+                                                              pin
+=========================================== ================= ============== ===============
+buffer beside the mux, trim, root at the    +0.197 / +0.202   +0.22 to +0.35 u_base port 1
+origin, end buffer, legs and taps                                            +0.479
+no buffer beside the mux, the root drives   -0.194 / +0.586   u_avg1 -0.62   mean +0.07 ns
+legs and taps over its trunk                                                 (mux load)
+as above, single leg steps, best step kept  -0.202 / -0.219   +0.11 to +0.26 after global
+                                                                             route a tap at
+                                                                             1.17 ns slew
+root among its loads, its trim (clkbuf_8    not judged        \-             after global
+to _4) drives the trunk                                                      route roots at
+                                                                             0.64 to 0.87 ns
+                                                                             slew
+as above, buffer beside the mux again       -0.046 / -0.084   +0.26 to +0.42 \-
+as above, trims clkbuf_16 only, end         +0.205 / +0.162   +0.10 to +0.32 \-
+buffers for spread ends
+no end buffers, legs keep their planned     +0.128 / +0.134   +0.09 to +0.22 \-
+distance from the capture registers
+as above, branches at row M and above fed   -0.217 / -0.210   +0.09 to +0.22 mean 3.067,
+from the mux itself (commit 1198502)                                         latest 3.445,
+                                                                             skew 0.552
+=========================================== ================= ============== ===============
+
+The last form is the one the release run carries. Planned, the u_avg port
+1 pins sit at -0.15 ns and their capture registers at 0.00 ns, so capture
+minus pin is +0.15 ns.
+
+Trial through routing
+---------------------
+
+A trial of the schedule's rows through routing ran in candidate A's
+folder on the tree of the third form above (commit a279c3b's tree stage as
+it then stood). It did not reach a routed database: three route stages
+ran in the folder at once, two left behind by tree stages that had been
+stopped without their make's children, and the surviving one stopped
+after its last antenna repair and detailed route on the placement check
+of the filler (``[ERROR DPL-0033] detailed placement checks failed``,
+a padding check failing beside a tie cell). Commit 1198502 drops the tie
+cells' padding for the filler and its check in the route and post-route
+stages, since the post-route stage's npc.2 step finds and mends any
+abutment from the cells' shapes. No routed trial of the rows therefore
+preceded the release run below, which is the first routed run of them.
+
+The project's clock check on the last form's tree database (candidate A's
+stitched database, placement estimates, no derates)::
+
+  PASS insertion      max 3.281 ns, mean of unscheduled 2.921 ns, over 5840 sinks, limit 3.5
+  PASS tree_mean      mean unscheduled insertion 2.921 ns, target 3.0
+  FAIL tree_latest    latest unscheduled sink 3.281 ns, target 3.25
+  PASS skew           0.526 ns over 5685 registers, limit 0.6
+  PASS cfg_balance    clk_cfg mean 2.842 ns, -0.079 ns from clk_core, limit 0.3
+  PASS schedule       17 entries, 0 sinks more than 150 ps off their plan or above 3.35 ns, latest scheduled sink 3.074 ns
+  PASS capture_count  320 read-capture pairs found, 320 in the synthesized netlist
+  PASS capture        320 registers at +0.003 to +0.206 ns from their macro, window -0.2 to +0.3
+
+The two new verdicts were seen to fail on bad inputs. With three
+clkdlybuf4s50_2 put ahead of one capture register's clock pin in a copy
+in memory (``make check-capture-bad`` does this on the tree database)::
+
+  damaged copy: three clkdlybuf4s50_2 ahead of u_tables.average_word[0]$_DFF_P_/CLK
+  FAIL capture        320 registers at +0.003 to +2.756 ns from their macro, window -0.2 to +0.3
+      u_tables.average_word[0]$_DFF_P_ +2.756
+      u_tables.average_word[0]$_DFF_P_ +2.749
+
+average_word is checked against both u_avg macros, hence the two lines.
+With the floorplan report's count raised by one::
+
+  FAIL capture_count  320 read-capture pairs found, 321 in the synthesized netlist
+
+The floorplan check's macro grid verdict, rewritten for the 1.06 to
+1.48 um window, fails on run 11's placed database and passes on
+candidate A's::
+
+  FAIL macro_grid             u_tables.u_avg0.u_macro top 980.60, 0.80 above a gcell line, ...
+  PASS macro_grid             top edges at 6.9 k + 1.27 um, pin rows inside one gcell

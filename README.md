@@ -22,7 +22,8 @@ runs/clock_trees.png shows its clock trees, with the macro branches.
 
 The design of commit 71dda6a is signed off: `make signoff` in a clean
 clone gave SIGNOFF PASS with every project check passing (run 10). The
-skew schedule added from commit 71aef4b on is not signed off yet (see
+skew schedule added from commit 71aef4b on, and the tree and floorplan
+rebuilt for it from commit a279c3b on, are not signed off yet (see
 Closed and open). The flow ran end to end
 from an empty build folder at commit c2f5a4a (2 h 21 min); that first
 verdict failed only because signoff/pending still listed the slew row that
@@ -80,31 +81,32 @@ inverter pair and moved to a clock net on met3 and met4 (run 9 record),
 and the clk_cfg trim is stepped again on extracted parasitics, which took
 the clk_cfg balance from -0.328 ns (run 9) to +0.001 ns.
 
-Open: release 1.1. The skew schedule is decided and built (the plan's
-schedule section): every SRAM port and loop path was timed on run 10's
-routed database, no port needs an offset, and the map read's capture gate
-u_tables.u_gate_table is planned at +0.08 ns, which the tree and
-post-route stages build and the clock check holds within 150 ps and under
-3.35 ns. Two of the three attempts at it are recorded in run 11, neither
-signed off. The first stopped in the route stage (EST-0005 after the
-antenna repair, with global-routing overflow at the top edge of the south
-macros), which commit 1397936 routes past. The second, at that commit,
-ended the post-route stage with setup at +0.014 ns, hold at +0.103 ns and
-two slew violators, and its clock check found the row within 150 ps of
-its plan but twelve of its registers above the 3.35 ns ceiling (latest
-3.436 ns) and the latest clk_core sink at 3.534 ns against 3.5. The
-sign-off command on its final database gave SIGNOFF FAIL on those two
-slew pins alone (setup +0.014 ns, hold +0.056 ns, 28 checks passed).
-signoff/pending lists both (clock_schedule, clock_insertion). The
-commits from 71aef4b on are therefore not signed off, and the signed-off
-design remains run 10's, at commit 71dda6a, with an empty schedule; the
-targets below are run 10's. Release 1.1 is not made, and tag v1.0 still
-marks release 1.0, whose database (run 5's) is not signed off. The path
-from u_input.bucket into u_correct.s2_e (0.352 ns in run 10) could take
-an early row that is not built yet. The clock schedule document
+Open: release 1.1. Run 11 (two attempts on the old tree) showed that the
+skew schedule could not be built on the tree and floorplan of run 10: the
+mean unscheduled insertion was 3.21 to 3.25 ns against the 3.0 ns of the
+clock budget, and global routing did not converge at the top edge of the
+south macros. From commit a279c3b the tree and floorplan are rebuilt
+(runs/run-12.rst): the trunk splits after the mux into a west and an east
+trunk through the row-M channels, the top buffers move to the two hubs
+there and drive their trunks themselves (one stage less), the macro tops
+sit 1.27 um above the gcell grid so that no pin row straddles a gcell
+line, the read-capture query follows buffers and the bank mux (320 pairs,
+u_tables.average_word among them), the macro branches are rebuilt for the
+shorter tree, and the route stage fails on any overflow left. The
+schedule table holds the rows of the plan's revision: the u_avg0 and
+u_avg1 clock pins at -0.15 ns with their read-capture gates at 0.00 ns,
+the map read's capture gate at +0.08 ns and the nine u_input.bucket
+registers at -0.10 ns. The trial of those rows through routing stopped in
+its route stage (DPL-0033 at the filler's placement check, mended in
+commit 1198502), so no routed trial preceded the release run of run 12,
+which is the first routed run of the rows. signoff/pending was emptied
+for that run, since its rows described run 11's tree. Until a run on the
+rebuilt tree is signed off, the signed-off design remains run 10's, at
+commit 71dda6a, with an empty schedule, and the targets below are run
+10's. Release 1.1 is not made, and tag v1.0 still marks release 1.0,
+whose database (run 5's) is not signed off. The clock schedule document
 (doc/schedule.rst) and the integration notes still give run 5's
-database, the one release 1.0 carries; they are written again from the
-database that release 1.1 signs off.
+database, the one release 1.0 carries.
 
 ## Release 1.0
 
@@ -162,18 +164,23 @@ the run 6 record and equal run 5's.
 - The clk_cfg trim's ladder steps are not monotonic on its net (run 10:
   clkbuf_2 at -0.113 ns, clkbuf_1 at -0.125 ns); it settles within 0.1 ns
   or one step past it.
-- The read-capture registers are found by their D pin on a macro output
-  net, so a register behind a repair buffer on that net is missed: on the
-  stitched database of run 10, three of the 256 capture registers
-  (u_avg0 and u_avg1 dout1). The capture check and the macro branches'
-  trims leave those out, and the post-route stage's output buffers add
-  more (233 found on run 10's final database).
-- Global routing leaves a few edges over on the gcell row at the top edge
-  of the south macros, where the met4 dout1 pins of u_hist1 and u_hist2
-  straddle the gcell boundary (run 11: 48 edges). The route stage goes on
-  with them and detailed routing reaches those pins; whether the router
-  clears them depends on the rest of the netlist (run 10 did, after 37 of
-  50 extra iterations).
+- The read-capture query follows buffers, inverters and at most two
+  levels of other logic from a dout pin. A capture register behind more
+  logic than the bank mux would be missed; the clock check's count against
+  the synthesized netlist's 320 pairs would then fail.
+- Global routing still starts with overflow and clears it in extra
+  iterations (17 to 34 for the candidates of run 12, 37 in run 10); the
+  0.8 um grid offset that ran out of iterations in run 11 is gone, but the
+  margin is not measured beyond those runs.
+- The shared u_avg port 1 branch spans both banks' pins, 900 um apart,
+  and its tune is sensitive to the branch's form: of eight forms tried at
+  the tree stage, three held its rows and window (run 12 record). Its
+  trims and those of the u_base branches hang on the mux's own net, which
+  takes every clk_core sink about 0.06 ns later.
+- On a global route of the split tree, the clock buffer inputs behind the
+  longest top-buffer trunks read up to 0.555 ns of slew against the
+  0.5 ns limit (run 12 tree trials); the post-route stage gives such a net
+  a repeater, which takes its group later.
 - No step moves a clock for setup any more. A setup miss behind an
   unscheduled leaf is left to the timing repair and named in the
   post-route log, and a clock offset for it needs a schedule row first.

@@ -396,10 +396,15 @@ Findings
        line at 469.2 um under the 0.8 um grid offset of the macro tops,
        where global routing overflowed in run 11.
      - medium
-     - Macro tops sit 1.27 um above a multiple of the 6.9 um gcell, so
-       the 1.06 um deep pin rows on the top and bottom edges of every
-       macro stay inside one gcell; clock trunks run through the
+     - The grid offset was the first suspect, but not the cause: with
+       the tops 1.27 um above the line, the pins inside one gcell, global
+       routing still stopped with 23 edges over (run 12, attempt 1). A
+       gcell that a macro covers in part has no vertical capacity, and
+       the top pins lie in such a gcell at any offset but zero, so the
+       macro tops sit on the gcell lines. Clock trunks run through the
        channels, not over those pins' gcells.
-     - MACRO_GRID_OFFSET in the flow configuration; the route stage
-       fails on any overflow left after global routing, and the run
-       records give the overflow of each candidate
+     - MACRO_GRID_OFFSET in the flow configuration and the floorplan
+       check's macro grid verdict; on attempt 1's tree database global
+       routing converged in 10 extra iterations with the tops on the
+       lines, 16 at 0.8 um and not at 1.27 um; the route stage fails on
+       any overflow left, and the run records give each run's iterations

@@ -777,12 +777,17 @@ on the west edge. South of the band, row M holds u_avg0, u_avg1 and u_base
 to u_hist3 along the south edge. Channels of at least 40 um separate the
 macros of row S and the end macros from the core edges, and 90 um separate
 the rows. Row M spreads its three macros with four equal channels of about
-220 um. Every macro's top edge lies 1.27 um above a multiple of the 6.9 um
-gcell. The pins on a macro's top and bottom edges are 1.06 um deep and the
-macro is 416.54 um tall, so an offset from 1.06 to 1.48 um keeps both pin
-rows inside one gcell each. Until run 11 the offset was 0.8 um, the top
-pins of row S (468.94 to 470.0 um) straddled the gcell line at 469.2 um,
-and global routing overflowed there (run 11). Every macro has the data and mask pins of port 0 on its south face,
+220 um. Every macro's top edge lies on a line of the 6.9 um gcell grid.
+A gcell that a macro covers in part has no vertical capacity left for the
+global router, and the top pins, 1.06 um deep, lie in the gcell at the
+macro's top edge. Until run 11 the tops lay 0.8 um above a gcell line, so
+the gcell above the line held the pins with 0.8 um of it covered, and
+global routing overflowed there (run 11). Moving the tops to 1.27 um, so
+that the pins no longer straddle the line, did not cure it (run 12,
+attempt 1: 23 edges over after 50 extra iterations). On the same tree
+database with the macros moved, global routing converged in 10 extra
+iterations with the tops on the lines, 11 at 0.30 um, 14 at 0.55 um and
+16 at 0.8 um (run 12 record). Every macro has the data and mask pins of port 0 on its south face,
 most of the port 0 address on its west face and the port 1 data on its
 north face, so the nets from the logic band to the port 0 pins of row M,
 and all those to row S, run down between the row M macros. A global-route trial with row M in the 40 um columns of row S

@@ -43,12 +43,14 @@ export MACRO_CHANNEL = 40
 export MACRO_HALO = 10
 export MACRO_ROW_GAP = 90
 export MACRO_GRID = 6.9
-# Macro tops sit this far above a multiple of the 6.9 um gcell. The pins on
-# the top and bottom edges are 1.06 um deep and the macro 416.54 um tall, so
-# an offset from 1.06 to 1.48 um keeps both pin rows inside one gcell each.
-# At 0.8 um the top pins straddled the gcell line (run 11: 48 overflowed
-# edges above the south row).
-export MACRO_GRID_OFFSET ?= 1.27
+# Macro tops sit this far above a multiple of the 6.9 um gcell. A gcell
+# that a macro covers in part has no vertical capacity left for the global
+# router, and the top pins lie in the gcell at the top edge: with the tops
+# 1.27 um above a gcell line global routing stopped with 23 edges over
+# there (run 12, attempt 1), and with the macros moved onto the lines it
+# converged in 10 extra iterations (16 at 0.8 um, the offset of runs 5 to
+# 11) on the same tree database.
+export MACRO_GRID_OFFSET ?= 0.0
 # 44 met2 tracks
 export NORTH_PIN_PITCH = 20.24
 

@@ -158,3 +158,56 @@ candidate A's::
 
   FAIL macro_grid             u_tables.u_avg0.u_macro top 980.60, 0.80 above a gcell line, ...
   PASS macro_grid             top edges at 6.9 k + 1.27 um, pin rows inside one gcell
+
+Attempt 1 on the rebuilt tree (commit 1198502)
+----------------------------------------------
+
+A fresh clone of commit 1198502 with an empty build folder, ``make
+signoff SIGNOFF_FLAGS="--record -j 8"``, started at 07:21.
+
+=================== ========= ==================================================
+Stage               finished  result
+=================== ========= ==================================================
+synthesis to scan   07:22     69,082 cells, as run 10
+placement           07:33
+stitching           07:35     8 chains of 740
+clock tree          07:45     as the last branch form above (same figures):
+                              mean 3.067, latest 3.445, skew 0.552 with the
+                              1.05 derate; every row at its plan
+global route        07:48     stopped: GRT-0116 after 50 extra iterations,
+                              23 edges over
+=================== ========= ==================================================
+
+The overflow sat again on the gcell row above the south macros' top edge
+(469.2 to 476.1 um), and once above u_avg1, on dout1 nets, each gcell
+with no vertical capacity left::
+
+  violation type: Vertical congestion
+        srcs: net:u_tables.u_hist2.dout1\[23\]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (1918.2000, 469.2000) - (1925.1000, 476.1000) on Layer -
+
+With the tops at 1.27 um the pin rows no longer straddle the gcell line,
+but the macro still covers the lowest 1.27 um of the gcell that holds
+them, and the router counts no vertical capacity in such a gcell, so the
+offset was not the cause. Candidates A0 and B had cleared the same row in
+34 and 17 extra iterations, run 10 in 37 at 0.8 um, and run 11 not at all.
+
+On attempt 1's tree database, with every macro moved down by the same
+step and no cell moved, global routing (the route stage's settings, 50
+extra iterations allowed) converged in:
+
+================= ================ =========
+top above a line  extra iterations result
+================= ================ =========
+0.00 um           10               converged
+0.30 um           11               converged
+0.55 um           14               converged
+0.80 um           16               converged
+1.27 um           more than 50     overflow
+================= ================ =========
+
+The less of the pins' gcell the macro covers, the sooner the router
+converges, and with the tops on the lines it covers none of it. Commit
+for attempt 2 puts the tops on the gcell lines (MACRO_GRID_OFFSET 0.0),
+and the floorplan check holds them there.

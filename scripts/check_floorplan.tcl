@@ -44,11 +44,11 @@ set target_utilization 45.0
 set utilization_tolerance 2.0
 set channel_minimum 40.0
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
-# gcell pitch; the pin rows on a macro's top and bottom edges are 1.06 um
-# deep and the macro 416.54 um tall, so a top edge 1.06 to 1.48 um above a
-# gcell line keeps both pin rows inside one gcell each
+# gcell pitch; every macro's top edge lies on a gcell line, so that no gcell
+# that holds its top pins is covered in part by the macro (the plan's
+# floorplan section)
 set macro_grid 6.9
-set macro_grid_window {1.06 1.48}
+set macro_grid_window {0.0 0.0}
 set chains_target 8
 set north_order {}
 for {set bit 0} {$bit < 48} {incr bit} {lappend north_order "smp_data\[$bit\]"}
@@ -148,14 +148,14 @@ check macro_grid {
     set offsets {}
     foreach inst $macros {
         set top [lindex [macro_box $inst] 3]
-        set rest [expr {$top - floor($top / $macro_grid) * $macro_grid}]
+        set rest [expr {$top - round($top / $macro_grid) * $macro_grid}]
         lappend offsets [format %.2f $rest]
         if {$rest < [lindex $macro_grid_window 0] - 0.005 || $rest > [lindex $macro_grid_window 1] + 0.005} {
             lappend off [format "%s top %.2f, %.2f above a gcell line" [$inst getName] $top $rest]
         }
     }
     list [expr {![llength $off]}] [expr {[llength $off] ? [join $off ", "] \
-        : "top edges at 6.9 k + [join [lsort -unique $offsets] {, }] um, pin rows inside one gcell"}]
+        : "top edges at 6.9 k + [join [lsort -unique $offsets] {, }] um, on the gcell lines"}]
 }
 
 # keep-outs

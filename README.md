@@ -89,8 +89,8 @@ south macros. From commit a279c3b the tree and floorplan are rebuilt
 (runs/run-12.rst): the trunk splits after the mux into a west and an east
 trunk through the row-M channels, the top buffers move to the two hubs
 there and drive their trunks themselves (one stage less), the macro tops
-sit 1.27 um above the gcell grid so that no pin row straddles a gcell
-line, the read-capture query follows buffers and the bank mux (320 pairs,
+sit on the gcell lines (commit 144a12e; at 1.27 um above them global
+routing still overflowed in attempt 1), the read-capture query follows buffers and the bank mux (320 pairs,
 u_tables.average_word among them), the macro branches are rebuilt for the
 shorter tree, and the route stage fails on any overflow left. The
 schedule table holds the rows of the plan's revision: the u_avg0 and
@@ -98,8 +98,10 @@ u_avg1 clock pins at -0.15 ns with their read-capture gates at 0.00 ns,
 the map read's capture gate at +0.08 ns and the nine u_input.bucket
 registers at -0.10 ns. The trial of those rows through routing stopped in
 its route stage (DPL-0033 at the filler's placement check, mended in
-commit 1198502), so no routed trial preceded the release run of run 12,
-which is the first routed run of the rows. signoff/pending was emptied
+commit 1198502), so no routed trial preceded the release attempts of run
+12, which are the first routed runs of the rows. Attempt 1 (commit
+1198502) stopped at global route on 23 overflowed edges above the macro
+tops; attempt 2 (commit 144a12e) runs with the tops on the gcell lines. signoff/pending was emptied
 for that run, since its rows described run 11's tree. Until a run on the
 rebuilt tree is signed off, the signed-off design remains run 10's, at
 commit 71dda6a, with an empty schedule, and the targets below are run
@@ -169,9 +171,9 @@ the run 6 record and equal run 5's.
   logic than the bank mux would be missed; the clock check's count against
   the synthesized netlist's 320 pairs would then fail.
 - Global routing still starts with overflow and clears it in extra
-  iterations (17 to 34 for the candidates of run 12, 37 in run 10); the
-  0.8 um grid offset that ran out of iterations in run 11 is gone, but the
-  margin is not measured beyond those runs.
+  iterations (10 on attempt 1's tree database with the macro tops on the
+  gcell lines, 37 in run 10 at 0.8 um); the margin is not measured beyond
+  those runs.
 - The shared u_avg port 1 branch spans both banks' pins, 900 um apart,
   and its tune is sensitive to the branch's form: of eight forms tried at
   the tree stage, three held its rows and window (run 12 record). Its

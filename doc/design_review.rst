@@ -355,10 +355,13 @@ Findings
        both macros.
      - the query finds 320 pairs (288 registers, average_word counted
        for both banks) on the synthesized netlist and again on run 11's
-       final database; the clock check's capture_count verdict compares
-       against the floorplan stage's count; make check-capture-bad shows
-       the capture verdict failing on a copy with one capture register
-       moved out of its window
+       final database and on run 12's routed database; the clock check's
+       capture_count verdict compares against the floorplan stage's count
+       and was seen failing on a count raised by one; the capture verdict
+       was seen failing on a copy with one capture register moved out of
+       its window (make check-capture-bad); in run 12's attempt 2 the
+       capture verdict failed on the routed database (-0.432 to
+       +0.431 ns), as listed in signoff/pending
    * - R31
      - The trim accepts a leg within 0.08 ns of its target and the
        registers spread about 0.07 ns above their mean, so a planned
@@ -380,7 +383,10 @@ Findings
        differ in cause and fix, a miss stays pending with its figure, and
        the hand-off and release 1.1 go on from the best routed database
        with the README saying that it is not signed off.
-     - the run records of release 1.1 and signoff/pending
+     - run 12 records two attempts on the rebuilt tree, neither signed
+       off (attempt 1 stopped at global route, attempt 2 missed the u_avg
+       rows, the capture window, insertion and skew); the third is not
+       made, and signoff/pending lists each miss with its figure
    * - R33
      - The bucket rows were held only at the tree stage of the old tree,
        and the u_avg rows are new, so one unproven row could stop the
@@ -389,8 +395,11 @@ Findings
      - Every row is first taken through routing in a trial run; the
        release run carries only rows that a routed trial held within
        150 ps.
-     - the trial run's clock check on its routed database, in the run
-       records
+     - not met: the trial of the rows stopped in its route stage
+       (DPL-0033 at the filler's check, mended in commit 1198502), so the
+       two release attempts of run 12 were the first routed runs of the
+       rows; in attempt 2 the map read and bucket rows held and the u_avg
+       rows did not (run 12 record)
    * - R34
      - The dout1 pins of row S (468.94 to 470.0 um) straddle the gcell
        line at 469.2 um under the 0.8 um grid offset of the macro tops,

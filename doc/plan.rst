@@ -517,6 +517,65 @@ register rows at -0.10 ns held every bucket register within 150 ps after
 the tree (-0.112 to -0.175 ns), and the revision below carries them on
 a leaf of their own.
 
+The tables above are run 10's, from which the rows were decided. ``make
+schedule-paths`` on the routed database of run 12's second attempt (post-
+route round 3, its hand-off SPEF; not signed off, and its u_avg rows came
+about 0.9 ns late, run 12 record) gives, in ns, setup at ss over hold at
+ff:
+
+============== ============== =============== ================= ============== ==============
+Port           Into macro     Read            Capture onward    Shift hold     Row
+                                                                into capture
+============== ============== =============== ================= ============== ==============
+u_avg0 port 0  9.506 / 0.338  dout0 unused    \-                \-             clk0 -0.15
+u_avg0 port 1  8.316 / 0.275  2.297 / 6.607   1.380 / 0.646     0.194          clk1 -0.15,
+                                                                               gates 0.00
+u_avg1 port 0  10.150 / 0.214 dout0 unused    \-                \-             clk0 -0.15
+u_avg1 port 1  8.404 / 0.464  2.079 / 6.634   1.380 / 0.646     0.194          clk1 -0.15,
+                                                                               gates 0.00
+u_base port 0  7.389 / 0.364  4.783 / 6.790   8.972 / 0.620     0.196          none
+u_base port 1  9.799 / 0.317  4.677 / 6.819   4.166 / 0.132     0.213          none
+u_hist0 port 0 8.151 / 0.705  dout0 unused    \-                \-             none
+u_hist0 port 1 5.314 / 0.456  4.858 / 6.763   3.937 / 0.574     0.246          none
+u_hist1 port 0 9.031 / 0.325  dout0 unused    \-                \-             none
+u_hist1 port 1 8.316 / 0.306  4.612 / 6.820   9.329 / 0.484     0.092          none
+u_hist2 port 0 7.847 / 0.382  dout0 unused    \-                \-             none
+u_hist2 port 1 5.690 / 0.643  4.755 / 6.806   9.010 / 0.516     0.056          none
+u_hist3 port 0 7.368 / 0.731  dout0 unused    \-                \-             none
+u_hist3 port 1 4.827 / 0.552  4.573 / 6.845   8.646 / 0.804     0.258          none
+============== ============== =============== ================= ============== ==============
+
+The u_avg port 1 capture onward now includes u_tables.average_word, which
+the capture query finds through the bank mux.
+
+====== ================================== ======================== ======================
+Loop   Read half (dout1 to average_word)  Average to update words  Write-back into port 0
+====== ================================== ======================== ======================
+u_avg0 2.297 / 7.199                      1.380 / 0.646            9.506 / 0.338
+u_avg1 2.079 / 7.197                      1.380 / 0.646            10.150 / 0.214
+====== ================================== ======================== ======================
+
+================ ================ ===================== ===================== =====================
+Group            Launch to        Launch registers:     Capture registers:    Row
+                 capture, setup   into / from, setup    into / from, setup
+                                  and hold              and hold
+================ ================ ===================== ===================== =====================
+map read         0.047            11.402 / 0.163,       -0.032 / 0.484        capture gate +0.08
+                                  0.047 / 0.209         (shift 0.141),
+                                                        7.963 / 0.696
+calibration dump 0.484            2.356 / 0.365,        0.484 / 0.214         none
+                                  0.425 / 0.179         (shift 0.179),
+                                                        3.369 / 0.588
+s2_e from bucket 0.864            7.932 / 0.362,        0.518 / 0.279         bucket -0.10
+                                  0.864 / 0.112         (shift 0.172),
+                                                        5.403 / 0.287
+================ ================ ===================== ===================== =====================
+
+The bucket row took the path into u_correct.s2_e from 0.352 ns (run 10)
+to 0.864 ns, and kept 0.112 ns of hold from the bucket registers at ff.
+The map read's capture registers were at -0.032 ns of setup when the
+stage was stopped after its third round.
+
 Release 1.1 revises the table on the rebuilt tree (its clock trees
 section). It holds these rows, each with its reason in the table:
 

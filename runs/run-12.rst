@@ -211,3 +211,155 @@ The less of the pins' gcell the macro covers, the sooner the router
 converges, and with the tops on the lines it covers none of it. Commit
 for attempt 2 puts the tops on the gcell lines (MACRO_GRID_OFFSET 0.0),
 and the floorplan check holds them there.
+
+Attempt 2 on the rebuilt tree (commit 144a12e)
+----------------------------------------------
+
+A fresh clone of commit 144a12e with an empty build folder, ``make
+signoff SIGNOFF_FLAGS="--record -j 8"``, started at 08:14.
+
+=================== ========= ==================================================
+Stage               finished  result
+=================== ========= ==================================================
+synthesis to scan   08:16     69,082 cells
+placement           08:26     macro tops at 469.20 and 979.80 um
+stitching           08:28     8 chains of 740
+clock tree          08:40     mean 3.054, latest 3.445, skew 0.568 (1.05
+                              derate); u_avg port 1 pins -0.275 and -0.274,
+                              capture +0.135 to +0.190
+global route        08:47     converged after 11 extra iterations; after its
+                              repair setup -0.122, hold +0.100; clock mean
+                              2.938, latest 3.423, skew 0.721 (1.05 derate),
+                              u_avg port 1 pins +0.355 and +0.370
+detailed route      09:12     0 violations, 362 antenna diodes
+post-route round 1  09:34     from 824 slew and 3 capacitance violators, setup
+                              +0.086, hold +0.077, to 63 slew, setup -0.216,
+                              hold +0.101
+post-route round 2  09:54     29 slew, setup -0.096, hold +0.097
+post-route round 3  10:06     29 slew, setup -0.032, hold +0.101
+=================== ========= ==================================================
+
+The invocation was stopped in round 4 at 10:10, so that the session kept
+the time for the sign-off command and the records: the final stage then
+ran on round 3's database (``make final FINAL_INPUT=eco_route_3``), and
+the sign-off command, the project's checks and the hand-off views ran on
+it by hand in the same clone. This attempt is therefore not a single
+invocation either.
+
+The project's clock check after the tree (placement estimates, no
+derates) passed all but the latest unscheduled sink, with every row at its
+plan::
+
+  PASS insertion      max 3.281 ns, mean of unscheduled 2.909 ns, over 5840 sinks, limit 3.5
+  PASS tree_mean      mean unscheduled insertion 2.909 ns, target 3.0
+  FAIL tree_latest    latest unscheduled sink 3.281 ns, target 3.25
+  PASS skew           0.541 ns over 5685 registers, limit 0.6
+  PASS cfg_balance    clk_cfg mean 2.823 ns, -0.086 ns from clk_core, limit 0.3
+  PASS schedule       17 entries, 0 sinks more than 150 ps off their plan or above 3.35 ns, latest scheduled sink 2.988 ns
+  PASS capture_count  320 read-capture pairs found, 320 in the synthesized netlist
+  PASS capture        320 registers at +0.010 to +0.181 ns from their macro, window -0.2 to +0.3
+
+On the first extraction the clock tree met the mean: the post-route
+stage's tune read 2.757 ns for the mean unscheduled arrival (no derate),
+where runs 10 and 11 routed at 3.213 and 3.248 ns. The shared u_avg port
+1 branch did not hold. Its trim beside the mux drives a trunk to its root
+by u_avg1's west end, which was routed 1,763 um for 1,310 um, and its
+root's input saw 1.29 ns of slew; the round's detour step put a repeater
+on it, and its registers came about 0.9 ns after the mean, where the
+trim, already the fastest cell, could not bring them back::
+
+  detour: clock_macro_root_trim_360_clk routed 1763 um for 1310 um, buffer at (835, 473) for 1 of 1 loads
+  branch round 1: mean 2.757, worst error 0.914
+
+In the next rounds the latest leaf group came later (the latest leaf
+driver from 3.014 to 3.241 ns), the pads stepped up after it, and the
+capture registers of the shared branch spread over 0.9 ns.
+
+The project's clock check on round 3's database with the stage's own
+extraction at ss (no derates)::
+
+  FAIL insertion      max 3.841 ns, mean of unscheduled 2.900 ns, over 5840 sinks, limit 3.5
+  PASS tree_mean      mean unscheduled insertion 2.900 ns, target 3.0
+  FAIL tree_latest    latest unscheduled sink 3.400 ns, target 3.25
+  FAIL skew           0.944 ns over 5685 registers, limit 0.6
+  PASS cfg_balance    clk_cfg mean 2.871 ns, -0.029 ns from clk_core, limit 0.3
+  FAIL schedule       17 entries, 75 sinks more than 150 ps off their plan or above 3.35 ns, latest scheduled sink 3.841 ns
+      u_tables.u_avg0.u_macro/clk1 +0.510 planned -0.150, at 3.410 ns
+      u_tables.u_avg1.u_macro/clk1 +0.535 planned -0.150, at 3.435 ns
+      u_tables.g_capture_average[0].word[3]$_DFF_P_/CLK +0.930 planned +0.000, at 3.830 ns
+  PASS capture_count  320 read-capture pairs found, 320 in the synthesized netlist
+  FAIL capture        320 registers at -0.432 to +0.431 ns from their macro, window -0.2 to +0.3
+      u_tables.average_word[0]$_DFF_P_ -0.375
+      u_tables.g_capture_average[0].word[0]$_DFF_P_ +0.420
+  PASS hold_area      344 hold buffers, 3417 um2, 0.48% of 707353 um2 of standard cells, limit 8%
+
+Each row on that database, at ss (the clock check's table) and at ff
+(``scripts/clock_offsets.tcl`` on the hand-off SPEF of the same
+database), offsets in ns from the mean unscheduled arrival:
+
+============================================ ======= ================ ================
+Row                                          planned ss (min to max)  ff (min to max)
+============================================ ======= ================ ================
+u_avg0 clk0, u_avg1 clk0                     -0.15   -0.123, -0.126   -0.034, -0.047
+u_avg0 clk1, u_avg1 clk1                     -0.15   +0.510, +0.535   +0.193, +0.173
+g_capture_average[0], [1] gates              0.00    +0.930 to +0.941 +0.341 to +0.345
+                                                     +0.909 to +0.914 +0.321 to +0.323
+u_gate_capture (average_word)                0.00    +0.103 to +0.162 +0.031 to +0.052
+u_gate_table (map read)                      +0.08   +0.010 to +0.119 -0.004 to +0.030
+u_input.bucket[0] to [8]                     -0.10   -0.175 to -0.174 -0.051 to -0.050
+============================================ ======= ================ ================
+
+The map read and bucket rows and the u_avg port 0 pins held within
+150 ps. The two g_capture_average gates hang on a tap of their own, which
+came 0.8 ns after average_word's, so the shared branch's registers spread
+over 0.8 ns and the capture window failed both ways.
+
+Before and after
+----------------
+
+Clock figures at ss without derates on the routed database with its
+extraction (run 10: the hand-off SPEF of the signed-off database; attempt
+2: the post-route stage's extraction of round 3's database).
+
+================================ ============== ===================
+Figure                           run 10         run 12, attempt 2
+================================ ============== ===================
+tree                             spine round    split trunk, top
+                                 u_avg1         buffers at the hubs
+macro tops above a gcell line    0.8 um         on the line
+global route, extra iterations   37             11
+mean unscheduled insertion (ns)  3.213          2.900
+latest clk_core sink (ns)        3.497          3.841 (a scheduled
+                                                u_avg capture
+                                                register)
+latest unscheduled sink (ns)     not measured   3.400
+skew, unscheduled (ns)           0.572          0.944
+clk_cfg against clk_core (ns)    +0.001         -0.029
+scheduled rows                   none           17; the u_avg pins
+                                                and capture gates
+                                                off their plans
+read-capture pairs checked       233            320
+capture window (ns)              -0.016 to      -0.432 to +0.431
+                                 +0.117
+setup at ss after the stage (ns) +0.025         -0.032
+hold at ff after the stage (ns)  +0.101         +0.101
+================================ ============== ===================
+
+What the attempts show
+----------------------
+
+- Moving each top buffer to its hub met the mean with margin (2.900 ns
+  routed, against 3.213 ns on the spine), and global routing converges
+  quickly once the macro tops sit on the gcell lines.
+- The shared u_avg port 1 branch is the cause of the insertion, schedule
+  and capture misses: its trunk from the mux to u_avg1's west end is routed
+  far longer than its estimate, and a trim that is already the fastest
+  cell cannot take its registers back to the mean. A root at the west hub
+  fed ahead of the split buffer, or a branch of its own for each bank with
+  average_word's gate behind a tap that both legs share at their common
+  point, are the next forms to try, at global route first.
+- The skew miss comes from the latest unscheduled leaf groups growing
+  later in rounds 1 and 2 (latest leaf driver from 3.014 to 3.241 ns), as
+  the repairs added buffers on the merged top buffers' long nets; the
+  tree's latest sink was already 0.03 ns over its 3.25 ns target at the
+  tree stage.

@@ -121,6 +121,21 @@ run 11    1397936  12    routed, GDS   +0.014   0        +0.056  48        0    
                          (sign-off,                      (any)   rerouted
                          FAIL: 2 slew
                          pins)
+cand A0   a279c3b  12    global route  -0.200   -0.987   +0.105  0 (34     n/a   n/a
+          (before)       (split trunk,                   iterations)
+                         1.27 um)
+cand B    a279c3b  12    global route  -0.149   -1.404   +0.065  0 (17     n/a   n/a
+          (before)       (spine,                         iterations)
+                         1.27 um)
+run 12    1198502  12    global route  n/a      n/a      n/a     23        n/a   n/a
+                         (GRT-0116,
+                         stopped)
+run 12    144a12e  12    global route  -0.122   -1.187   +0.100  0 (11     n/a   n/a
+                                                                 iterations)
+run 12    144a12e  12    post-route,   -0.032   n/a      +0.101  0         0     n/a
+                         round 3       (stage)           (stage)
+                         (clock check
+                         FAIL)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -140,8 +155,9 @@ second round) and its sign-off, and the record of run 8 the fourth round
 on run 7's database, its sign-off and hand-off, and the record of run 9
 the fifth round on run 8's database (no sign-off: its build folder was
 lost with its machine). The record of run 10 gives ``make signoff``
-from a clean clone, the first SIGNOFF PASS, and the record of run 11
-the two attempts at release 1.1 with the skew schedule. The hold column of
+from a clean clone, the first SIGNOFF PASS, the record of run 11
+the two attempts at release 1.1 with the skew schedule, and the record of
+run 12 the rebuilt tree's candidates, trials and two attempts. The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

@@ -89,26 +89,36 @@ south macros. From commit a279c3b the tree and floorplan are rebuilt
 (runs/run-12.rst): the trunk splits after the mux into a west and an east
 trunk through the row-M channels, the top buffers move to the two hubs
 there and drive their trunks themselves (one stage less), the macro tops
-sit on the gcell lines (commit 144a12e; at 1.27 um above them global
-routing still overflowed in attempt 1), the read-capture query follows buffers and the bank mux (320 pairs,
-u_tables.average_word among them), the macro branches are rebuilt for the
-shorter tree, and the route stage fails on any overflow left. The
-schedule table holds the rows of the plan's revision: the u_avg0 and
-u_avg1 clock pins at -0.15 ns with their read-capture gates at 0.00 ns,
-the map read's capture gate at +0.08 ns and the nine u_input.bucket
-registers at -0.10 ns. The trial of those rows through routing stopped in
-its route stage (DPL-0033 at the filler's placement check, mended in
-commit 1198502), so no routed trial preceded the release attempts of run
-12, which are the first routed runs of the rows. Attempt 1 (commit
-1198502) stopped at global route on 23 overflowed edges above the macro
-tops; attempt 2 (commit 144a12e) runs with the tops on the gcell lines. signoff/pending was emptied
-for that run, since its rows described run 11's tree. Until a run on the
-rebuilt tree is signed off, the signed-off design remains run 10's, at
-commit 71dda6a, with an empty schedule, and the targets below are run
-10's. Release 1.1 is not made, and tag v1.0 still marks release 1.0,
-whose database (run 5's) is not signed off. The clock schedule document
-(doc/schedule.rst) and the integration notes still give run 5's
-database, the one release 1.0 carries.
+sit on the gcell lines (commit 144a12e), the read-capture query follows
+buffers and the bank mux (320 pairs, u_tables.average_word among them),
+the macro branches are rebuilt for the shorter tree, and the route stage
+fails on any overflow left. The schedule table holds the rows of the
+plan's revision: the u_avg0 and u_avg1 clock pins at -0.15 ns with their
+read-capture gates at 0.00 ns, the map read's capture gate at +0.08 ns and
+the nine u_input.bucket registers at -0.10 ns.
+
+Two attempts on the rebuilt tree are recorded in run 12, neither signed
+off, and no routed trial of the rows preceded them (the trial stopped in
+its route stage on DPL-0033, mended in commit 1198502). Attempt 1 (commit
+1198502) stopped at global route with 23 edges over above the macro tops,
+which sat 1.27 um above the gcell lines; on its tree database global
+routing converged in 10 extra iterations with the tops on the lines.
+Attempt 2 (commit 144a12e) converged in 11, met the tree's mean (2.900 ns
+routed, target 3.0; run 10 3.213) and the clk_cfg balance, but its shared
+u_avg port 1 branch came about 0.9 ns late after routing (its trunk was
+routed 1.76 mm and its trim is already the fastest cell), so the u_avg
+rows, the capture window (-0.432 to +0.431 ns), the insertion limit
+(3.841 ns at a u_avg capture register) and the skew (0.944 ns) failed, and
+the latest unscheduled sink (3.400 ns) missed its 3.25 ns target. It was
+stopped after three post-route rounds (setup -0.032 ns, hold +0.101 ns, 29
+slew pins) to keep time for the sign-off command and the records. A third
+attempt, with the shared branch rooted differently, is not made;
+signoff/pending lists each miss with its figure. The signed-off design
+remains run 10's, at commit 71dda6a, with an empty schedule, and the
+targets below are run 10's. Release 1.1 is not made, and tag v1.0 still
+marks release 1.0, whose database (run 5's) is not signed off. The clock
+schedule document (doc/schedule.rst) and the integration notes still give
+run 5's database, the one release 1.0 carries.
 
 ## Release 1.0
 
@@ -176,9 +186,11 @@ the run 6 record and equal run 5's.
   those runs.
 - The shared u_avg port 1 branch spans both banks' pins, 900 um apart,
   and its tune is sensitive to the branch's form: of eight forms tried at
-  the tree stage, three held its rows and window (run 12 record). Its
-  trims and those of the u_base branches hang on the mux's own net, which
-  takes every clk_core sink about 0.06 ns later.
+  the tree stage, three held its rows and window (run 12 record), and the
+  one carried by attempt 2 held them at the tree stage but came about
+  0.9 ns late after routing. Its trims and those of the u_base branches
+  hang on the mux's own net, which takes every clk_core sink about
+  0.06 ns later.
 - On a global route of the split tree, the clock buffer inputs behind the
   longest top-buffer trunks read up to 0.555 ns of slew against the
   0.5 ns limit (run 12 tree trials); the post-route stage gives such a net

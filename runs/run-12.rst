@@ -314,6 +314,25 @@ The map read and bucket rows and the u_avg port 0 pins held within
 came 0.8 ns after average_word's, so the shared branch's registers spread
 over 0.8 ns and the capture window failed both ways.
 
+The sign-off command on that database (``signoff run signoff/bpd.toml
+--record -j 8`` in the same clone; its runs/signoff.csv there was not
+carried back, so the repository's stays run 10's)::
+
+  FAIL  electrical   17 of 19 items passed, 211 s
+          fail slew/func/ss_100C_1v60: 29 pins over; worst clock_macro_tap_356/A 0.5454 ns (at most 0.5), clock_core_tree_267/A 0.5304 ns (at most 0.5)
+  FAIL  slack        44 of 45 items passed, 212 s
+          fail setup/func/ss_100C_1v60: -0.032202 ns (at least 0), u_tables.table_address[1]$_DFF_P_/Q to u_tables.tbl_rdata[28]$_DFF_P_/D; 1 of 13462 endpoints miss, by 0.0322 ns in all
+  SIGNOFF FAIL bpd (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Hold was +0.097 ns, power 130.82 mW, die 5.686 mm2, and routing, DRC,
+LVS, antenna, IR drop, rtl and clocks passed. The project's own checks
+on the same database: check-clock-route FAIL (above), check-floorplan-
+final, scan-sim and xcheck pass, and check-capture-bad and check-clock-bad
+pass (each check failed on its damaged copy, as it must). The hand-off
+views (``make handoff``) and ``make schedule-paths`` were written from
+this database; handoff-check, the schedule document and the integration
+notes were not redone, since it is not signed off.
+
 Before and after
 ----------------
 
@@ -363,3 +382,9 @@ What the attempts show
   the repairs added buffers on the merged top buffers' long nets; the
   tree's latest sink was already 0.03 ns over its 3.25 ns target at the
   tree stage.
+
+runs/clock_trees_run12.png (``make clock-image`` on attempt 2's final
+database, round 3) shows the rebuilt trees: the split trunks up the two
+row-M channels to their hubs at the south edge of the logic band, the top
+buffers' trunks from the hubs, and the macro branches, the shared u_avg
+port 1 branch among them with its root at u_avg1's west end.

@@ -111,9 +111,13 @@ rows, the capture window (-0.432 to +0.431 ns), the insertion limit
 (3.841 ns at a u_avg capture register) and the skew (0.944 ns) failed, and
 the latest unscheduled sink (3.400 ns) missed its 3.25 ns target. It was
 stopped after three post-route rounds (setup -0.032 ns, hold +0.101 ns, 29
-slew pins) to keep time for the sign-off command and the records. A third
-attempt, with the shared branch rooted differently, is not made;
-signoff/pending lists each miss with its figure. The signed-off design
+slew pins) to keep time for the sign-off command and the records. The
+sign-off command on that database gave SIGNOFF FAIL on slack (setup
+-0.032 ns at one map read endpoint) and electrical (29 slew pins, the
+worst 0.545 ns on a tap of the shared u_avg branch) alone, 27 checks
+passed (DRC, LVS, routing, antenna, IR drop and rtl among them, hold
++0.097 ns). A third attempt, with the shared branch rooted differently,
+is not made; signoff/pending lists each miss with its figure. The signed-off design
 remains run 10's, at commit 71dda6a, with an empty schedule, and the
 targets below are run 10's. Release 1.1 is not made, and tag v1.0 still
 marks release 1.0, whose database (run 5's) is not signed off. The clock

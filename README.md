@@ -243,9 +243,9 @@ pytest. `build/` may be a link to a folder outside the checkout.
 
 `bash .ci/run` installs pytest, runs `make ci` and prints a closing count
 from the verdicts that the checks wrote, a missing verdict counting as a
-failure. On a clean clone of commit 1397936, with an empty HOME, it passed
-all six checks in 12.6 minutes (756 s), with the flow of run 11 running
-beside it.
+failure. On a clean clone of commit e572ffd (the rebuilt tree, macro
+tops then 1.27 um above the gcell lines), with an empty HOME, it passed
+all six checks in 848 s, niced beside a flow run of run 12.
 
 The design has one flat level, so flat timing across a hierarchy does not
 apply.

@@ -243,7 +243,8 @@ pytest. `build/` may be a link to a folder outside the checkout.
 
 `bash .ci/run` installs pytest, runs `make ci` and prints a closing count
 from the verdicts that the checks wrote, a missing verdict counting as a
-failure. On a clean clone of commit e572ffd (the rebuilt tree, macro
+failure. On a clean clone of commit 24c5d31 (run 12's records), with an empty
+HOME, it passed all six checks in 648 s; on commit e572ffd (the rebuilt tree, macro
 tops then 1.27 um above the gcell lines), with an empty HOME, it passed
 all six checks in 848 s, niced beside a flow run of run 12.
 

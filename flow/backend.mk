@@ -11,7 +11,14 @@ export CTS_ROOT_FANOUT ?= 12
 # a trunk longer than this gets a repeater half-way: clkbuf_16 ends on 1,650
 # um of met3 and met4 came to 0.55 ns of slew at ss (limit 0.5), and the
 # longest core trunk is about 1,470 um
-export CTS_TRUNK_REPEAT ?= 1500
+# sink slew target of the clock nets above the leaves at ss, and the wire
+# length factor for a net that passes a macro (drive_upper_nets)
+export CTS_DRIVE_SLEW ?= 0.38
+export CTS_DETOUR_FACTOR ?= 1.35
+# 1: a branch with capture gates near a hub is rooted at its common point
+# on the hub's split trunk, within CTS_BRANCH_HUB_REACH um of the hub
+export CTS_BRANCH_HUB ?= 1
+export CTS_BRANCH_HUB_REACH ?= 400
 # 1: the core tree's trunk splits after the mux into a west and an east
 # trunk through the middle row's channels, to one hub each at the south edge
 # of the logic band; 0: one spine round the middle row to one hub above the
@@ -79,14 +86,14 @@ $(DB_DIR)/stitch.odb: $(STAMPS)/stitch | $(DB_DIR)/place.odb
 # clock tree and timing repair
 $(STAMPS)/cts: FORCE $(STAMPS)/stitch
 	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/schedule.tcl constraints/bpd_schedule.csv scripts/check_supplies.tcl \
-	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_TRUNK_REPEAT) $(CTS_SPLIT) $(CTS_SCAN_REPEAT) $(CTS_HUB_FANOUT) $(CTS_HUB_PLACE) $(CTS_MERGE_TOPS) $(CTS_MERGE_DISTANCE) $(HOLD_MARGIN))
+	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_DRIVE_SLEW) $(CTS_DETOUR_FACTOR) $(CTS_BRANCH_HUB) $(CTS_BRANCH_HUB_REACH) $(ROUTE_ADJUSTMENTS) $(CTS_SPLIT) $(CTS_SCAN_REPEAT) $(CTS_HUB_FANOUT) $(CTS_HUB_PLACE) $(CTS_MERGE_TOPS) $(CTS_MERGE_DISTANCE) $(HOLD_MARGIN))
 
 $(DB_DIR)/cts.odb: $(STAMPS)/cts | $(DB_DIR)/stitch.odb
 	THREADS=8 $(OPENROAD) -threads 8 flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # routing
 $(STAMPS)/route: FORCE $(STAMPS)/cts
-	$(call stamp,flow/route.tcl flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/cts,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN))
+	$(call stamp,flow/route.tcl flow/clock_tree.tcl flow/schedule.tcl scripts/check_clock.tcl scripts/clock_session.tcl constraints/bpd_schedule.csv $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/cts,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN))
 
 $(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
@@ -150,6 +157,31 @@ check-clock-bad: $(DB_DIR)/cts.odb
 	    > $(LOGS)/check_clock_bad.log 2>&1 && { echo "the check passed a damaged schedule"; exit 1; } || true
 	@grep '^FAIL schedule' $(LOGS)/check_clock_bad.log || { echo "the check did not fail on the schedule"; tail -n 20 $(LOGS)/check_clock_bad.log; exit 1; }
 	@echo "check-clock-bad: the damaged schedule fails the check"
+
+# the clock check on the global route's parasitics, which the route stage
+# runs as its gate before detailed routing
+.PHONY: check-clock-global check-clock-global-bad
+check-clock-global: $(DB_DIR)/global_route.odb
+	@mkdir -p $(LOGS)
+	CLOCK_DB=$< CLOCK_STAGE=global_route CLOCK_SPEF=global_routing $(OPENROAD) -threads 4 scripts/check_clock.tcl 2>&1 \
+	    | tee $(LOGS)/check_clock_global_route.log
+
+# the gate on a copy of the schedule with the macro pins' plans alone moved
+# by 0.2 ns, so that each planned capture minus pin moves: passes only when
+# the gate fails on the rows and on the ports
+BAD_PORT_SCHEDULE := $(FLOW_BUILD)/bad_port_schedule.csv
+check-clock-global-bad: $(DB_DIR)/global_route.odb
+	@mkdir -p $(LOGS)
+	awk -F, -v OFS=, 'NR == 1 { print; next } $$1 ~ /\/clk[01]$$/ { $$2 = sprintf("%+.3f", $$2 + 0.2) } { print }' \
+	    $(SCHEDULE_FILE) > $(BAD_PORT_SCHEDULE)
+	@cmp -s $(SCHEDULE_FILE) $(BAD_PORT_SCHEDULE) && { echo "no macro pin rows to damage"; exit 1; } || true
+	mkdir -p $(FLOW_BUILD)/bad_port && cp $(REPORT_DIR)/floorplan.rpt $(FLOW_BUILD)/bad_port/
+	SCHEDULE_FILE=$(BAD_PORT_SCHEDULE) CLOCK_DB=$< CLOCK_STAGE=global_route CLOCK_SPEF=global_routing \
+	    REPORT_DIR=$(FLOW_BUILD)/bad_port $(OPENROAD) -threads 4 scripts/check_clock.tcl \
+	    > $(LOGS)/check_clock_global_bad.log 2>&1 && { echo "the gate passed a damaged schedule"; exit 1; } || true
+	@grep '^FAIL port_capture' $(LOGS)/check_clock_global_bad.log || { echo "the gate did not fail on the ports"; tail -n 20 $(LOGS)/check_clock_global_bad.log; exit 1; }
+	@grep '^FAIL schedule' $(LOGS)/check_clock_global_bad.log || { echo "the gate did not fail on the rows"; exit 1; }
+	@echo "check-clock-global-bad: the damaged schedule fails the gate"
 
 # the capture window check on a copy with one capture register moved out
 # of its window: passes only when the check fails on the capture verdict

@@ -7,6 +7,7 @@ set leaf_sinks $::env(CTS_LEAF_SINKS)
 set net_load_ff $::env(CTS_NET_LOAD)
 set leaf_load_ff $::env(CTS_LEAF_LOAD)
 set clock_count 0
+set no_new_clock_cells 0
 set core_hub_nets {}
 set own_leaf_rows [dict create]
 
@@ -468,23 +469,31 @@ proc build_upper {iterms root_net prefix with_delay} {
     return [list $trim $trunks]
 }
 
-# a root beside the mux, or at another origin, for one load, with a
-# repeater half-way where the trunk is long
+# a root beside the mux, or at another origin, for one load; its trunk's
+# drive is set by drive_upper_nets
 proc build_trunk {load root_net prefix {origin {}}} {
     lassign [location [net_driver $root_net]] x y
     if {$origin ne {}} {
         lassign $origin x y
     }
     lassign [location $load] load_x load_y
-    set length [um [expr {abs($load_x - $x) + abs($load_y - $y)}]]
-    if {$length > $::env(CTS_TRUNK_REPEAT)} {
-        set repeater [drive $::clock_cell ${prefix}_repeater [list $load]]
-        $repeater setLocation [expr {round(($x + $load_x) / 2)}] [expr {round(($y + $load_y) / 2)}]
-        set load [$repeater findITerm A]
-    }
     set root [drive $::clock_cell ${prefix}_root [list $load]]
     $root setLocation [expr {round($x)}] [expr {round($y)}]
     return $root
+}
+
+# a net's driving pin, or {}, and its input pins
+proc net_pins {net} {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return [list $driver $loads]
 }
 
 proc net_driver {net} {
@@ -568,6 +577,60 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
                 lappend loads [$copy findITerm CLK]
             }
         }
+        # A branch with capture gates whose legs and gates lie level with
+        # the middle row or above it, near a hub of the split tree, is
+        # rooted at their common point on that hub's split trunk: its root
+        # trim there drives the legs' trims and one tap for each gate, the
+        # taps beside it at the common point, so that the legs and the gates
+        # branch from one place. Its stages after the hub (root trim, tap,
+        # gate) match the core tree's (top buffer, level buffer, gate). Run
+        # 12's shared u_avg port 1 branch, fed from a trim beside the mux,
+        # routed its trunk 1,763 um round u_avg1 and came 0.9 ns late, with
+        # the gates of g_capture_average 0.8 ns after average_word's on
+        # taps of their own.
+        if {[llength $gates] && $::env(CTS_BRANCH_HUB) && [llength $::core_hub_nets] > 1} {
+            lassign [centroid [concat $ends $loads]] common_x common_y
+            set nearest {}
+            foreach hub $::core_hub_nets {
+                if {$nearest eq {} || abs($common_x - [lindex $hub 0]) < abs($common_x - [lindex $nearest 0])} {
+                    set nearest $hub
+                }
+            }
+            lassign $nearest hub_x hub_y hub_net
+            if {$common_y > [lindex [macro_row_edges] 1] && [um [expr {abs($common_x - $hub_x)}]] <= $::env(CTS_BRANCH_HUB_REACH)} {
+                set taps {}
+                foreach gate $gates {
+                    set copies [lmap copy $::gate_copies([$gate getName]) {$copy findITerm CLK}]
+                    foreach group [split_by_load $copies] {
+                        set tap [drive $::clock_cell macro_tap $group]
+                        $tap setLocation [expr {round($common_x)}] [expr {round($common_y)}]
+                        lappend taps [$tap findITerm A]
+                    }
+                }
+                # The taps hang from a tap trim, which steps the gates
+                # later against the legs, and each leg from a leg tap of its
+                # own, so that the root trim drives only cells beside it.
+                # Without them the far leg, 750 um off on the root's net,
+                # took a repeater and came 0.3 ns late against its capture
+                # registers (a trial of release 1.1).
+                set tap_trim [drive $::clock_cell macro_tap_trim $taps]
+                $tap_trim setLocation [expr {round($common_x)}] [expr {round($common_y)}]
+                set root_loads [list [$tap_trim findITerm A]]
+                foreach end $ends {
+                    set leg_tap [drive $::clock_cell macro_leg_tap [list $end]]
+                    $leg_tap setLocation [expr {round($common_x)}] [expr {round($common_y)}]
+                    lappend root_loads [$leg_tap findITerm A]
+                }
+                set root_trim [drive $::clock_cell macro_root_trim $root_loads]
+                $root_trim setLocation [expr {round($common_x)}] [expr {round($common_y)}]
+                [$root_trim findITerm A] connect $hub_net
+                lappend trunks [[$root_trim findITerm X] getNet]
+                lappend branches [list $pins $leg_trims $root_trim [capture_registers $gates] $tap_trim]
+                puts [format "macro branch %s: root trim at the common point %.0f %.0f um on the split trunk of the hub at %.0f um, %d gates" \
+                    [join $ports " "] [um $common_x] [um $common_y] [um $hub_x] [llength $gates]]
+                continue
+            }
+        }
         # one tap for each group of gate copies under the load limit: one
         # tap for the twelve copies of the shared u_avg branch, spread over
         # 1.3 mm, left its registers 0.8 ns behind its pins
@@ -600,8 +663,8 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
             set origin [list $hub_x $hub_y]
         }
         # The root sits among its legs and taps and drives them on a short
-        # net; its trim sits at the origin and drives the trunk, with a
-        # repeater half-way where the trunk is long. The trim stays a
+        # net; its trim sits at the origin and drives the trunk, whose drive
+        # drive_upper_nets sets. The trim stays a
         # clkbuf_16, and delay cells go in front of it when the branch must
         # come later. A root at the origin that drove its trunk and the
         # spread legs and taps on one net saw 1.17 ns of slew at a tap after
@@ -610,11 +673,6 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
         set root [drive $::clock_cell macro_root $ends]
         lappend trunks [[$root findITerm X] getNet]
         set loads [list [$root findITerm A]]
-        if {[um [expr {abs($end_x - $origin_x) + abs($end_y - $origin_y)}]] > $::env(CTS_TRUNK_REPEAT)} {
-            set repeater [drive $::clock_cell macro_repeater $loads]
-            $repeater setLocation [expr {round(($origin_x + $end_x) / 2)}] [expr {round(($origin_y + $end_y) / 2)}]
-            set loads [list [$repeater findITerm A]]
-        }
         set root_trim [drive [lindex $::delay_ladder 0] macro_root_trim $loads]
         $root_trim setLocation [expr {round($origin_x)}] [expr {round($origin_y)}]
         [$root_trim findITerm A] connect $feed
@@ -682,6 +740,10 @@ proc unscheduled_registers {domain skip} {
 # trials of release 1.1).
 proc step_delay {cell direction {steps 1}} {
     set step [lsearch $::delay_ladder [[$cell getMaster] getName]]
+    # an inverter pair's first inverter, in place of a root trim, keeps its cell
+    if {$step < 0} {
+        return 0
+    }
     set next [expr {$step + $direction * $steps}]
     set slowest [expr {[llength $::delay_ladder] - 1}]
     if {[string match clock_macro_root_trim_* [$cell getName]]} {
@@ -716,7 +778,7 @@ proc tune_branch {branches} {
         set worst 0.0
         set tuned {}
         foreach branch $branches {
-            lassign $branch pins leg_trims root_trim registers
+            lassign $branch pins leg_trims root_trim registers tap_trim
             set step 0
             set root_error 0.0
             set captured $reference
@@ -724,7 +786,7 @@ proc tune_branch {branches} {
                 set captured [mean [lmap iterm $registers {sta_arrival $iterm}]]
                 set planned [mean [lmap iterm $registers {planned_offset $iterm 0.0}]]
                 set root_error [expr {$captured - $reference - $planned}]
-                lassign [trim $root_trim $root_error 0.1] root_trim step
+                lassign [trim $root_trim $root_error 0.05] root_trim step
                 incr changed $step
             }
             set worst [expr {max($worst, abs($root_error))}]
@@ -733,6 +795,7 @@ proc tune_branch {branches} {
             # its row but not the capture window.
             set capture_plan [expr {[llength $registers] ? [mean [lmap iterm $registers {planned_offset $iterm 0.0}]] : 0.0}]
             set tuned_legs {}
+            set fastest_late 0.0
             foreach pin $pins leg_trim $leg_trims {
                 set planned [planned_offset $pin {}]
                 set target [expr {$planned eq {} ? $captured - 0.05 : $captured + $planned - $capture_plan}]
@@ -745,13 +808,22 @@ proc tune_branch {branches} {
                     # single steps: the slow end of the ladder moves up to
                     # 0.5 ns a step, and a leg sent there in one jump ended
                     # 0.68 ns late behind a delay cell in run 12's first tree
-                    lassign [trim $leg_trim $leg_error 0.08 1] leg_trim leg_step
+                    lassign [trim $leg_trim $leg_error 0.05 1] leg_trim leg_step
                     incr changed $leg_step
                 }
                 set worst [expr {max($worst, abs($leg_error))}]
                 lappend tuned_legs $leg_trim
+                if {[lsearch $::delay_ladder [[$leg_trim getMaster] getName]] == 0} {
+                    set fastest_late [expr {max($fastest_late, $leg_error)}]
+                }
             }
-            lappend tuned [list $pins $tuned_legs $root_trim $registers]
+            # a leg late with its trim at the fastest cell takes the gates
+            # later by the tap trim, which keeps capture minus pin
+            if {$tap_trim ne {} && !$step && $fastest_late > 0.05} {
+                lassign [trim $tap_trim [expr {-$fastest_late}] 0.05 1] tap_trim tap_step
+                incr changed $tap_step
+            }
+            lappend tuned [list $pins $tuned_legs $root_trim $registers $tap_trim]
         }
         set branches $tuned
         puts [format "branch round %d: mean %.3f, worst error %.3f" $round $reference $worst]
@@ -826,7 +898,8 @@ proc trim {cell error tolerance {single 0}} {
     if {[step_delay $cell $direction $steps]} {
         return [list $cell 1]
     }
-    if {$direction > 0} {
+    # the post-route rounds put no cell on a clock net
+    if {$direction > 0 && !$::no_new_clock_cells} {
         return [list [delay_pin [$cell findITerm A] trim] 1]
     }
     return [list $cell 0]
@@ -847,6 +920,7 @@ proc tune_cfg {cfg_delay} {
             break
         }
     }
+    return $cfg_delay
 }
 
 # In the shift mode clk_scan drives both trees, which are balanced from
@@ -862,7 +936,14 @@ proc tune_scan {core_mux cfg_mux} {
     set_propagated_clock [get_clocks scan_probe]
     set core_pin [get_pins [$core_mux getName]/A1]
     set cfg_pin [get_pins [$cfg_mux getName]/A1]
-    set delay [delay_pin [$core_mux findITerm A1] scan_delay]
+    # the delay cell of an earlier tuning is stepped again
+    set delay [[net_driver [[$core_mux findITerm A1] getNet]] getInst]
+    if {![string match clock_scan_delay_* [$delay getName]] && $::no_new_clock_cells} {
+        error "no clk_scan delay cell ahead of the core mux"
+    }
+    if {![string match clock_scan_delay_* [$delay getName]]} {
+        set delay [delay_pin [$core_mux findITerm A1] scan_delay]
+    }
     for {set round 1} {$round <= 12} {incr round} {
         estimate_clock_parasitics
         set core [get_property $core_pin arrival_max_rise]
@@ -893,9 +974,15 @@ proc delay_pin {iterm prefix} {
 
 # Trees are tuned on placement estimates after they are built, and again on
 # global-route parasitics before the last hold repair.
+# With global_routing the parasitics are estimated once and kept while the
+# masters step: estimated again after each step, the timer kept the arrivals
+# of the first estimate and the tuning did not converge (a trial of release
+# 1.1: the same errors for nine rounds).
 set clock_parasitics placement
 proc estimate_clock_parasitics {} {
-    estimate_parasitics -$::clock_parasitics
+    if {$::clock_parasitics eq "placement"} {
+        estimate_parasitics -placement
+    }
 }
 
 # leaf drivers and the pads already in front of them
@@ -926,14 +1013,16 @@ proc find_branches {} {
             set pin [$macro findITerm clk$port]
             set buffer [[net_driver [$pin getNet]] getInst]
             set leg_trim [[net_driver [[$buffer findITerm A] getNet]] getInst]
+            # up through the root, its copies and the trunk's repeaters to
+            # the root trim
             set inst $leg_trim
-            while {![string match clock_macro_root_* [$inst getName]] || [string match clock_macro_root_trim_* [$inst getName]]} {
+            while {![string match clock_macro_root_trim_* [$inst getName]]} {
                 set inst [[net_driver [[$inst findITerm A] getNet]] getInst]
                 if {[string match *mux* [[$inst getMaster] getName]]} {
-                    error "no macro root above [pin_name $pin]"
+                    error "no macro root trim above [pin_name $pin]"
                 }
             }
-            set root_trim [[net_driver [[$inst findITerm A] getNet]] getInst]
+            set root_trim $inst
             dict lappend by_root [$root_trim getName] [list $pin $leg_trim $root_trim]
         }
     }
@@ -952,7 +1041,13 @@ proc find_branches {} {
                 }
             }
         }
-        lappend branches [list $pins $leg_trims $root_trim [dict values $registers]]
+        set tap_trim {}
+        foreach iterm [input_iterms [[$root_trim findITerm [expr {[$root_trim findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]] {
+            if {[string match clock_macro_tap_trim_* [[$iterm getInst] getName]]} {
+                set tap_trim [$iterm getInst]
+            }
+        }
+        lappend branches [list $pins $leg_trims $root_trim [dict values $registers] $tap_trim]
     }
     return $branches
 }
@@ -972,17 +1067,27 @@ proc balance_leaves {early} {
             dict lappend by_driver [[net_driver [$iterm getNet]] getInst] [sta_arrival $iterm]
         }
         set means [dict create]
+        set unpadded {}
         dict for {driver values} $by_driver {
             dict set means $driver [mean $values]
+            if {![info exists padded([$driver getName])]} {
+                lappend unpadded [mean $values]
+            }
         }
         set sorted [lsort -real [dict values $means]]
-        set target [expr {[lindex $sorted end] - $::env(CTS_BALANCE_WINDOW)}]
+        # The latest unpadded driver sets the target: a pad that overshoots
+        # steps back instead of raising it (run 12's second post-route round
+        # took the latest driver from 3.241 to 3.390 ns so, round by round).
+        set latest [expr {[llength $unpadded] ? [tcl::mathfunc::max {*}$unpadded] : [lindex $sorted end]}]
+        set target [expr {$latest - $::env(CTS_BALANCE_WINDOW)}]
         puts [format "balance round %d: driver means %.3f to %.3f, target %.3f" $round [lindex $sorted 0] [lindex $sorted end] $target]
         set changed 0
         dict for {driver value} $means {
             set name [$driver getName]
             if {$value < $target - 0.1} {
-                if {![info exists padded($name)]} {
+                if {![info exists padded($name)] && $::no_new_clock_cells} {
+                    continue
+                } elseif {![info exists padded($name)]} {
                     set pin [expr {[$driver findITerm CLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
                     set padded($name) [delay_pin $pin balance]
                     incr changed
@@ -1026,7 +1131,7 @@ proc tune_schedule {schedule} {
                 set worst [expr {max($worst, abs($error))}]
                 set driver_name [$driver getName]
                 if {![dict exists $pads $driver_name]} {
-                    if {$error < -0.04} {
+                    if {$error < -0.04 && !$::no_new_clock_cells} {
                         set pin [expr {[$driver findITerm CLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
                         dict set pads $driver_name [delay_pin $pin balance]
                         incr changed
@@ -1135,4 +1240,413 @@ proc report_hold_buffers {file before} {
     report_figure $channel cell_area_um2 [format %.1f $cell_area]
     report_figure $channel hold_buffer_share_pct [format %.2f [expr {100.0 * $hold_area / $cell_area}]]
     close $channel
+}
+
+# Clock drive, finished in the tree stage
+# Every clock net above the leaf level (split trunks, top buffers' trunks,
+# macro branch trunks and roots, clk_cfg trunks, the clk_scan branch) is
+# sized here so that its sinks see at most CTS_DRIVE_SLEW at ss. The
+# post-route rounds add no cell to a clock net, so a drive left short here
+# stays short: in run 12 the post-route stage's repeater on a top buffer's
+# trunk (clock_core_tree_267, 1,339 um routed, 0.53 ns at its sinks) took
+# its leaf group from 3.014 to 3.241 ns. The slew is read on placement
+# estimates with the clock wire's resistance and capacitance per micron
+# raised by CTS_DETOUR_FACTOR for a net whose pins' box overlaps a macro,
+# which is the same as a route that much longer (run 12: the shared u_avg
+# trunk routed 1,763 um for 1,310 um, 1.35 times). A net over the target
+# gets, in this order: a copy of its driver beside it taking the loads on
+# the far side, where the loads lie round the driver; an inverter pair in
+# place of its buffer, the first at the driver and the second half-way to
+# the loads, where the loads lie away from it (an inverter pair is the
+# buffer's two stages with the wire cut in two, where a repeater adds a
+# stage, about 0.19 ns), and the second inverter doubled where that is not
+# enough; a clkbuf_16 repeater half-way, where none of these is allowed or
+# enough. Trims and pads keep their cells, so that their steps stay as
+# tuned; a macro branch's root trim, which stays a clkbuf_16 with delay
+# cells ahead of it, may become a pair. The clk_cfg trunks
+# keep their drive and are judged at global route, where run 12 read them at
+# 0.32 ns or less: on placement estimates the timer read them at 0.42 to
+# 0.58 ns and no slew at all at cells added on them (a trial of release
+# 1.1), so the step cannot size them.
+
+# the clock wire's resistance and capacitance per micron from the platform
+proc clock_wire_rc {} {
+    set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^set_wire_rc -clock -layer (\S+)} $text -> layer]} {
+        error "no clock wire layer in setRC.tcl"
+    }
+    if {![regexp -line "^set_layer_rc -layer $layer -capacitance (\\S+) -resistance (\\S+)" $text -> c r]} {
+        error "no resistance and capacitance for $layer in setRC.tcl"
+    }
+    return [list $r $c]
+}
+
+proc clock_cell_input {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    set pin [[$iterm getMTerm] getName]
+    set name [$master getName]
+    if {$pin in {A A0 A1} && [regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf|inv|mux2)_} $name]} {
+        return 1
+    }
+    return [expr {$pin eq "CLK" && [string match *__sdlclkp_* $name]}]
+}
+
+# clock nets that drive a clock cell: {net driver loads}
+proc upper_clock_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver {}
+        set loads {}
+        set upper 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                if {[clock_cell_input $iterm]} {
+                    set upper 1
+                }
+            }
+        }
+        if {$upper && $driver ne ""} {
+            lappend found [list $net $driver $loads]
+        }
+    }
+    return $found
+}
+
+proc pins_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# the macros' boxes, read once: the macros do not move here
+proc macro_boxes {} {
+    if {![info exists ::macro_boxes]} {
+        set ::macro_boxes [lmap macro [sram_instances] {$macro getBBox}]
+    }
+    return $::macro_boxes
+}
+
+proc passes_macro {iterms} {
+    lassign [pins_box $iterms] x0 y0 x1 y1
+    foreach box [macro_boxes] {
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# worst sink slew of each upper net: {name slew passes}, the nets that pass
+# a macro read with the longer wire
+proc upper_net_slews {} {
+    lassign [clock_wire_rc] r c
+    set nets [upper_clock_nets]
+    set readings [dict create]
+    foreach factor [list 1.0 $::env(CTS_DETOUR_FACTOR)] {
+        set_wire_rc -clock -resistance [expr {$r * $factor}] -capacitance [expr {$c * $factor}]
+        estimate_parasitics -placement
+        foreach entry $nets {
+            lassign $entry net driver loads
+            set passes [passes_macro [concat [list $driver] $loads]]
+            if {($factor == 1.0) == $passes} {
+                continue
+            }
+            set worst 0.0
+            foreach iterm $loads {
+                set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+            }
+            dict set readings [$net getName] [list $worst $passes]
+        }
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    return $readings
+}
+
+# length of the part of a segment that lies over a macro
+proc over_macros {x0 y0 x1 y1} {
+    set total 0.0
+    foreach box [macro_boxes] {
+        if {$y0 == $y1} {
+            if {$y0 > [$box yMin] && $y0 < [$box yMax]} {
+                set total [expr {$total + max(0, min(max($x0, $x1), [$box xMax]) - max(min($x0, $x1), [$box xMin]))}]
+            }
+        } elseif {$x0 > [$box xMin] && $x0 < [$box xMax]} {
+            set total [expr {$total + max(0, min(max($y0, $y1), [$box yMax]) - max(min($y0, $y1), [$box yMin]))}]
+        }
+    }
+    return $total
+}
+
+# a point outside the macros, moved to the nearest macro edge plus 5 um
+proc off_macros {x y} {
+    foreach box [macro_boxes] {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            set margin [dbu 5]
+            set moves [list \
+                [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+                [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+                [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+                [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+# the point at a fraction of the way from one point to another along the
+# L-shaped path that runs less over the macros
+proc along_path {from to fraction} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set horizontal_first [expr {[over_macros $x0 $y0 $x1 $y0] + [over_macros $x1 $y0 $x1 $y1]}]
+    set vertical_first [expr {[over_macros $x0 $y0 $x0 $y1] + [over_macros $x0 $y1 $x1 $y1]}]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set walk [expr {$fraction * $length}]
+    if {$horizontal_first < $vertical_first} {
+        if {$walk <= abs($x1 - $x0)} {
+            set point [list [expr {$x0 + ($x1 > $x0 ? $walk : -$walk)}] $y0]
+        } else {
+            set rest [expr {$walk - abs($x1 - $x0)}]
+            set point [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+        }
+    } else {
+        if {$walk <= abs($y1 - $y0)} {
+            set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $walk : -$walk)}]]
+        } else {
+            set rest [expr {$walk - abs($y1 - $y0)}]
+            set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+        }
+    }
+    return [off_macros {*}$point]
+}
+
+proc new_clock_cell {master_name name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# a cell whose master the tuning steps
+proc tuned_cell {inst} {
+    return [regexp {^clock_(.*_trim|trim|balance|scan_delay|cfg_delay)_} [$inst getName]]
+}
+
+# the loads on the far side of the driver, by the wider spread
+proc far_side {driver loads} {
+    lassign [location $driver] dx dy
+    lassign [pins_box $loads] x0 y0 x1 y1
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set centre [lindex [list $dx $dy] $axis]
+    set low {}
+    set high {}
+    foreach iterm $loads {
+        if {[lindex [location $iterm] $axis] < $centre} {
+            lappend low $iterm
+        } else {
+            lappend high $iterm
+        }
+    }
+    return [expr {[llength $low] > [llength $high] ? [list $low $high] : [list $high $low]}]
+}
+
+proc drive_copy {net driver loads {halves 0}} {
+    set inst [$driver getInst]
+    if {$halves} {
+        set sorted [lsort -real -index 0 [lmap iterm $loads {list [lindex [location $iterm] 0] $iterm}]]
+        set count [expr {[llength $sorted] / 2}]
+        set near [lmap entry [lrange $sorted 0 [expr {$count - 1}]] {lindex $entry 1}]
+        set far [lmap entry [lrange $sorted $count end] {lindex $entry 1}]
+    } else {
+        lassign [far_side $driver $loads] near far
+    }
+    if {![llength $far] || ![llength $near]} {
+        return 0
+    }
+    lassign [location $driver] x y
+    set copy [new_clock_cell [[$inst getMaster] getName] "[$inst getName]_copy[incr ::clock_count]" $x $y]
+    set copy_net [new_clock_net [$copy getName]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    puts [format "drive: %s copied beside it for %d of %d loads" [$inst getName] [llength $far] [llength $loads]]
+    return 1
+}
+
+proc drive_pair {net driver loads} {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    lassign [location $driver] x y
+    lassign [along_path [list $x $y] [centroid $loads] 0.5] mx my
+    # a root trim's first inverter keeps the trim's name, by which the
+    # branch is found again
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set head_name [expr {[string match clock_macro_root_trim_* $name] ? $name : "clock_pair_head_[incr ::clock_count]"}]
+    set mid [new_clock_cell sky130_fd_sc_hd__clkinv_16 clock_pair_mid_[incr ::clock_count] $mx $my]
+    set source [$input getNet]
+    $input disconnect
+    $driver disconnect
+    odb::dbInst_destroy $inst
+    set head [new_clock_cell sky130_fd_sc_hd__clkinv_8 $head_name $x $y]
+    set inner [new_clock_net "${head_name}_pair"]
+    [$head findITerm A] connect $source
+    [$head findITerm Y] connect $inner
+    [$mid findITerm A] connect $inner
+    [$mid findITerm Y] connect $net
+    puts [format "drive: %s (%s) becomes an inverter pair, the second at (%.0f, %.0f) for %d loads" $name \
+        $master [um $mx] [um $my] [llength $loads]]
+    return 1
+}
+
+proc drive_repeater {net driver loads} {
+    lassign [location $driver] x y
+    lassign [pins_box $loads] x0 y0 x1 y1
+    set far {}
+    set farthest 0
+    foreach iterm $loads {
+        lassign [location $iterm] lx ly
+        set farthest [expr {max($farthest, abs($lx - $x) + abs($ly - $y))}]
+    }
+    foreach iterm $loads {
+        lassign [location $iterm] lx ly
+        if {abs($lx - $x) + abs($ly - $y) >= $farthest / 2.0} {
+            lappend far $iterm
+        }
+    }
+    lassign [along_path [list $x $y] [centroid $far] 0.5] rx ry
+    set repeater [new_clock_cell sky130_fd_sc_hd__clkbuf_16 clock_drive_repeater_[incr ::clock_count] $rx $ry]
+    set repeater_net [new_clock_net [$repeater getName]]
+    [$repeater findITerm X] connect $repeater_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $repeater_net
+    }
+    [$repeater findITerm A] connect $net
+    puts [format "drive: repeater on %s at (%.0f, %.0f) for %d of %d loads" [$net getName] [um $rx] [um $ry] \
+        [llength $far] [llength $loads]]
+    return 1
+}
+
+proc drive_upper_nets {report} {
+    set channel [open $report w]
+    set fixed [dict create]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set readings [upper_net_slews]
+        set over 0
+        set changed 0
+        # Each net's pins are read afresh, since a change destroys a cell;
+        # a net whose driver's input net changed in this pass waits for the
+        # next pass's reading.
+        set touched [dict create]
+        foreach name [dict keys $readings] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL" || [dict exists $touched $name]} {
+                continue
+            }
+            lassign [net_pins $net] driver loads
+            if {$driver eq "" || ![llength $loads]} {
+                continue
+            }
+            lassign [dict get $readings $name] slew passes
+            puts $channel [format "pass %d %-40s %-30s %-16s loads %3d macro %d slew %.3f" $pass $name \
+                [[$driver getInst] getName] [string map {sky130_fd_sc_hd__ ""} [[[$driver getInst] getMaster] getName]] \
+                [llength $loads] $passes $slew]
+            if {$slew <= $::env(CTS_DRIVE_SLEW)} {
+                continue
+            }
+            incr over
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            set done [expr {[dict exists $fixed $name] ? [dict get $fixed $name] : {}}]
+            if {[string match *mux* $master]} {
+                puts [format "drive: %s from the mux at %.3f ns, left" $name $slew]
+                continue
+            }
+            if {[string match clock_cfg_* [$inst getName]]} {
+                puts [format "drive: %s of the clk_cfg tree at %.3f ns, judged at global route" $name $slew]
+                continue
+            }
+            set input [$inst findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                dict set touched [[$input getNet] getName] 1
+            }
+            dict set touched $name 1
+            lassign [location $driver] dx dy
+            lassign [centroid $loads] cx cy
+            lassign [pins_box $loads] x0 y0 x1 y1
+            set spread [expr {$x1 - $x0 + $y1 - $y0}]
+            set away [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {"copy" ni $done && ![tuned_cell $inst] && [llength $loads] > 1 && $away < $spread / 2.0
+                    && [string match *clkbuf_16 $master]} {
+                incr changed [drive_copy $net $driver $loads]
+                dict lappend fixed $name copy
+            } elseif {"pair" ni $done && (![tuned_cell $inst] || [string match clock_macro_root_trim_* [$inst getName]])
+                    && [string match *clkbuf_16 $master]} {
+                incr changed [drive_pair $net $driver $loads]
+                dict lappend fixed $name pair
+            } elseif {"stronger" ni $done && [string match *clkinv_8 $master]} {
+                # a pair's first inverter over its limit becomes a clkinv_16
+                $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+                puts [format "drive: %s (clkinv_8) at %.3f ns becomes a clkinv_16" [$inst getName] $slew]
+                incr changed
+                dict lappend fixed $name stronger
+            } elseif {"parallel" ni $done && "pair" in $done && [llength $loads] > 1} {
+                # the pair's second inverter doubled beside it, each taking
+                # half of the loads
+                incr changed [drive_copy $net $driver $loads 1]
+                dict lappend fixed $name parallel
+            } elseif {"repeater" ni $done} {
+                incr changed [drive_repeater $net $driver $loads]
+                dict lappend fixed $name repeater
+            } else {
+                puts [format "drive: %s still at %.3f ns after %s" $name $slew [join $done ", "]]
+            }
+        }
+        puts "drive pass $pass: $over nets over $::env(CTS_DRIVE_SLEW) ns, $changed changed"
+        if {!$changed} {
+            break
+        }
+    }
+    close $channel
+}
+
+# masters of the clock cells, to find the cells that a tuning stepped
+proc clock_cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_* [$inst getName]]} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $masters
 }

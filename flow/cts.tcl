@@ -101,24 +101,54 @@ detailed_placement
 global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# drive of every clock net above the leaves, on the propagated clocks
+set reports $::env(REPORT_DIR)
+drive_upper_nets $reports/cts_drive.rpt
+detailed_placement
 estimate_parasitics -placement
 
 # balance, macro legs and the two other clocks
+# The branches are found again: a root trim may have become an inverter pair.
+set branches [find_branches]
 set branch_registers {}
 foreach branch $branches {
     lappend branch_registers {*}[lindex $branch 3]
 }
 set schedule [schedule_sinks $schedule_entries]
 note_scheduled $schedule
-balance_leaves $branch_registers
-set free_rows [rows_off_branches $schedule $branch_registers]
-if {[llength $free_rows]} {
-    tune_schedule $free_rows
+proc tune_tree {} {
+    global branches branch_registers schedule cfg_delay core_mux cfg_mux
+    balance_leaves $branch_registers
+    set free_rows [rows_off_branches $schedule $branch_registers]
+    if {[llength $free_rows]} {
+        tune_schedule $free_rows
+    }
+    tune_branch $branches
+    set cfg_delay [lindex [tune_cfg $cfg_delay] 0]
+    tune_scan $core_mux $cfg_mux
+    read_sdc $::env(SDC_FILE)
 }
-tune_branch $branches
-tune_cfg $cfg_delay
-tune_scan $core_mux $cfg_mux
-read_sdc $::env(SDC_FILE)
+tune_tree
+detailed_placement
+
+# The same tuning again on global-route parasitics: placement estimates draw
+# a clock net round a macro straight across it, and the routed rows of run
+# 12 came up to 0.9 ns off the tree stage's placement figures. This global
+# route serves the estimate only; the route stage routes again. Delay cells
+# that the tuning adds here have no route and count as short wires.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 20 -allow_congestion
+set clock_parasitics global_routing
+estimate_parasitics -global_routing
+array unset ::trim_reversals
+array unset ::trim_direction
+report_figures $reports/cts_tree_placement.rpt $branches
+tune_tree
+report_figures $reports/cts_tree_global.rpt $branches
+set clock_parasitics placement
 detailed_placement
 
 # scan_en is left free so that the shift paths get hold repair too
@@ -126,7 +156,6 @@ unset_case_analysis [get_ports scan_en]
 
 # timing repair
 estimate_parasitics -placement
-set reports $::env(REPORT_DIR)
 report_figures $reports/cts_tree.rpt $branches
 write_db $::env(DB_DIR)/cts_tree.odb
 if {[info exists ::env(CTS_TREE_ONLY)]} {

@@ -136,20 +136,15 @@ proc buffer_detours {round} {
         # the top buffers of the core tree sit at their hubs and drive their
         # trunks and loads themselves, so a top buffer's net that breaks the
         # limit gets a repeater too, which delays its group alone.
-        set clock [expr {[string match clock_macro_root_* $name] || [string match clock_core_tree_* $name]}]
+        # From the third attempt of release 1.1 no clock net takes a
+        # repeater here: the one on clock_core_tree_267 took its leaf group
+        # from 3.014 to 3.241 ns (run 12), and the tree stage sets the drive.
+        set clock 0
         if {!$clock && ([$net getSigType] ne "SIGNAL" || [string match clk_* $name] || [string match clock_* $name])
             || [llength [$net getBTerms]]} {
             continue
         }
-        set driver {}
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                lappend loads $iterm
-            }
-        }
+        lassign [net_pins $net] driver loads
         if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || ![llength $loads]} {
             continue
         }

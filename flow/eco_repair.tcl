@@ -77,6 +77,7 @@ set start_violators [slew_violators]
 # latest, and the macro branches' trims follow the registers' mean as after the
 # tree. Hold and setup repair follow in the same round.
 proc estimate_clock_parasitics {} {}
+set no_new_clock_cells 1
 
 proc retune_clock_tree {report} {
     # cells that a round adds are numbered from a base of its own: a second
@@ -96,10 +97,20 @@ proc retune_clock_tree {report} {
         foreach iterm [unscheduled_registers clk_core $branch_registers] {
             dict lappend arrivals [[net_driver [$iterm getNet]] getInst] [sta_arrival $iterm]
         }
+        # the latest unpadded driver sets the target, so that a pad that
+        # overshoots steps back instead of raising it: run 12's second round
+        # took the latest driver from 3.241 to 3.390 ns so
         set latest 0.0
+        set latest_all 0.0
         dict for {driver values} $arrivals {
             dict set arrivals $driver [mean $values]
-            set latest [expr {max($latest, [mean $values])}]
+            set latest_all [expr {max($latest_all, [mean $values])}]
+            if {![dict exists $pads [$driver getName]]} {
+                set latest [expr {max($latest, [mean $values])}]
+            }
+        }
+        if {$latest == 0.0} {
+            set latest $latest_all
         }
         set target [expr {$latest - $::env(ECO_BALANCE_WINDOW)}]
         set steps 0
@@ -160,59 +171,19 @@ proc retune_cfg {} {
     }
 }
 
-# clock leaves with slow edges
-# The clock pin slew limit is 150 ps at tt. A leaf net whose sinks see more
-# than ECO_CLOCK_SLEW at ss (run 5: 0.275 ns at ss on the pin that sign-off
-# read at 161 ps at tt, a ratio of 1.71) is split: a copy of its driver, on the same inputs, takes the
-# sinks farthest from it. Run 5 had a gate copy with two registers 200 um
-# apart at 161 ps.
-proc split_slow_clock_leaves {round} {
-    set block [ord::get_db_block]
-    set slow [dict create]
+# clock pins over ECO_CLOCK_SLEW at ss (run 5: 0.275 ns at ss on a pin
+# that sign-off read at 161 ps at tt, a ratio of 1.71), named for the tree
+# stage
+proc report_slow_clock_pins {} {
+    set count 0
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
         if {$slew > $::env(ECO_CLOCK_SLEW)} {
-            set iterm [sta::sta_to_db_pin $pin]
-            dict lappend slow [[$iterm getNet] getName] $iterm
-            puts [format "clock pin %s at %.3f ns at ss" [get_full_name $pin] $slew]
+            incr count
+            puts [format "clock pin %s at %.3f ns at ss, left to the tree stage" [get_full_name $pin] $slew]
         }
     }
-    set count 0
-    dict for {name pins} $slow {
-        set net [$block findNet $name]
-        set driver [net_driver $net]
-        set inst [$driver getInst]
-        set sinks [input_iterms $net]
-        if {[llength $sinks] < 2} {
-            puts "clock leaf $name has one sink, left as it is"
-            continue
-        }
-        lassign [location $driver] dx dy
-        set by_distance [lsort -real -index 0 [lmap sink $sinks {
-            lassign [location $sink] sx sy
-            list [expr {abs($sx - $dx) + abs($sy - $dy)}] $sink
-        }]]
-        set far [lmap entry [lrange $by_distance [expr {[llength $sinks] / 2}] end] {lindex $entry 1}]
-        lassign [centroid $far] x y
-        set copy [odb::dbInst_create $block [$inst getMaster] clock_split_${round}_[incr count]]
-        $copy setLocation [expr {round($x)}] [expr {round($y)}]
-        $copy setPlacementStatus PLACED
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-                continue
-            }
-            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        }
-        set copy_net [odb::dbNet_create $block [$copy getName]_clk]
-        $copy_net setSigType CLOCK
-        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-        foreach sink $far {
-            $sink disconnect
-            $sink connect $copy_net
-        }
-        puts "clock leaf $name split: [llength $far] of [llength $sinks] sinks to [$copy getName]"
-    }
-    puts "clock leaves split: $count"
+    puts "clock pins over $::env(ECO_CLOCK_SLEW) ns at ss: $count"
 }
 
 # abutting cells that break npc.2, found from the kit's cell shapes
@@ -277,7 +248,11 @@ est::set_parasitics_src placement
 remove_fillers
 global_route -start_incremental
 retune_clock_tree $reports/eco_clock_$round.rpt
-split_slow_clock_leaves $round
+# The rounds put no cell on a clock net: only the masters of existing pads
+# and trims step above. A clock pin over the limit here is a fault of the
+# tree stage's drive and is named, not mended (run 12's rounds put
+# repeaters on three clock nets and moved the latest leaf group 0.23 ns).
+report_slow_clock_pins
 
 # sram outputs near their load limit
 # Each gets a buffer beside the macro pin, which then drives the wire and the
@@ -427,9 +402,14 @@ foreach line $shift_misses {
 }
 puts "shift-mode delay cells: $shift_cells"
 
-# the long clock drives, after every timed repair of the round
-split_spine $round $start_violators
-scan_branch_on_clock_layers $round $start_violators
+# clock nets over the slew limit are named, not buffered
+foreach violator $start_violators {
+    set iterm [$block findITerm [lindex $violator 0]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        puts [format "clock slew: %s at %.3f ns on %s, left to the tree stage" [lindex $violator 0] [lindex $violator 1] \
+            [[$iterm getNet] getName]]
+    }
+}
 
 # legalization of new and resized cells only, and of one cell of each
 # abutting pair that breaks npc.2, which gets a site of padding each side

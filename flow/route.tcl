@@ -55,10 +55,11 @@ proc clock_cells {} {
 }
 
 # runs a command with the tree's cells locked
+set clock_unlocked {}
 proc around_clock {command} {
     set locked {}
     foreach inst [clock_cells] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::clock_unlocked} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -84,6 +85,54 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 estimate_parasitics -global_routing
 report_figures $reports/route_clock.rpt [find_branches]
 global_route -start_incremental
+
+# The tree is tuned again on these parasitics, master steps only: the pads
+# of the leaves, the schedule's pads, the macro branches' trims (root, tap
+# and leg trims), the clk_cfg trim and the clk_scan delay. No clock cell is
+# added here. The tree stage tuned on a global route of its own, before
+# the timing repair, and this route read the far u_avg leg 0.4 ns later
+# than that one (a trial of release 1.1). The parasitics stay as estimated
+# while the masters step, as in the post-route rounds. Stepped cells are
+# legalized with the repair's cells, and the incremental route routes
+# their nets again.
+set no_new_clock_cells 1
+set clock_parasitics fixed
+set masters_before [clock_cell_masters]
+set route_branches [find_branches]
+set route_branch_registers {}
+foreach branch $route_branches {
+    lappend route_branch_registers {*}[lindex $branch 3]
+}
+balance_leaves $route_branch_registers
+set route_schedule [schedule_sinks [read_schedule $::env(SCHEDULE_FILE)]]
+set free_rows [rows_off_branches $route_schedule $route_branch_registers]
+if {[llength $free_rows]} {
+    tune_schedule $free_rows
+}
+tune_branch $route_branches
+set cfg_trim {}
+foreach inst [$block getInsts] {
+    if {[string match clock_cfg_delay_* [$inst getName]]} {
+        set cfg_trim [[net_driver [[$inst findITerm A] getNet]] getInst]
+    }
+}
+if {$cfg_trim eq {}} {
+    error "no clk_cfg delay buffer"
+}
+tune_cfg $cfg_trim
+tune_scan [find_instance u_clock_mux_core.u_cell] [find_instance u_clock_mux_cfg.u_cell]
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set stepped {}
+dict for {name master} [clock_cell_masters] {
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} {
+        lappend stepped $name
+    }
+}
+puts "clock cells stepped on global-route parasitics: [llength $stepped]"
+report_figures $reports/route_clock_tuned.rpt $route_branches
+set ::clock_unlocked $stepped
+
 repair_design
 around_clock detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
@@ -104,9 +153,40 @@ check_antennas -report_file $reports/route_antennas_global.rpt
 
 estimate_parasitics -global_routing
 report_stage_timing global_route
+report_figures $reports/route_clock_global.rpt [find_branches]
 write_db $::env(DB_DIR)/global_route.odb
+
+# The gate before detailed routing: the clock check on the global route's
+# parasitics, in a session of its own with the slow corner alone, as the
+# routed check runs. Detailed routing starts only when the tree meets its
+# mean (3.0 ns) and latest unscheduled sink (3.25 ns), the skew (0.6 ns),
+# the clk_cfg balance (0.3 ns), every row's mean within 0.08 ns of its plan
+# and every port's capture minus pin within 0.08 ns of its planned
+# difference and inside the capture window. Global routing itself has
+# stopped above on any overflow.
+set gate_log [file join [file dirname $::env(DB_DIR)] logs check_clock_global_route.log]
+set ::env(CLOCK_DB) $::env(DB_DIR)/global_route.odb
+set ::env(CLOCK_STAGE) global_route
+set ::env(CLOCK_SPEF) global_routing
+set gate_failed [catch {exec openroad -no_init -no_splash -exit -threads 4 \
+    [file join [file dirname [info script]] .. scripts check_clock.tcl] >& $gate_log}]
+set channel [open $gate_log]
+set gate_text [read $channel]
+close $channel
+foreach line [split $gate_text "\n"] {
+    if {[regexp {^(PASS|FAIL|    )} $line]} {
+        puts "clock gate: $line"
+    }
+}
+if {![regexp -line {^PASS tree_mean } $gate_text]} {
+    puts "clock gate: the check gave no tree_mean verdict, see $gate_log"
+    set gate_failed 1
+}
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
     exit
+}
+if {$gate_failed} {
+    error "the clock check on the global route's parasitics failed, see $gate_log; no detailed routing"
 }
 
 # detailed route

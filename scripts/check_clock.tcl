@@ -58,6 +58,10 @@ verdict cfg_balance [expr {abs($cfg_offset) <= 0.3}] \
     [format "clk_cfg mean %.3f ns, %+.3f ns from clk_core, limit 0.3" [mean $cfg_values] $cfg_offset]
 
 # scheduled sinks against their plan
+# At global route, the gate before detailed routing, each row's mean is held
+# to 0.08 ns of its plan as well (each sink to 150 ps as after routing).
+set row_gate [expr {$stage eq "global_route" ? 0.08 : {}}]
+note_scheduled $schedule
 file mkdir $::env(REPORT_DIR)
 set table [open $::env(REPORT_DIR)/schedule_$stage.csv w]
 puts $table "sink,reason,planned_ns,${stage}_ns,${stage}_min_ns,${stage}_max_ns"
@@ -72,6 +76,9 @@ foreach entry $schedule {
     set offsets [lmap iterm $sinks {expr {[arrival $iterm] - $reference}}]
     puts $table [format "%s,\"%s\",%.3f,%.3f,%.3f,%.3f" $name $reason $planned [mean $offsets] \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    if {$row_gate ne {} && abs([mean $offsets] - $planned) > $row_gate} {
+        lappend missed [format "%s row mean %+.3f planned %+.3f, more than %.2f ns off" $name [mean $offsets] $planned $row_gate]
+    }
     foreach iterm $sinks offset $offsets {
         set sink_arrival [expr {$reference + $offset}]
         set scheduled_latest [expr {max($scheduled_latest, $sink_arrival)}]
@@ -139,6 +146,42 @@ if {[llength $pairs] == 0} {
 }
 foreach line [lrange $outside 0 5] {
     puts "    $line"
+}
+
+# each port's capture minus pin against its planned difference: the mean
+# planned offset of its capture registers less the pin's plan, or +0.05 ns
+# where the pin has no row (the tree stage's target). At global route this
+# is a verdict of the gate before detailed routing (0.08 ns); elsewhere it
+# is printed.
+set by_port [dict create]
+foreach pair $pairs {
+    lassign $pair register macro_pin
+    dict lappend by_port [plain_name [[$macro_pin getInst] getName]]/[[$macro_pin getMTerm] getName] [list $register $macro_pin]
+}
+set port_misses {}
+set port_lines {}
+dict for {port entries} $by_port {
+    set macro_pin [lindex $entries 0 1]
+    set registers [lmap entry $entries {lindex $entry 0}]
+    set pin_arrival [arrival $macro_pin]
+    set difference [expr {[mean [lmap register $registers {arrival $register}]] - $pin_arrival}]
+    set pin_plan [planned_offset $macro_pin {}]
+    set planned [expr {$pin_plan eq {} ? 0.05 : [mean [lmap register $registers {planned_offset $register 0.0}]] - $pin_plan}]
+    set line [format "%s capture minus pin %+.3f ns, planned %+.3f" $port $difference $planned]
+    lappend port_lines $line
+    if {abs($difference - $planned) > 0.08} {
+        lappend port_misses $line
+    }
+}
+if {$stage eq "global_route"} {
+    verdict port_capture [expr {[dict size $by_port] > 0 && [llength $port_misses] == 0}] \
+        [format "%d ports, %d more than 0.08 ns off their planned capture minus pin" [dict size $by_port] [llength $port_misses]]
+    foreach line $port_misses {
+        puts "    $line"
+    }
+}
+foreach line $port_lines {
+    puts "port $line"
 }
 
 # hold buffers against the standard-cell area

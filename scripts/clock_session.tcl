@@ -13,6 +13,11 @@ proc open_clock_session {corner db spef} {
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
     source $::env(PLATFORM_DIR)/setRC.tcl
+    # the global route's parasitics, from the guides in the database
+    if {$spef eq "global_routing"} {
+        estimate_parasitics -global_routing
+        return "global-route estimate"
+    }
     if {$spef ne ""} {
         read_spef $spef
         return "extracted ($spef)"

@@ -12,8 +12,9 @@ to R24 come from reading the plan against the first full pass (run 3 in
 the run records), and the plan's size, SRAM derate, skew schedule and
 clock trees were corrected for them. Findings R25 to R29 come from
 reading the skew schedule of release 1.1 against the sign-off of run 10,
-and R30 to R34 from reading the plan's revision for release 1.1 against
-the two attempts of run 11.
+R30 to R34 from reading the plan's revision for release 1.1 against
+the two attempts of run 11, and R35 to R38 from reading the plan's
+revision after run 12 against that run's second attempt.
 
 Findings
 --------
@@ -386,7 +387,8 @@ Findings
      - run 12 records two attempts on the rebuilt tree, neither signed
        off (attempt 1 stopped at global route, attempt 2 missed the u_avg
        rows, the capture window, insertion and skew); the third is not
-       made, and signoff/pending lists each miss with its figure
+       made (run 13 holds its trials, none past the gate), and
+       signoff/pending lists each miss with its figure
    * - R33
      - The bucket rows were held only at the tree stage of the old tree,
        and the u_avg rows are new, so one unproven row could stop the
@@ -399,7 +401,8 @@ Findings
        (DPL-0033 at the filler's check, mended in commit 1198502), so the
        two release attempts of run 12 were the first routed runs of the
        rows; in attempt 2 the map read and bucket rows held and the u_avg
-       rows did not (run 12 record)
+       rows did not (run 12 record); the route stage now stops before
+       detailed routing when a row misses at global route (R37)
    * - R34
      - The dout1 pins of row S (468.94 to 470.0 um) straddle the gcell
        line at 469.2 um under the 0.8 um grid offset of the macro tops,
@@ -417,3 +420,66 @@ Findings
        routing converged in 10 extra iterations with the tops on the
        lines, 16 at 0.8 um and not at 1.27 um; the route stage fails on
        any overflow left, and the run records give each run's iterations
+   * - R35
+     - The u_avg rows were kept at -0.15 / 0.00 ns although neither named
+       origin was shown to reach them: run 12's shared branch, repeated
+       once, put the pins at +0.51 ns and the gates at +0.93 ns with its
+       trim at the fastest cell, and hub-rooted capture branches came 0.2
+       to 1.0 ns after the mean in the tree trials.
+     - high
+     - The pair keeps capture minus pin at +0.15 ns and is placed where
+       the rebuilt branch reaches it with 0.15 ns of trim range, measured
+       at global route: pins -0.15 / gates 0.00, or pins 0.00 / gates
+       +0.15 ns.
+     - not met: the branch is rebuilt at the common point of its legs and
+       gates on the west split trunk and the schedule takes the late form
+       (pins 0.00, gates +0.15 ns, commit f9c9488), but on the global
+       route of run 13's trial h, every trim stepped on its parasitics, the
+       pins came at +0.27 and +0.31 ns and the gates at +0.37 ns, with a
+       clkbuf_16 delay cell still ahead of the root trim; the gate before
+       detailed routing failed on them, and signoff/pending keeps the row
+   * - R36
+     - Repeating every long clock net pushes the latest sink past
+       3.25 ns: the repair's repeaters on the top trunks took the latest
+       leaf driver from 3.014 to 3.241 ns and the latest unscheduled sink
+       to 3.400 ns, and one more stage on every top trunk moves the mean
+       by about 0.2 ns.
+     - high
+     - Drive comes first from a stronger driver or an inverter pair; the
+       1.35 detour allowance applies only to nets that pass a macro; the
+       slew target is about 0.4 ns at global route; mean and latest sink
+       are judged at the tree stage with the cells in place.
+     - drive_upper_nets in the tree stage (cts_drive.rpt lists each net's
+       reading and change), the post-route rounds without clock cells and
+       the balance target of the latest unpadded driver; in run 13's trial
+       h the tree met its mean (2.724 ns) and latest unscheduled sink
+       (3.095 ns) on the route stage's global route, with 25 inverter
+       pairs, four stronger first inverters, one doubled second inverter
+       and one repeater; not yet shown after detailed routing
+   * - R37
+     - The global-route gate was looser than the capture window: pins at
+       -0.25 ns and gates at +0.10 ns both pass a 0.1 ns row gate, and
+       with the registers' 0.07 ns spread capture minus pin reaches
+       +0.42 ns.
+     - medium
+     - Detailed routing starts only with every row within 0.08 ns of its
+       plan and every port's capture minus pin within 0.08 ns of its
+       planned difference and inside the window, on global-route
+       parasitics.
+     - the route stage's gate (the clock check on the global route's
+       parasitics, rows' means within 0.08 ns, port_capture verdict), make
+       check-clock-global; it stopped trials c, d and h before detailed
+       routing, and make check-clock-global-bad failed on the damaged
+       schedule (on a database where the ports already fail, run 13)
+   * - R38
+     - The release run would again be the first routed run of the u_avg
+       rows: attempt 2 carried the u_avg port 1 rows untried and missed
+       them by 0.66 ns at the pins and 0.93 ns at the gates.
+     - medium
+     - The rebuilt branch is taken through detailed routing and the first
+       post-route round in its own build folder before the clean run,
+       which carries only rows that this trial held; after two failed
+       trials of different forms, the clean run carries the rows that held
+       and the other stays pending with its figure.
+     - not met: no routed trial of the rebuilt branch yet, since every
+       trial stopped at the gate (run 13); the clean run is not started

@@ -582,20 +582,23 @@ section). It holds these rows, each with its reason in the table:
 ======================================== ========= ==========================================
 Sinks                                    Planned   Reason
 ======================================== ========= ==========================================
-u_avg0 and u_avg1, clk0 and clk1         -0.15 ns  the averaging read (dout1 into
+u_avg0 and u_avg1, clk0 and clk1         0.00 ns   the averaging read (dout1 into
 (four rows)                                        u_tables.average_word) is the tightest
                                                    SRAM path and rests on the typical-only
-                                                   view under its 2.30 derate, while the
-                                                   write-back half keeps more than 9 ns; the
-                                                   requirements ask for scheduled skew on
-                                                   SRAM and loop paths, so the offset moves
-                                                   0.15 ns of margin to the side that is an
-                                                   estimate, and the hold into the macros
-                                                   gains
-gates of g_capture_average[0], [1] and   0.00 ns   the capture registers of both banks stay
-u_gate_capture (three rows)                        on the mean: capture minus macro is
-                                                   +0.15 ns, 0.15 ns inside the window's end,
-                                                   and no hold is spent on what they launch
+                                                   view under its 2.30 derate, and it gains
+                                                   when its capture registers come 0.15 ns
+                                                   after their macro; the branch rooted at
+                                                   the common point of its legs and gates
+                                                   has one stage more than the core tree
+                                                   after the hub, so the pins stay on the
+                                                   mean, planned equal, and the hold into
+                                                   the macros is the unscheduled tree's
+gates of g_capture_average[0], [1] and   +0.15 ns  the capture registers of both banks come
+u_gate_capture (three rows)                        0.15 ns after their macros: capture minus
+                                                   macro is +0.15 ns, 0.15 ns inside the
+                                                   window's end; the paths they launch give
+                                                   up 0.15 ns of setup (1.380 ns in run 12's
+                                                   second attempt) and gain as much hold
 u_tables.u_gate_table                    +0.08 ns  the map read, the worst setup path; its
                                                    launch registers hang unpadded from the
                                                    tree
@@ -612,10 +615,24 @@ difference between a capture register and its macro stays at least
 within 0.08 ns and the registers spread about 0.07 ns above their mean
 (review finding R31).
 
+The u_avg rows took the early form (pins -0.15 ns, gates 0.00 ns) until
+run 12, whose shared branch could not reach it. From the revision after
+run 12 the pair takes the form that the rebuilt branch reaches with
+0.15 ns of trim range at global route (review finding R35): the late one.
+In run 13's trials the branch did not yet reach it either (pins +0.27 and
++0.31 ns, gates +0.37 ns at global route, trial h), so the rows stay
+untried through routing and pending.
+
 The tree stage builds the rows. The u_avg pins and their capture gates
 hang from one macro branch (the clock trees section): its root trim
-brings the capture registers to their plan, and each leg trim holds its
-pin at the planned distance from them. The bucket registers, rows of one
+brings the capture registers to their plan, each leg trim holds its pin
+at the planned distance from them, and a tap trim ahead of the gates'
+taps takes the gates later where a leg is late at its fastest trim. The
+route stage tunes the same trims and pads again on its global route, with
+master steps only, and routes in detail only when every row's mean lies
+within 0.08 ns of its plan and every port's capture minus pin within
+0.08 ns of its planned difference on that route's parasitics (review
+finding R37). The bucket registers, rows of one
 plan and reason, share a leaf of their own, and the map read's gate
 copies get pads; the tree stage steps those pads until their registers
 sit at the plan, and the post-route stage steps the same trims and pads
@@ -798,6 +815,28 @@ because the pads and the spine take clk_core later while clk_cfg stays
 (-0.328 ns after run 9's fifth round, against the clock check's 0.3 ns).
 Up to five rounds run by default, each kept as its own routed database,
 and the stage stops after the first round that leaves nothing.
+
+From the revision after run 12 the tree stage finishes the clock drive
+(review finding R36). Every clock net above the leaves is read on
+placement estimates at ss, with 1.35 times the wire for a net whose pins'
+box overlaps a macro, and mended while its sinks see more than 0.38 ns:
+a copy of the driver beside it for loads that lie round it, an inverter
+pair in place of a clkbuf_16 (clkinv_8 at the driver, clkinv_16 half-way
+along the L-path that runs less over the macros), a clkinv_16 for a first
+inverter still over, the second inverter doubled, and a clkbuf_16
+repeater only when none of these is allowed or enough. A macro branch's
+root trim may become a pair; leg trims, tap trims, pads and delay cells
+keep their cells. The clk_cfg trunks are left as built and judged at
+global route. The post-route rounds add no cell to a clock net: a clock
+pin over a limit after routing is a fault of the tree stage.
+
+The shared u_avg port 1 branch is rooted at the common point of its legs
+and its gates' copies, in the channel at the west hub, on the west split
+trunk. Its root trim drives, beside it, a leg tap for each leg (an
+inverter pair for a leg more than 400 um away, u_avg1's) and a tap trim,
+which drives one tap for each of the three gates. The gates and the legs
+branch from one place, so the g_capture_average gates no longer come
+after average_word's on taps of their own, as in run 12.
 
 Scan and clock gating
 ---------------------

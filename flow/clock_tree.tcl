@@ -483,6 +483,21 @@ proc build_trunk {load root_net prefix {origin {}}} {
 }
 
 # a net's driving pin, or {}, and its input pins
+# the outermost delay cell that the tuning put ahead of a cell, or the cell
+proc outer_trim {cell} {
+    while {1} {
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return $cell
+        }
+        set driver [[net_driver $net] getInst]
+        if {![string match clock_trim_* [$driver getName]]} {
+            return $cell
+        }
+        set cell $driver
+    }
+}
+
 proc net_pins {net} {
     set driver {}
     set loads {}
@@ -616,14 +631,28 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
                 set tap_trim [drive $::clock_cell macro_tap_trim $taps]
                 $tap_trim setLocation [expr {round($common_x)}] [expr {round($common_y)}]
                 set root_loads [list [$tap_trim findITerm A]]
+                # A leg tap whose leg lies more than CTS_LEG_PAIR um away
+                # becomes an inverter pair, the second half-way: the far
+                # leg's net, 774 um on placement, took 1.9 times that on
+                # the global route along u_avg1's top edge and came 0.45 ns
+                # later there than on the tree stage's estimate (a trial of
+                # release 1.1).
+                set far_legs {}
                 foreach end $ends {
                     set leg_tap [drive $::clock_cell macro_leg_tap [list $end]]
                     $leg_tap setLocation [expr {round($common_x)}] [expr {round($common_y)}]
                     lappend root_loads [$leg_tap findITerm A]
+                    lassign [location $end] end_x end_y
+                    if {[um [expr {abs($end_x - $common_x) + abs($end_y - $common_y)}]] > $::env(CTS_LEG_PAIR)} {
+                        lappend far_legs [$leg_tap findITerm X] $end
+                    }
                 }
                 set root_trim [drive $::clock_cell macro_root_trim $root_loads]
                 $root_trim setLocation [expr {round($common_x)}] [expr {round($common_y)}]
                 [$root_trim findITerm A] connect $hub_net
+                foreach {output end} $far_legs {
+                    drive_pair [$output getNet] $output [list $end]
+                }
                 lappend trunks [[$root_trim findITerm X] getNet]
                 lappend branches [list $pins $leg_trims $root_trim [capture_registers $gates] $tap_trim]
                 puts [format "macro branch %s: root trim at the common point %.0f %.0f um on the split trunk of the hub at %.0f um, %d gates" \
@@ -902,6 +931,21 @@ proc trim {cell error tolerance {single 0}} {
     if {$direction > 0 && !$::no_new_clock_cells} {
         return [list [delay_pin [$cell findITerm A] trim] 1]
     }
+    # A delay cell that has stepped to the fastest cell and must go faster
+    # is taken out again in the tree stage: one left at clkbuf_16 ahead of
+    # the shared u_avg branch's root trim held the branch about 0.1 ns late
+    # (a trial of release 1.1).
+    if {$direction < 0 && !$::no_new_clock_cells && [string match clock_trim_* $name]} {
+        set load [lindex [input_iterms [[$cell findITerm X] getNet]] 0]
+        set source [[$cell findITerm A] getNet]
+        set output [[$cell findITerm X] getNet]
+        $load disconnect
+        [$cell findITerm A] disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        $load connect $source
+        return [list [$load getInst] 1]
+    }
     return [list $cell 0]
 }
 
@@ -1047,7 +1091,12 @@ proc find_branches {} {
                 set tap_trim [$iterm getInst]
             }
         }
-        lappend branches [list $pins $leg_trims $root_trim [dict values $registers] $tap_trim]
+        # The root trim stays a clkbuf_16 and the tree stage's delay cells
+        # ahead of it take its steps, so the outermost of them is the cell
+        # that the later stages step: with the trim itself, which has no step,
+        # the post-route rounds of run 12 left the shared u_avg branch 0.91
+        # ns off in every round.
+        lappend branches [list $pins $leg_trims [outer_trim $root_trim] [dict values $registers] $tap_trim]
     }
     return $branches
 }

@@ -84,7 +84,6 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 # routing, left the parasitics inconsistent (EST-0104) in every form tried.
 estimate_parasitics -global_routing
 report_figures $reports/route_clock.rpt [find_branches]
-global_route -start_incremental
 
 # The tree is tuned again on these parasitics, master steps only: the pads
 # of the leaves, the schedule's pads, the macro branches' trims (root, tap
@@ -93,8 +92,7 @@ global_route -start_incremental
 # the timing repair, and this route read the far u_avg leg 0.4 ns later
 # than that one (a trial of release 1.1). The parasitics stay as estimated
 # while the masters step, as in the post-route rounds. Stepped cells are
-# legalized with the repair's cells, and the incremental route routes
-# their nets again.
+# legalized with the repair's cells, and their nets routed again.
 set no_new_clock_cells 1
 set clock_parasitics fixed
 set masters_before [clock_cell_masters]
@@ -123,17 +121,30 @@ tune_cfg $cfg_trim
 tune_scan [find_instance u_clock_mux_core.u_cell] [find_instance u_clock_mux_cfg.u_cell]
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
-set stepped {}
+set stepped [dict create]
 dict for {name master} [clock_cell_masters] {
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} {
-        lappend stepped $name
+    if {[dict get $masters_before $name] ne $master} {
+        dict set stepped $name $master
     }
 }
-puts "clock cells stepped on global-route parasitics: [llength $stepped]"
+puts "clock cells stepped on global-route parasitics: [dict size $stepped]"
 report_figures $reports/route_clock_tuned.rpt $route_branches
-set ::clock_unlocked $stepped
-
+set ::clock_unlocked [dict keys $stepped]
+# The steps go back until the repair has run and are made again inside the
+# incremental session, where the router takes their nets again: made
+# before the repair they left its parasitics inconsistent (EST-0104).
+dict for {name master} $stepped {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
+}
+# a placement estimate first clears the nets that the steps marked, which
+# the global-route estimate alone left marked (EST-0104 at the repair)
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
+dict for {name master} $stepped {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
 around_clock detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 

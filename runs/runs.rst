@@ -136,6 +136,9 @@ run 12    144a12e  12    post-route,   -0.032   n/a      +0.101  0         0    
                          round 3       (stage)           (stage)
                          (clock check
                          FAIL)
+run 13 h  f9c9488  12    global route  -0.166   -1.851   +0.092  0 (9      n/a   n/a
+          (trial)        (clock gate                     iterations)
+                         FAIL)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -157,7 +160,9 @@ the fifth round on run 8's database (no sign-off: its build folder was
 lost with its machine). The record of run 10 gives ``make signoff``
 from a clean clone, the first SIGNOFF PASS, the record of run 11
 the two attempts at release 1.1 with the skew schedule, and the record of
-run 12 the rebuilt tree's candidates, trials and two attempts. The hold column of
+run 12 the rebuilt tree's candidates, trials and two attempts, and the
+record of run 13 the trials of the clock drive and the u_avg branch before
+the third attempt. The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

@@ -116,8 +116,34 @@ sign-off command on that database gave SIGNOFF FAIL on slack (setup
 -0.032 ns at one map read endpoint) and electrical (29 slew pins, the
 worst 0.545 ns on a tap of the shared u_avg branch) alone, 27 checks
 passed (DRC, LVS, routing, antenna, IR drop and rtl among them, hold
-+0.097 ns). A third attempt, with the shared branch rooted differently,
-is not made; signoff/pending lists each miss with its figure. The signed-off design
++0.097 ns). signoff/pending lists each miss with its figure.
+
+From commit f9c9488 the tree stage finishes the clock drive and the route
+stage gates detailed routing on the clock check (run 13 in the run records). Every
+clock net above the leaves is sized in the tree stage to 0.38 ns of sink
+slew at ss on placement estimates (1.35 times the wire where a net passes
+a macro), by a driver copy, an inverter pair in place of a buffer, a
+stronger first inverter or a doubled second one before a repeater; the
+post-route rounds add no cell to a clock net, and the balance target
+follows the latest unpadded leaf driver (run 12's first post-route round
+had put a repeater on a top buffer's trunk, which took its leaf group from
+3.014 to 3.241 ns, and its second round's pad steps raised their own
+target to 3.390 ns). The shared u_avg port 1 branch is rooted at the
+common point of its legs and gates on the west split trunk, with leg taps
+and a tap trim there, and the schedule takes the late form of the u_avg
+rows: pins 0.00 ns, capture gates +0.15 ns. The tree stage tunes again on
+a global route of its own and the route stage on its global route
+(master steps only). The route stage then runs the clock check on the
+global route's parasitics (`make check-clock-global`) and stops before
+detailed routing unless the tree meets its targets, every row's mean lies
+within 0.08 ns of its plan and every port's capture minus pin within
+0.08 ns of its planned difference. In the trials from run 12's stitched
+database the tree met its mean (2.724 ns) and latest sink (3.095 ns) at
+global route, but the u_avg rows did not (pins +0.27 and +0.31 ns for
+0.00, gates +0.37 ns for +0.15, capture minus pin +0.04 to +0.06 ns for
++0.15) and the skew was 0.610 ns, so no trial reached detailed routing and
+the u_avg rows are not yet tried through routing. The third attempt, the
+clean run that the release waits for, is not made. The signed-off design
 remains run 10's, at commit 71dda6a, with an empty schedule, and the
 targets below are run 10's. Release 1.1 is not made, and tag v1.0 still
 marks release 1.0, whose database (run 5's) is not signed off. The clock
@@ -214,6 +240,23 @@ the run 6 record and equal run 5's.
 - Keeping every register's name costs 136 flip-flops that synthesis would
   otherwise have removed or merged (about 2% of the cell area).
 
+- In the route stage's own session, which has both corners loaded, the
+  tuning on the global route read the clk_core mean at 2.448 ns after the
+  macro branches' first step, where the gate's slow-corner session read
+  2.724 ns on the same route (run 13, trial h). It is not explained; the
+  gate's verdicts are the ones that count, and the route stage's tuning may
+  step the branches' trims on the wrong reading.
+- On placement estimates the timer reads the clk_cfg trunks at 0.41 to
+  0.59 ns and no slew at cells added on them, against 0.32 ns or less on a
+  global route; the tree stage leaves them as built and the gate judges
+  only the clk_cfg balance, not their slew.
+- make check-clock-global-bad has been run only on a database on which the
+  gate already fails on the u_avg ports with the real schedule, so it has
+  not yet shown the port verdict turning from pass to fail.
+- The tree stage's global route is for its estimate only; the route stage
+  routes again, and the two read the far u_avg leg up to 0.45 ns apart
+  before the far leg became an inverter pair.
+
 ## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off),
@@ -229,6 +272,8 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | `make signoff` | builds to GDS, runs `signoff run signoff/bpd.toml`, then every own check below, each whatever the others gave |
 | `make check-clock-tree`, `check-clock-route` | insertion, the tree targets of release 1.1 (mean unscheduled insertion at most 3.0 ns, latest unscheduled sink at most 3.25 ns), skew, clk_cfg balance, the schedule (each scheduled sink within 150 ps of its plan and at 3.35 ns or less at ss, the ff offsets beside), the count of read-capture registers against the synthesized netlist's, capture windows and hold-buffer area after the tree and on the routed database |
 | `make check-clock-bad` | the clock check on a copy of the schedule with every plan moved by 0.2 ns; passes only when the schedule check fails |
+| `make check-clock-global` | the clock check on the global route's parasitics, as the route stage runs it before detailed routing: the tree's targets, each row's mean within 0.08 ns of its plan and each port's capture minus pin within 0.08 ns of its planned difference (+0.05 ns for a pin without a row) |
+| `make check-clock-global-bad` | the same on a copy of the schedule with the macro pins' plans moved by 0.2 ns; passes only when the rows and the ports fail |
 | `make check-capture-bad` | the clock check on a copy of the tree database with one read-capture register moved out of its window by delay cells; passes only when the capture check fails |
 | `make schedule-paths` | worst setup at ss and hold at ff on both sides of every SRAM port, the averaging loops, the accumulators and the register groups that a schedule row would move, on the final database with the hand-off SPEF (SCHEDULE_PATHS_DB and SCHEDULE_PATHS_SPEF for another) |
 | `make check-floorplan` | holds a database (CHECK_DB) and the flow settings to the floorplan and scan targets, the north pin order among them |

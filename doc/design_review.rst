@@ -434,10 +434,11 @@ Findings
      - not met: the branch is rebuilt at the common point of its legs and
        gates on the west split trunk and the schedule takes the late form
        (pins 0.00, gates +0.15 ns, commit f9c9488), but on the global
-       route of run 13's trial h, every trim stepped on its parasitics, the
-       pins came at +0.27 and +0.31 ns and the gates at +0.37 ns, with a
-       clkbuf_16 delay cell still ahead of the root trim; the gate before
-       detailed routing failed on them, and signoff/pending keeps the row
+       route of run 13's trial i, every trim stepped on its parasitics, the
+       pins came at +0.26 and +0.21 ns and the gates at +0.35 ns with the
+       trims at the fastest cells, and a second form (trial j) did worse;
+       the gate before detailed routing stopped both, and signoff/pending
+       keeps the row
    * - R36
      - Repeating every long clock net pushes the latest sink past
        3.25 ns: the repair's repeaters on the top trunks took the latest
@@ -468,7 +469,7 @@ Findings
        parasitics.
      - the route stage's gate (the clock check on the global route's
        parasitics, rows' means within 0.08 ns, port_capture verdict), make
-       check-clock-global; it stopped trials c, d and h before detailed
+       check-clock-global; it stopped trials c, d, h, i and j before detailed
        routing, and make check-clock-global-bad failed on the damaged
        schedule (on a database where the ports already fail, run 13)
    * - R38

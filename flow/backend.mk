@@ -22,6 +22,9 @@ export CTS_BRANCH_HUB_REACH ?= 400
 # a leg of such a branch farther than this (um) from the common point is
 # driven by an inverter pair
 export CTS_LEG_PAIR ?= 400
+# 1: the u_avg branch's taps hang from a tap trim and its legs from leg
+# taps; 0: taps and near legs hang from the root trim
+export CTS_TAP_TRIM ?= 1
 # 1: the core tree's trunk splits after the mux into a west and an east
 # trunk through the middle row's channels, to one hub each at the south edge
 # of the logic band; 0: one spine round the middle row to one hub above the
@@ -89,7 +92,7 @@ $(DB_DIR)/stitch.odb: $(STAMPS)/stitch | $(DB_DIR)/place.odb
 # clock tree and timing repair
 $(STAMPS)/cts: FORCE $(STAMPS)/stitch
 	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/schedule.tcl constraints/bpd_schedule.csv scripts/check_supplies.tcl \
-	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_DRIVE_SLEW) $(CTS_DETOUR_FACTOR) $(CTS_BRANCH_HUB) $(CTS_BRANCH_HUB_REACH) $(CTS_LEG_PAIR) $(ROUTE_ADJUSTMENTS) $(CTS_SPLIT) $(CTS_SCAN_REPEAT) $(CTS_HUB_FANOUT) $(CTS_HUB_PLACE) $(CTS_MERGE_TOPS) $(CTS_MERGE_DISTANCE) $(HOLD_MARGIN))
+	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_DRIVE_SLEW) $(CTS_DETOUR_FACTOR) $(CTS_BRANCH_HUB) $(CTS_BRANCH_HUB_REACH) $(CTS_LEG_PAIR) $(CTS_TAP_TRIM) $(ROUTE_ADJUSTMENTS) $(CTS_SPLIT) $(CTS_SCAN_REPEAT) $(CTS_HUB_FANOUT) $(CTS_HUB_PLACE) $(CTS_MERGE_TOPS) $(CTS_MERGE_DISTANCE) $(HOLD_MARGIN))
 
 $(DB_DIR)/cts.odb: $(STAMPS)/cts | $(DB_DIR)/stitch.odb
 	THREADS=8 $(OPENROAD) -threads 8 flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log

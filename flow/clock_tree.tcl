@@ -628,9 +628,18 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
                 # Without them the far leg, 750 um off on the root's net,
                 # took a repeater and came 0.3 ns late against its capture
                 # registers (a trial of release 1.1).
-                set tap_trim [drive $::clock_cell macro_tap_trim $taps]
-                $tap_trim setLocation [expr {round($common_x)}] [expr {round($common_y)}]
-                set root_loads [list [$tap_trim findITerm A]]
+                # With CTS_TAP_TRIM 0 the taps and the near legs' trims hang
+                # from the root trim itself, a stage less on each side, and
+                # the taps take delay cells ahead of them as their trims.
+                if {$::env(CTS_TAP_TRIM)} {
+                    set tap_trim [drive $::clock_cell macro_tap_trim $taps]
+                    $tap_trim setLocation [expr {round($common_x)}] [expr {round($common_y)}]
+                    set root_loads [list [$tap_trim findITerm A]]
+                    set tap_trims [list $tap_trim]
+                } else {
+                    set root_loads $taps
+                    set tap_trims [lmap tap $taps {$tap getInst}]
+                }
                 # A leg tap whose leg lies more than CTS_LEG_PAIR um away
                 # becomes an inverter pair, the second half-way: the far
                 # leg's net, 774 um on placement, took 1.9 times that on
@@ -639,11 +648,16 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
                 # release 1.1).
                 set far_legs {}
                 foreach end $ends {
+                    lassign [location $end] end_x end_y
+                    set far [expr {[um [expr {abs($end_x - $common_x) + abs($end_y - $common_y)}]] > $::env(CTS_LEG_PAIR)}]
+                    if {!$far && !$::env(CTS_TAP_TRIM)} {
+                        lappend root_loads $end
+                        continue
+                    }
                     set leg_tap [drive $::clock_cell macro_leg_tap [list $end]]
                     $leg_tap setLocation [expr {round($common_x)}] [expr {round($common_y)}]
                     lappend root_loads [$leg_tap findITerm A]
-                    lassign [location $end] end_x end_y
-                    if {[um [expr {abs($end_x - $common_x) + abs($end_y - $common_y)}]] > $::env(CTS_LEG_PAIR)} {
+                    if {$far} {
                         lappend far_legs [$leg_tap findITerm X] $end
                     }
                 }
@@ -654,7 +668,7 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
                     drive_pair [$output getNet] $output [list $end]
                 }
                 lappend trunks [[$root_trim findITerm X] getNet]
-                lappend branches [list $pins $leg_trims $root_trim [capture_registers $gates] $tap_trim]
+                lappend branches [list $pins $leg_trims $root_trim [capture_registers $gates] $tap_trims]
                 puts [format "macro branch %s: root trim at the common point %.0f %.0f um on the split trunk of the hub at %.0f um, %d gates" \
                     [join $ports " "] [um $common_x] [um $common_y] [um $hub_x] [llength $gates]]
                 continue
@@ -775,7 +789,7 @@ proc step_delay {cell direction {steps 1}} {
     }
     set next [expr {$step + $direction * $steps}]
     set slowest [expr {[llength $::delay_ladder] - 1}]
-    if {[string match clock_macro_root_trim_* [$cell getName]]} {
+    if {[string match clock_macro_root_trim_* [$cell getName]] || [regexp {^clock_macro_tap_[0-9]+$} [$cell getName]]} {
         set slowest 0
     }
     set next [expr {min(max($next, 0), max($slowest, $step))}]
@@ -807,7 +821,7 @@ proc tune_branch {branches} {
         set worst 0.0
         set tuned {}
         foreach branch $branches {
-            lassign $branch pins leg_trims root_trim registers tap_trim
+            lassign $branch pins leg_trims root_trim registers tap_trims
             set step 0
             set root_error 0.0
             set captured $reference
@@ -848,11 +862,16 @@ proc tune_branch {branches} {
             }
             # a leg late with its trim at the fastest cell takes the gates
             # later by the tap trim, which keeps capture minus pin
-            if {$tap_trim ne {} && !$step && $fastest_late > 0.05} {
-                lassign [trim $tap_trim [expr {-$fastest_late}] 0.05 1] tap_trim tap_step
-                incr changed $tap_step
+            if {[llength $tap_trims] && !$step && $fastest_late > 0.05} {
+                set stepped_trims {}
+                foreach tap_trim $tap_trims {
+                    lassign [trim $tap_trim [expr {-$fastest_late}] 0.05 1] tap_trim tap_step
+                    incr changed $tap_step
+                    lappend stepped_trims $tap_trim
+                }
+                set tap_trims $stepped_trims
             }
-            lappend tuned [list $pins $tuned_legs $root_trim $registers $tap_trim]
+            lappend tuned [list $pins $tuned_legs $root_trim $registers $tap_trims]
         }
         set branches $tuned
         puts [format "branch round %d: mean %.3f, worst error %.3f" $round $reference $worst]
@@ -1085,10 +1104,17 @@ proc find_branches {} {
                 }
             }
         }
-        set tap_trim {}
-        foreach iterm [input_iterms [[$root_trim findITerm [expr {[$root_trim findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]] {
-            if {[string match clock_macro_tap_trim_* [[$iterm getInst] getName]]} {
-                set tap_trim [$iterm getInst]
+        # the tap trim, or the taps on the root trim with the delay cells
+        # ahead of them
+        set tap_trims {}
+        set root_output [$root_trim findITerm [expr {[$root_trim findITerm X] ne "NULL" ? "X" : "Y"}]]
+        foreach iterm [input_iterms [$root_output getNet]] {
+            set inst [$iterm getInst]
+            while {[string match clock_trim_* [$inst getName]]} {
+                set inst [[lindex [input_iterms [[$inst findITerm X] getNet]] 0] getInst]
+            }
+            if {[string match clock_macro_tap_* [$inst getName]]} {
+                lappend tap_trims [outer_trim $inst]
             }
         }
         # The root trim stays a clkbuf_16 and the tree stage's delay cells
@@ -1096,7 +1122,7 @@ proc find_branches {} {
         # that the later stages step: with the trim itself, which has no step,
         # the post-route rounds of run 12 left the shared u_avg branch 0.91
         # ns off in every round.
-        lappend branches [list $pins $leg_trims [outer_trim $root_trim] [dict values $registers] $tap_trim]
+        lappend branches [list $pins $leg_trims [outer_trim $root_trim] [dict values $registers] $tap_trims]
     }
     return $branches
 }

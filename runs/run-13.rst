@@ -158,11 +158,76 @@ h       far leg tap as an inverter pair;   9     2.724  3.095  0.610 -0.219 fail
         global route                                                        gates +0.37 for +0.15), two
                                                                             ports (capture minus pin
                                                                             +0.056 / +0.036 for +0.15)
+i       a delay cell that has reached the  11    2.799  3.104  0.522 -0.285 fail: u_avg rows only (pins
+        fastest step and must go faster is                                  +0.255 / +0.212 for 0.00,
+        taken out (commit 4f259b6)                                          gates +0.353 for +0.15),
+                                                                            u_avg0 port (+0.056 for
+                                                                            +0.15)
+j       taps and near leg on the root      10    2.820  3.104  0.521 -0.358 fail: clk_cfg, u_avg rows
+        trim, delay cells ahead of the                                      (u_avg1 pin +0.383, gates
+        taps (CTS_TAP_TRIM 0)                                               +0.42), capture window
+                                                                            (+0.375), both u_avg ports
+                                                                            (+0.313 / -0.006)
 ======= ================================== ===== ====== ====== ===== ====== ==============================
 
+Trial i met every verdict of the gate but the u_avg rows and one u_avg
+port: the tree's mean, latest sink, skew, clk_cfg balance, capture window
+and the other rows (map read, bucket) held at global route. The shared
+branch came about 0.2 ns after both forms with its trims at the fastest
+cells: its stages after the hub are one more than the core tree's on the
+gates' side (the tap trim) and on the legs' side (the leg taps). Trial j
+takes both out (CTS_TAP_TRIM 0): the taps and the near leg's trim hang
+from the root trim, the taps take delay cells ahead of them as their
+trims, and only the far leg keeps a leg tap, as an inverter pair.
+
+Trials a to e ran the flow of commit f9c9488 or earlier states of it;
+trials f to h ran the flow of commit 4f259b6 as it grew, trial h all of
+it but the removal of delay cells that reach the fastest step (trial i).
 Trials a, b, e, f and g stopped or were stopped before the gate: a on
 the clk_cfg readings above, b with the tuning that did not converge, e as
 a copy of d, f and g on EST-0104. Trial h's route stage was run again
 from its tree database after each EST-0104 fix.
 
-@RESULT@
+Trial j came out worse than i: the near leg came early against the taps
+and the tuning put delay cells ahead of the taps, while the far leg, which
+keeps its pair, stayed late, so the two ports split (+0.313 and -0.006 ns
+against +0.15) and the gates went to +0.42 ns. The flow keeps trial i's
+form (CTS_TAP_TRIM 1).
+
+Outcome
+-------
+
+No trial passed the gate, so neither form of the shared u_avg branch has
+been taken through detailed routing, and the clean run, the third attempt
+on the rebuilt tree, was not started: a routed trial and the clean run
+together take about four and a half hours, more than this run's session
+had left. What the trials show:
+
+- The drive step and the rounds without clock cells hold the tree at
+  global route: in trial i the mean was 2.799 ns, the latest unscheduled
+  sink 3.104 ns, the skew 0.522 ns and the clk_cfg balance -0.285 ns, all
+  within their targets, and the map read and bucket rows held.
+- The shared u_avg branch at the common point came about 0.2 ns after
+  its rows in both forms tried, with its trims at the fastest cells, and
+  its two ports split apart when the stages on the two sides differ
+  (trial j).
+- The route stage's own session read the clk_core mean 0.25 ns earlier
+  than the gate's slow-corner session on the same route after the
+  branches' first steps (trial h), so its tuning can step trims on a wrong
+  reading; the gate's verdicts are separate and stand.
+
+Next: move the branch's root earlier than the split trunk's hub (the
+south end of the west channel on the split trunk's first inverter, or a
+trunk of its own from the mux through an inverter pair), so that its
+fastest arrival lies 0.15 ns before the rows, try it to the gate and
+through a routed trial, and then start the clean run at the beginning of a
+session.
+
+Commands: each trial is the tree stage (flow/cts.tcl), the route stage
+(flow/route.tcl) and, where its gate passes, the post-route stage's first
+round, each run by make openroad-script with FLOW_BUILD set to the
+trial's folder, THREADS 7 or 8, the folder seeded with run 12's second
+attempt's stitched database and views. make check-clock-global and make
+check-clock-global-bad ran on trial h's global_route.odb; the first gave
+the gate's verdicts again, the second failed on the damaged schedule as it
+must.

@@ -136,9 +136,13 @@ run 12    144a12e  12    post-route,   -0.032   n/a      +0.101  0         0    
                          round 3       (stage)           (stage)
                          (clock check
                          FAIL)
-run 13 h  f9c9488  12    global route  -0.166   -1.851   +0.092  0 (9      n/a   n/a
+run 13 h  4f259b6  12    global route  -0.166   -1.851   +0.092  0 (9      n/a   n/a
           (trial)        (clock gate                     iterations)
                          FAIL)
+run 13 i  4f259b6  12    global route  -0.152   -1.738   +0.100  0 (11     n/a   n/a
+          (trial)        (clock gate                     iterations)
+                         FAIL, u_avg
+                         rows only)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of

@@ -138,11 +138,15 @@ global route's parasitics (`make check-clock-global`) and stops before
 detailed routing unless the tree meets its targets, every row's mean lies
 within 0.08 ns of its plan and every port's capture minus pin within
 0.08 ns of its planned difference. In the trials from run 12's stitched
-database the tree met its mean (2.724 ns) and latest sink (3.095 ns) at
-global route, but the u_avg rows did not (pins +0.27 and +0.31 ns for
-0.00, gates +0.37 ns for +0.15, capture minus pin +0.04 to +0.06 ns for
-+0.15) and the skew was 0.610 ns, so no trial reached detailed routing and
-the u_avg rows are not yet tried through routing. The third attempt, the
+database (commit 4f259b6, trial i) the tree met every target at global
+route (mean 2.799 ns, latest unscheduled sink 3.104 ns, skew 0.522 ns,
+clk_cfg -0.285 ns) and the map read and bucket rows held, but the shared
+u_avg branch came about 0.2 ns after its rows with its trims at the
+fastest cells (pins +0.26 and +0.21 ns for 0.00, gates +0.35 ns for
++0.15), so the gate stopped it before detailed routing and the u_avg rows
+are not yet tried through routing. A form with the taps and the near leg on the root trim (trial j) did
+worse (gates +0.42 ns, the two ports +0.313 and -0.006 ns against
++0.15). The third attempt, the
 clean run that the release waits for, is not made. The signed-off design
 remains run 10's, at commit 71dda6a, with an empty schedule, and the
 targets below are run 10's. Release 1.1 is not made, and tag v1.0 still

@@ -292,8 +292,9 @@ pytest. `build/` may be a link to a folder outside the checkout.
 
 `bash .ci/run` installs pytest, runs `make ci` and prints a closing count
 from the verdicts that the checks wrote, a missing verdict counting as a
-failure. On a clean clone of commit 24c5d31 (run 12's records), with an empty
-HOME, it passed all six checks in 648 s; on commit e572ffd (the rebuilt tree, macro
+failure. On a clean clone of commit 5ca7a64 (run 13's trials), with an empty
+HOME, it passed all six checks in 762 s, and on 4f259b6 in 887 s beside a
+trial run; on 24c5d31 (run 12's records) in 648 s; on commit e572ffd (the rebuilt tree, macro
 tops then 1.27 um above the gcell lines), with an empty HOME, it passed
 all six checks in 848 s, niced beside a flow run of run 12.
 

@@ -23,8 +23,14 @@ export CTS_BRANCH_HUB_REACH ?= 400
 # driven by an inverter pair
 export CTS_LEG_PAIR ?= 400
 # 1: the u_avg branch's taps hang from a tap trim and its legs from leg
-# taps; 0: taps and near legs hang from the root trim
+# taps; 0: taps and near legs hang from the root trim (both for the hub
+# origin only)
 export CTS_TAP_TRIM ?= 1
+# origin of a branch with capture gates near a hub (build_origin_branch):
+# hub, at its common point on the hub's split trunk (run 13); trunk, a
+# trunk of its own from the core mux as an inverter pair; split, an
+# inverter on the west split trunk's first inverter below the channel
+export CTS_BRANCH_ORIGIN ?= split
 # 1: the core tree's trunk splits after the mux into a west and an east
 # trunk through the middle row's channels, to one hub each at the south edge
 # of the logic band; 0: one spine round the middle row to one hub above the
@@ -91,15 +97,16 @@ $(DB_DIR)/stitch.odb: $(STAMPS)/stitch | $(DB_DIR)/place.odb
 
 # clock tree and timing repair
 $(STAMPS)/cts: FORCE $(STAMPS)/stitch
-	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/schedule.tcl constraints/bpd_schedule.csv scripts/check_supplies.tcl \
-	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_DRIVE_SLEW) $(CTS_DETOUR_FACTOR) $(CTS_BRANCH_HUB) $(CTS_BRANCH_HUB_REACH) $(CTS_LEG_PAIR) $(CTS_TAP_TRIM) $(ROUTE_ADJUSTMENTS) $(CTS_SPLIT) $(CTS_SCAN_REPEAT) $(CTS_HUB_FANOUT) $(CTS_HUB_PLACE) $(CTS_MERGE_TOPS) $(CTS_MERGE_DISTANCE) $(HOLD_MARGIN))
+	$(call stamp,flow/cts_tree.tcl flow/cts.tcl flow/clock_tree.tcl flow/schedule.tcl constraints/bpd_schedule.csv scripts/check_supplies.tcl \
+	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_DRIVE_SLEW) $(CTS_DETOUR_FACTOR) $(CTS_BRANCH_HUB) $(CTS_BRANCH_HUB_REACH) $(CTS_LEG_PAIR) $(CTS_TAP_TRIM) $(CTS_BRANCH_ORIGIN) $(ROUTE_ADJUSTMENTS) $(CTS_SPLIT) $(CTS_SCAN_REPEAT) $(CTS_HUB_FANOUT) $(CTS_HUB_PLACE) $(CTS_MERGE_TOPS) $(CTS_MERGE_DISTANCE) $(HOLD_MARGIN))
 
 $(DB_DIR)/cts.odb: $(STAMPS)/cts | $(DB_DIR)/stitch.odb
+	CORNERS=slow THREADS=8 $(OPENROAD) -threads 8 flow/cts_tree.tcl 2>&1 | tee $(LOGS)/cts_tree.log
 	THREADS=8 $(OPENROAD) -threads 8 flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # routing
 $(STAMPS)/route: FORCE $(STAMPS)/cts
-	$(call stamp,flow/route.tcl flow/clock_tree.tcl flow/schedule.tcl scripts/check_clock.tcl scripts/clock_session.tcl constraints/bpd_schedule.csv $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/cts,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN))
+	$(call stamp,flow/route.tcl flow/route_tune.tcl flow/clock_tree.tcl flow/schedule.tcl scripts/check_clock.tcl scripts/clock_session.tcl constraints/bpd_schedule.csv $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/cts,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN))
 
 $(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
@@ -172,22 +179,34 @@ check-clock-global: $(DB_DIR)/global_route.odb
 	CLOCK_DB=$< CLOCK_STAGE=global_route CLOCK_SPEF=global_routing $(OPENROAD) -threads 4 scripts/check_clock.tcl 2>&1 \
 	    | tee $(LOGS)/check_clock_global_route.log
 
-# the gate on a copy of the schedule with the macro pins' plans alone moved
-# by 0.2 ns, so that each planned capture minus pin moves: passes only when
-# the gate fails on the rows and on the ports
+# The gate on the database as it is, which must pass the port and slew
+# verdicts, then on a copy of the schedule with the macro pins' plans alone
+# moved by 0.2 ns, so that each planned capture minus pin moves, and on a
+# copy in memory with one clock driver made a clkbuf_1: passes only when
+# the port verdict turns from pass to fail with the rows, and the slew
+# verdict from pass to fail.
 BAD_PORT_SCHEDULE := $(FLOW_BUILD)/bad_port_schedule.csv
 check-clock-global-bad: $(DB_DIR)/global_route.odb
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(FLOW_BUILD)/bad_port
+	cp $(REPORT_DIR)/floorplan.rpt $(FLOW_BUILD)/bad_port/
+	CLOCK_DB=$< CLOCK_STAGE=global_route CLOCK_SPEF=global_routing REPORT_DIR=$(FLOW_BUILD)/bad_port \
+	    $(OPENROAD) -threads 4 scripts/check_clock.tcl > $(LOGS)/check_clock_global_real.log 2>&1 || true
+	@grep '^PASS port_capture' $(LOGS)/check_clock_global_real.log || { echo "the ports do not pass with the real schedule on this database"; exit 1; }
+	@grep '^PASS clock_slew' $(LOGS)/check_clock_global_real.log || { echo "the clock slew does not pass on this database"; exit 1; }
 	awk -F, -v OFS=, 'NR == 1 { print; next } $$1 ~ /\/clk[01]$$/ { $$2 = sprintf("%+.3f", $$2 + 0.2) } { print }' \
 	    $(SCHEDULE_FILE) > $(BAD_PORT_SCHEDULE)
 	@cmp -s $(SCHEDULE_FILE) $(BAD_PORT_SCHEDULE) && { echo "no macro pin rows to damage"; exit 1; } || true
-	mkdir -p $(FLOW_BUILD)/bad_port && cp $(REPORT_DIR)/floorplan.rpt $(FLOW_BUILD)/bad_port/
 	SCHEDULE_FILE=$(BAD_PORT_SCHEDULE) CLOCK_DB=$< CLOCK_STAGE=global_route CLOCK_SPEF=global_routing \
 	    REPORT_DIR=$(FLOW_BUILD)/bad_port $(OPENROAD) -threads 4 scripts/check_clock.tcl \
 	    > $(LOGS)/check_clock_global_bad.log 2>&1 && { echo "the gate passed a damaged schedule"; exit 1; } || true
 	@grep '^FAIL port_capture' $(LOGS)/check_clock_global_bad.log || { echo "the gate did not fail on the ports"; tail -n 20 $(LOGS)/check_clock_global_bad.log; exit 1; }
 	@grep '^FAIL schedule' $(LOGS)/check_clock_global_bad.log || { echo "the gate did not fail on the rows"; exit 1; }
-	@echo "check-clock-global-bad: the damaged schedule fails the gate"
+	CLOCK_DAMAGE_SLEW=1 CLOCK_DB=$< CLOCK_STAGE=global_route CLOCK_SPEF=global_routing REPORT_DIR=$(FLOW_BUILD)/bad_port \
+	    $(OPENROAD) -threads 4 scripts/check_clock.tcl > $(LOGS)/check_clock_global_slew_bad.log 2>&1 \
+	    && { echo "the gate passed a clock net over the slew limit"; exit 1; } || true
+	@grep '^damaged copy' $(LOGS)/check_clock_global_slew_bad.log
+	@grep '^FAIL clock_slew' $(LOGS)/check_clock_global_slew_bad.log || { echo "the gate did not fail on the clock slew"; tail -n 20 $(LOGS)/check_clock_global_slew_bad.log; exit 1; }
+	@echo "check-clock-global-bad: the ports pass with the real schedule and fail with the damaged one; the slew verdict fails on one clock net made weak"
 
 # the capture window check on a copy with one capture register moved out
 # of its window: passes only when the check fails on the capture verdict

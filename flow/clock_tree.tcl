@@ -427,8 +427,13 @@ proc build_upper {iterms root_net prefix with_delay} {
                 }
             }
             if {[llength $hubs] > 1} {
+                # The split trunks start beside the mux, which then drives
+                # only cells beside it: with their heads in the gap between
+                # the macro rows, 500 um north, the mux2_8 drove that wire
+                # and four inverter inputs at 0.51 ns of slew on the global
+                # route (a trial of release 1.1), over the gate's 0.40 ns.
                 set head [drive $::clock_cell ${prefix}_split $drivers]
-                $head setLocation [expr {round($x)}] [expr {round([macro_gap_y])}]
+                $head setLocation [expr {round($x)}] [expr {round($y + [dbu 10])}]
             } else {
                 set head [drive $::clock_cell ${prefix}_spine $drivers]
                 $head setLocation [expr {round($x)}] [expr {round($y)}]
@@ -612,16 +617,16 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
                 }
             }
             lassign $nearest hub_x hub_y hub_net
+            if {$common_y > [lindex [macro_row_edges] 1] && [um [expr {abs($common_x - $hub_x)}]] <= $::env(CTS_BRANCH_HUB_REACH)
+                    && $::env(CTS_BRANCH_ORIGIN) ne "hub"} {
+                lassign [build_origin_branch $pins $leg_trims $ends $gates $common_x $common_y $hub_x $hub_net $root_net] \
+                    branch branch_trunks
+                lappend branches $branch
+                lappend trunks {*}$branch_trunks
+                continue
+            }
             if {$common_y > [lindex [macro_row_edges] 1] && [um [expr {abs($common_x - $hub_x)}]] <= $::env(CTS_BRANCH_HUB_REACH)} {
-                set taps {}
-                foreach gate $gates {
-                    set copies [lmap copy $::gate_copies([$gate getName]) {$copy findITerm CLK}]
-                    foreach group [split_by_load $copies] {
-                        set tap [drive $::clock_cell macro_tap $group]
-                        $tap setLocation [expr {round($common_x)}] [expr {round($common_y)}]
-                        lappend taps [$tap findITerm A]
-                    }
-                }
+                set taps [lmap tap [gate_taps $gates $common_x $common_y] {$tap findITerm A}]
                 # The taps hang from a tap trim, which steps the gates
                 # later against the legs, and each leg from a leg tap of its
                 # own, so that the root trim drives only cells beside it.
@@ -726,6 +731,137 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
     return [list $branches $trunks]
 }
 
+# one tap at a common point for each group of a gate's copies under the
+# load limit
+proc gate_taps {gates common_x common_y} {
+    set taps {}
+    foreach gate $gates {
+        set copies [lmap copy $::gate_copies([$gate getName]) {$copy findITerm CLK}]
+        foreach group [split_by_load $copies] {
+            set tap [drive $::clock_cell macro_tap $group]
+            $tap setLocation [expr {round($common_x)}] [expr {round($common_y)}]
+            lappend taps $tap
+        }
+    }
+    return $taps
+}
+
+# A branch with capture gates rooted ahead of the hub (CTS_BRANCH_ORIGIN):
+# its common point is reached by an origin no later than the split trunk
+# reaches the hub, and after that point the branch has fewer stages than
+# the core tree after the hub. Run 13's branch at the common point on the
+# hub's split trunk came about 0.2 ns after its plan with every trim at the
+# fastest cell: it started where the core tree's top buffers start and then
+# had a stage more on each side (root trim and tap trim, root trim and leg
+# tap).
+#   trunk  a trunk of its own from the core mux: an inverter pair, the first
+#          beside the mux, the second half-way to the common point; the
+#          branch's root trim is delay cells ahead of the first inverter, as
+#          on the other mux-fed branches
+#   split  an inverter on the west split trunk's first inverter where the
+#          trunk enters the channel below the common point (hooked there by
+#          hook_split_origins once the drive step has made the split trunk
+#          an inverter pair; until then a buffer on the split trunk there)
+# After the common point the pins hang from their leg trims and pin buffers
+# (every leg the same two stages, the trims at the pins), and each gate's
+# copies from taps at the common point with a delay cell ahead of each tap
+# as the gates' trim; the taps themselves keep the strongest cell. A leg
+# trim can only make its pin later, so the difference between capture and
+# pin comes from the gates' side.
+proc build_origin_branch {pins leg_trims ends gates common_x common_y hub_x hub_net root_net} {
+    set block [ord::get_db_block]
+    set form $::env(CTS_BRANCH_ORIGIN)
+    if {$form eq "trunk"} {
+        lassign [location [net_driver $root_net]] origin_x origin_y
+    } elseif {$form eq "split"} {
+        set origin_x $hub_x
+        set origin_y [expr {[lindex [macro_row_edges] 1] - [dbu 10]}]
+    } else {
+        error "CTS_BRANCH_ORIGIN $form: trunk, split or hub"
+    }
+    set origin [place_buffer $::clock_cell macro_origin_$form $origin_x $origin_y]
+    set common_net [new_clock_net [$origin getName]]
+    [$origin findITerm X] connect $common_net
+    [$origin findITerm A] connect [expr {$form eq "trunk" ? $root_net : $hub_net}]
+    set taps [gate_taps $gates $common_x $common_y]
+    foreach tap $taps {
+        [$tap findITerm A] connect $common_net
+        # the gates' trim: a delay cell ahead of the tap, which the tuning
+        # steps, and takes out where the gates must come earlier
+        set delay [delay_pin [$tap findITerm A] trim]
+        $delay swapMaster [[ord::get_db] findMaster [lindex $::delay_ladder 0]]
+        $delay setLocation [expr {round($common_x)}] [expr {round($common_y)}]
+    }
+    # Each leg hangs from a leg tap at the common point, which drives the
+    # leg's wire to its trim at the pin, so that every leg has the same
+    # stages (leg tap, leg trim, pin buffer) as the gates (delay cell, tap,
+    # gate). With the legs' ends on the common net, the far leg (774 um)
+    # put the common net over its slew target and took copies and a
+    # repeater of the origin; with the leg trims at the common point, a
+    # trim at clkbuf_2 drove the far leg's wire at 0.98 ns and took a
+    # repeater (trials of release 1.1).
+    foreach end $ends {
+        set leg_tap [drive $::clock_cell macro_leg_tap [list $end]]
+        $leg_tap setLocation [expr {round($common_x)}] [expr {round($common_y)}]
+        [$leg_tap findITerm A] connect $common_net
+    }
+    set trunks [list $common_net]
+    if {$form eq "trunk"} {
+        # the origin becomes the inverter pair now: it keeps its name, by
+        # which the branch is found again
+        set origin_name [$origin getName]
+        lassign [net_pins $common_net] driver loads
+        drive_pair $common_net $driver $loads
+        set origin [$block findInst $origin_name]
+        lappend trunks [[$origin findITerm Y] getNet]
+    }
+    puts [format "macro branch %s: origin %s (%s) at %.0f %.0f um, common point %.0f %.0f um, %d taps" \
+        [join [lmap pin $pins {pin_name $pin}] " "] [$origin getName] $form [um $origin_x] [um $origin_y] \
+        [um $common_x] [um $common_y] [llength $taps]]
+    set root_trim [expr {$form eq "trunk" ? $origin : {}}]
+    return [list [list $pins $leg_trims $root_trim [capture_registers $gates] \
+        [lmap tap $taps {outer_trim $tap}] $taps] $trunks]
+}
+
+# A split-form origin, built as a buffer on the west split trunk, moves to
+# the split trunk's first inverter once the drive step has made that trunk
+# an inverter pair, and becomes an inverter itself: it then starts one
+# stage before the hub, as the pair's second inverter does.
+proc hook_split_origins {} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_macro_origin_split_* [$inst getName]]} {
+            continue
+        }
+        if {[string match *__clkinv_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set driver [[net_driver [$input getNet]] getInst]
+        set master [[$driver getMaster] getName]
+        if {![string match *__clkinv_* $master]} {
+            puts "split origin [$inst getName]: the split trunk is driven by $master, left on it"
+            continue
+        }
+        set inner [[$driver findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        $input disconnect
+        [$inst findITerm X] disconnect
+        odb::dbInst_destroy $inst
+        # a clkinv_8, half the load of a clkinv_16 on the split trunk's
+        # first inverter, whose net took a repeater with a clkinv_16 on it;
+        # the drive step makes it a clkinv_16 if its own net needs one
+        set inverter [new_clock_cell sky130_fd_sc_hd__clkinv_8 $name $x $y]
+        [$inverter findITerm A] connect $inner
+        [$inverter findITerm Y] connect $output
+        puts "split origin $name: a clkinv_8 on [$inner getName], beside [$driver getName]"
+        incr moved
+    }
+    return $moved
+}
+
 # clock gates whose registers capture macro read data, and the macro ports
 # that each gate's registers capture (::gate_ports)
 proc capture_gates {} {
@@ -821,7 +957,20 @@ proc tune_branch {branches} {
         set worst 0.0
         set tuned {}
         foreach branch $branches {
-            lassign $branch pins leg_trims root_trim registers tap_trims
+            lassign $branch pins leg_trims root_trim registers tap_trims taps
+            # an origin-form branch is placed by search_origin_branch after
+            # these rounds; the trunk form's root trim steps here first
+            if {[llength $taps] && $root_trim eq {}} {
+                lappend tuned $branch
+                continue
+            }
+            if {[llength $taps]} {
+                lassign [tune_origin_branch $branch $reference $best] branch branch_changed branch_worst best
+                incr changed $branch_changed
+                set worst [expr {max($worst, $branch_worst)}]
+                lappend tuned $branch
+                continue
+            }
             set step 0
             set root_error 0.0
             set captured $reference
@@ -844,14 +993,7 @@ proc tune_branch {branches} {
                 set target [expr {$planned eq {} ? $captured - 0.05 : $captured + $planned - $capture_plan}]
                 set leg_error [expr {[sta_arrival $pin] - $target}]
                 if {!$step} {
-                    set name [$leg_trim getName]
-                    if {![dict exists $best $name] || abs($leg_error) < [lindex [dict get $best $name] 0]} {
-                        dict set best $name [list [expr {abs($leg_error)}] $leg_trim [[$leg_trim getMaster] getName]]
-                    }
-                    # single steps: the slow end of the ladder moves up to
-                    # 0.5 ns a step, and a leg sent there in one jump ended
-                    # 0.68 ns late behind a delay cell in run 12's first tree
-                    lassign [trim $leg_trim $leg_error 0.05 1] leg_trim leg_step
+                    lassign [step_leg $leg_trim $leg_error best] leg_trim leg_step
                     incr changed $leg_step
                 }
                 set worst [expr {max($worst, abs($leg_error))}]
@@ -899,6 +1041,300 @@ proc tune_branch {branches} {
             puts [format "branch: %s back to %s (%.3f ns from its target)" $name $master $error]
         }
     }
+    foreach branch $branches {
+        if {[llength [lindex $branch 5]]} {
+            search_origin_branch $branch $branch_registers
+        }
+    }
+}
+
+# one single step of a leg trim against its error, the step that came
+# nearest kept in the caller's best: {leg_trim changed}. Single steps: the
+# slow end of the ladder moves up to 0.5 ns a step, and a leg sent there in
+# one jump ended 0.68 ns late behind a delay cell in run 12's first tree.
+proc step_leg {leg_trim leg_error best_name} {
+    upvar 1 $best_name best
+    set name [$leg_trim getName]
+    if {![dict exists $best $name] || abs($leg_error) < [lindex [dict get $best $name] 0]} {
+        dict set best $name [list [expr {abs($leg_error)}] $leg_trim [[$leg_trim getMaster] getName]]
+    }
+    return [trim $leg_trim $leg_error 0.05 1]
+}
+
+# One round of an origin-form branch against the reference mean:
+# {branch changed worst best}. The gates of each tap take their planned
+# offset (the mean plan of their registers) by the delay cells ahead of the
+# tap; each pin takes its plan against its capture registers (or 0.05 ns
+# before them where it has no row) by its leg trim; the trunk form's root
+# trim, ahead of the origin's first inverter, brings the earliest of the
+# pins and the gates to its plan, since the legs and taps can only add
+# delay once their trims are at the fastest cell.
+proc tune_origin_branch {branch reference best} {
+    lassign $branch pins leg_trims root_trim registers tap_trims taps
+    set changed 0
+    set worst 0.0
+    set by_tap [dict create]
+    foreach iterm $registers {
+        set tap [tap_above $iterm]
+        if {$tap ne {}} {
+            dict lappend by_tap [$tap getName] $iterm
+        }
+    }
+    set gate_errors {}
+    set tap_errors [dict create]
+    foreach tap $taps {
+        if {![dict exists $by_tap [$tap getName]]} {
+            continue
+        }
+        set below [dict get $by_tap [$tap getName]]
+        set error [expr {[mean [lmap iterm $below {sta_arrival $iterm}]] - $reference
+            - [mean [lmap iterm $below {planned_offset $iterm 0.0}]]}]
+        dict set tap_errors [$tap getName] $error
+        lappend gate_errors $error
+    }
+    set captured [expr {[llength $registers] ? [mean [lmap iterm $registers {sta_arrival $iterm}]] : $reference}]
+    set capture_plan [expr {[llength $registers] ? [mean [lmap iterm $registers {planned_offset $iterm 0.0}]] : 0.0}]
+    # each pin against its plan from the reference, for the root trim, and
+    # against its capture registers, for its leg trim
+    set pin_errors {}
+    set leg_errors {}
+    foreach pin $pins {
+        set planned [planned_offset $pin {}]
+        set absolute [expr {$planned eq {} ? $capture_plan - 0.05 : $planned}]
+        lappend pin_errors [expr {[sta_arrival $pin] - $reference - $absolute}]
+        set relative [expr {$planned eq {} ? -0.05 : $planned - $capture_plan}]
+        lappend leg_errors [expr {[sta_arrival $pin] - $captured - $relative}]
+    }
+    set step 0
+    if {$root_trim ne {}} {
+        set earliest [tcl::mathfunc::min {*}$gate_errors {*}$pin_errors]
+        lassign [trim $root_trim $earliest 0.05] root_trim step
+        incr changed $step
+        set worst [expr {max($worst, abs($earliest))}]
+    }
+    set tuned_legs {}
+    foreach pin $pins leg_trim $leg_trims leg_error $leg_errors {
+        set worst [expr {max($worst, abs($leg_error))}]
+        if {!$step} {
+            lassign [step_leg $leg_trim $leg_error best] leg_trim leg_step
+            incr changed $leg_step
+        }
+        lappend tuned_legs $leg_trim
+    }
+    set tuned_trims {}
+    foreach tap $taps {
+        set tap_trim [outer_trim $tap]
+        if {!$step && [dict exists $tap_errors [$tap getName]]} {
+            set error [dict get $tap_errors [$tap getName]]
+            set worst [expr {max($worst, abs($error))}]
+            lassign [trim $tap_trim $error 0.05 1] tap_trim tap_step
+            incr changed $tap_step
+        }
+        lappend tuned_trims [outer_trim $tap]
+    }
+    if {$root_trim ne {}} {
+        set origin [branch_head [lindex $leg_trims 0]]
+        set root_trim [outer_trim $origin]
+    }
+    puts [format "origin branch: pins %s, gates %s; leg trims %s, gate trims %s, root %s" \
+        [join [lmap error $pin_errors {format %+.3f $error}] " "] [join [lmap error $gate_errors {format %+.3f $error}] " "] \
+        [join [lmap cell $tuned_legs {string map {sky130_fd_sc_hd__ ""} [[$cell getMaster] getName]}] " "] \
+        [join [lmap cell $tuned_trims {string map {sky130_fd_sc_hd__ ""} [[$cell getMaster] getName]}] " "] \
+        [expr {$root_trim eq {} ? "none" : [string map {sky130_fd_sc_hd__ ""} [[$root_trim getMaster] getName]]}]]
+    return [list [list $pins $tuned_legs $root_trim $registers $tuned_trims $taps] $changed $worst $best]
+}
+
+# The delay cells directly ahead of a cell, outermost first.
+proc chain_ahead {cell} {
+    set chain {}
+    set inst $cell
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver [[net_driver $net] getInst]
+        if {![string match clock_trim_* [$driver getName]]} {
+            break
+        }
+        set chain [linsert $chain 0 $driver]
+        set inst $driver
+    }
+    return $chain
+}
+
+# takes a delay cell out, its loads back on its input net: the loads
+proc remove_delay_cell {delay} {
+    set loads [input_iterms [[$delay findITerm X] getNet]]
+    set source [[$delay findITerm A] getNet]
+    set output [[$delay findITerm X] getNet]
+    foreach load $loads {
+        $load disconnect
+    }
+    [$delay findITerm A] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    foreach load $loads {
+        $load connect $source
+    }
+    return $loads
+}
+
+# Makes the delay cells ahead of a cell the given masters, outermost
+# first: the cells there are taken out and new ones put in.
+proc set_chain_ahead {cell masters} {
+    foreach delay [chain_ahead $cell] {
+        remove_delay_cell $delay
+    }
+    foreach master $masters {
+        set delay [delay_pin [$cell findITerm A] trim]
+        $delay swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+
+proc short_master {cell} {
+    return [string map {sky130_fd_sc_hd__ ""} [[$cell getMaster] getName]]
+}
+
+# An origin-form branch's trims by search: the ladder's steps are uneven
+# and, at the slow end, 0.4 ns apart (clkdlybuf4s25_2 to s50_2), so single
+# steps swung the gates and the near pin by 0.4 ns on the global route and
+# never settled (a trial of release 1.1). Each element, the gates of each
+# tap and then each pin, is tried with every form of its trim and keeps the
+# one nearest its target, on parasitics estimated afresh for each try:
+# a tap with no delay cell, one of the ladder, a clkbuf_16 and one of the
+# ladder, or a clkdlybuf4s25_2 and one of the ladder's faster cells ahead
+# of it; a pin with its leg trim at each step of the ladder, alone or
+# behind a clkbuf_16 or a clkdlybuf4s25_2. The near u_avg pin needed
+# 0.9 ns of delay, where the ladder alone steps by 0.4 ns. The gates' target is their
+# registers' planned offset from the reference mean; a pin's is its plan,
+# or 0.05 ns before its capture registers where it has no row. Where no
+# cell may be added (the route stage), each cell of the element's chain is
+# tried at each step of the ladder in turn. The post-route rounds leave
+# the branch as routed: a step there deletes the extracted parasitics of
+# the stepped cell's nets (the leg's wire among them), which they do not
+# read again.
+set origin_search 1
+proc search_origin_branch {branch branch_registers} {
+    if {[info exists ::env(ECO_ROUND)]} {
+        puts "origin branch: left as routed in the post-route rounds"
+        return
+    }
+    if {!$::origin_search} {
+        puts "origin branch: searched on the global route only"
+        return
+    }
+    lassign $branch pins leg_trims root_trim registers tap_trims taps
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set fast {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+        sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2}
+    set allow [expr {!$::no_new_clock_cells}]
+    estimate_clock_parasitics
+    set reference [lindex [arrival_stats [unscheduled_registers clk_core $branch_registers]] 1]
+    set by_tap [dict create]
+    foreach iterm $registers {
+        set tap [tap_above $iterm]
+        if {$tap ne {}} {
+            dict lappend by_tap [$tap getName] $iterm
+        }
+    }
+    set tries 0
+    # the gates of each tap
+    foreach tap $taps {
+        if {![dict exists $by_tap [$tap getName]]} {
+            continue
+        }
+        set below [dict get $by_tap [$tap getName]]
+        set target [expr {$reference + [mean [lmap iterm $below {planned_offset $iterm 0.0}]]}]
+        set measure [list apply {{below target} {
+            estimate_clock_parasitics
+            expr {[mean [lmap iterm $below {sta_arrival $iterm}]] - $target}
+        }} $below $target]
+        if {$allow} {
+            set options [list {}]
+            foreach master $::delay_ladder {
+                lappend options [list $master]
+            }
+            foreach master $::delay_ladder {
+                lappend options [list sky130_fd_sc_hd__clkbuf_16 $master]
+            }
+            foreach master $fast {
+                lappend options [list sky130_fd_sc_hd__clkdlybuf4s25_2 $master]
+            }
+            set best {}
+            foreach option $options {
+                set_chain_ahead $tap $option
+                set error [{*}$measure]
+                incr tries
+                if {$best eq {} || abs($error) < abs([lindex $best 1])} {
+                    set best [list $option $error]
+                }
+            }
+            set_chain_ahead $tap [lindex $best 0]
+        } else {
+            set best [search_masters [chain_ahead $tap] $measure tries]
+        }
+        puts [format "origin branch: tap %s, gates %+.3f ns from their plan with %s" [$tap getName] [lindex $best 1] \
+            [expr {[llength [chain_ahead $tap]] ? [join [lmap cell [chain_ahead $tap] {short_master $cell}] " + "] : "no delay cell"}]]
+    }
+    # each pin, against its plan or its capture registers
+    estimate_clock_parasitics
+    set captured [expr {[llength $registers] ? [mean [lmap iterm $registers {sta_arrival $iterm}]] : $reference}]
+    foreach pin $pins leg_trim $leg_trims {
+        set planned [planned_offset $pin {}]
+        set target [expr {$planned eq {} ? $captured - 0.05 : $reference + $planned}]
+        set measure [list apply {{pin target} {
+            estimate_clock_parasitics
+            expr {[sta_arrival $pin] - $target}
+        }} $pin $target]
+        if {$allow} {
+            set best {}
+            foreach ahead [list {} [list sky130_fd_sc_hd__clkbuf_16] [list sky130_fd_sc_hd__clkdlybuf4s25_2]] {
+                set_chain_ahead $leg_trim $ahead
+                foreach master $::delay_ladder {
+                    $leg_trim swapMaster [[ord::get_db] findMaster $master]
+                    set error [{*}$measure]
+                    incr tries
+                    if {$best eq {} || abs($error) < abs([lindex $best 2])} {
+                        set best [list $ahead $master $error]
+                    }
+                }
+            }
+            set_chain_ahead $leg_trim [lindex $best 0]
+            $leg_trim swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            set best [list {} [lindex $best 2]]
+        } else {
+            set best [search_masters [concat [chain_ahead $leg_trim] [list $leg_trim]] $measure tries]
+        }
+        puts [format "origin branch: pin %s %+.3f ns from its target with %s" [pin_name $pin] [lindex $best 1] \
+            [join [lmap cell [concat [chain_ahead $leg_trim] [list $leg_trim]] {short_master $cell}] " + "]]
+    }
+    puts "origin branch: $tries tries"
+}
+
+# each cell of a chain at each step of the ladder in turn, the nearest kept:
+# {masters error}
+proc search_masters {cells measure tries_name {good 0.03}} {
+    upvar 1 $tries_name tries
+    set error [{*}$measure]
+    if {abs($error) <= $good} {
+        return [list {} $error]
+    }
+    foreach cell $cells {
+        set best [list [[$cell getMaster] getName] $error]
+        foreach master $::delay_ladder {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            set error [{*}$measure]
+            incr tries
+            if {abs($error) < abs([lindex $best 1])} {
+                set best [list $master $error]
+            }
+        }
+        $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        set error [lindex $best 1]
+    }
+    return [list {} $error]
 }
 
 # rows that a macro branch builds: a macro pin's row, or a row whose sinks
@@ -948,22 +1384,30 @@ proc trim {cell error tolerance {single 0}} {
     }
     # the post-route rounds put no cell on a clock net
     if {$direction > 0 && !$::no_new_clock_cells} {
-        return [list [delay_pin [$cell findITerm A] trim] 1]
+        # a new delay cell starts at the fastest step where the error is
+        # small: at clkbuf_2 it put 0.42 ns ahead of the trunk-form origin
+        # for an error of 0.22 ns, and the root trim swung between the two
+        # for the rest of the tuning (a trial of release 1.1)
+        set delay [delay_pin [$cell findITerm A] trim]
+        if {abs($error) < 0.3} {
+            $delay swapMaster [[ord::get_db] findMaster [lindex $::delay_ladder 0]]
+        }
+        # the new cell carries the trim's reversals, so that adding and
+        # taking out a delay cell counts as a reversal like any step
+        set ::trim_reversals([$delay getName]) $::trim_reversals($name)
+        set ::trim_direction([$delay getName]) $direction
+        return [list $delay 1]
     }
     # A delay cell that has stepped to the fastest cell and must go faster
     # is taken out again in the tree stage: one left at clkbuf_16 ahead of
     # the shared u_avg branch's root trim held the branch about 0.1 ns late
     # (a trial of release 1.1).
     if {$direction < 0 && !$::no_new_clock_cells && [string match clock_trim_* $name]} {
-        set load [lindex [input_iterms [[$cell findITerm X] getNet]] 0]
-        set source [[$cell findITerm A] getNet]
-        set output [[$cell findITerm X] getNet]
-        $load disconnect
-        [$cell findITerm A] disconnect
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $output
-        $load connect $source
-        return [list [$load getInst] 1]
+        set loads [remove_delay_cell $cell]
+        set owner [[[lindex $loads 0] getInst] getName]
+        set ::trim_reversals($owner) $::trim_reversals($name)
+        set ::trim_direction($owner) $direction
+        return [list [[lindex $loads 0] getInst] 1]
     }
     return [list $cell 0]
 }
@@ -1036,15 +1480,22 @@ proc delay_pin {iterm prefix} {
 }
 
 # Trees are tuned on placement estimates after they are built, and again on
-# global-route parasitics before the last hold repair.
-# With global_routing the parasitics are estimated once and kept while the
-# masters step: estimated again after each step, the timer kept the arrivals
-# of the first estimate and the tuning did not converge (a trial of release
-# 1.1: the same errors for nine rounds).
+# global-route parasitics before the last hold repair, and the parasitics
+# are estimated again before each reading. A master step or a connection
+# deletes the parasitics of the nets on the cell's pins, which the timer
+# then reads without their wire: with the global route's estimate kept
+# while the masters stepped (run 13), a step of a delay cell on the core
+# mux's net took that net's 0.27 ns of wire out of every clk_core arrival,
+# so the route stage's tuning read the mean 0.27 ns early (2.480 against
+# the gate's 2.747 ns on the same route, a trial of release 1.1), and
+# stepping 325 pads one step slower read the mean 25 ps earlier instead of
+# 4 ps later. Estimated again, both readings equal a fresh session's.
 set clock_parasitics placement
 proc estimate_clock_parasitics {} {
     if {$::clock_parasitics eq "placement"} {
         estimate_parasitics -placement
+    } elseif {$::clock_parasitics eq "global_routing"} {
+        estimate_parasitics -global_routing
     }
 }
 
@@ -1060,6 +1511,42 @@ proc existing_pads {} {
         }
     }
     return $found
+}
+
+# the root trim or origin above a clock cell of a macro branch, or {}
+proc branch_head {inst} {
+    while {![regexp {^(clock_macro_(root_trim|origin_[a-z]+)_[0-9]+)(_copy[0-9]+)*$} [$inst getName] -> base]} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return {}
+        }
+        set inst [[net_driver [$input getNet]] getInst]
+        if {[string match *mux* [[$inst getMaster] getName]]} {
+            return {}
+        }
+    }
+    # a copy that the drive step made beside a head belongs to its branch
+    return [[ord::get_db_block] findInst $base]
+}
+
+# the tap of an origin-form branch above a register's clock pin, through
+# the gate, its leaves and copies, or {}
+proc tap_above {iterm} {
+    set inst [[net_driver [$iterm getNet]] getInst]
+    while {![regexp {^(clock_macro_tap_[0-9]+)(_copy[0-9]+)*$} [$inst getName] -> base]} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return {}
+        }
+        set inst [[net_driver [$input getNet]] getInst]
+        if {[string match clock_macro_origin_* [$inst getName]] || [string match *mux* [[$inst getMaster] getName]]} {
+            return {}
+        }
+    }
+    return [[ord::get_db_block] findInst $base]
 }
 
 # the macro branches of a built tree: {pins leg_trims root_trim registers},
@@ -1078,14 +1565,10 @@ proc find_branches {} {
             set leg_trim [[net_driver [[$buffer findITerm A] getNet]] getInst]
             # up through the root, its copies and the trunk's repeaters to
             # the root trim
-            set inst $leg_trim
-            while {![string match clock_macro_root_trim_* [$inst getName]]} {
-                set inst [[net_driver [[$inst findITerm A] getNet]] getInst]
-                if {[string match *mux* [[$inst getMaster] getName]]} {
-                    error "no macro root trim above [pin_name $pin]"
-                }
+            set root_trim [branch_head $leg_trim]
+            if {$root_trim eq {}} {
+                error "no macro root trim or origin above [pin_name $pin]"
             }
-            set root_trim $inst
             dict lappend by_root [$root_trim getName] [list $pin $leg_trim $root_trim]
         }
     }
@@ -1103,6 +1586,25 @@ proc find_branches {} {
                     dict set registers [[$register getInst] getName] $register
                 }
             }
+        }
+        # a branch rooted ahead of the hub: the taps whose head is its
+        # origin, each with the delay cells ahead of it, and the root trim
+        # of the trunk form (the delay cells ahead of its first inverter)
+        if {[string match clock_macro_origin_* $name]} {
+            set taps {}
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {[regexp {^clock_macro_tap_[0-9]+$} [$inst getName]]} {
+                    set head [branch_head $inst]
+                    if {$head ne {} && [$head getName] eq $name} {
+                        lappend taps $inst
+                    }
+                }
+            }
+            set origin [[ord::get_db_block] findInst $name]
+            set root [expr {[string match clock_macro_origin_trunk_* $name] ? [outer_trim $origin] : {}}]
+            lappend branches [list $pins $leg_trims $root [dict values $registers] \
+                [lmap tap $taps {outer_trim $tap}] $taps]
+            continue
         }
         # the tap trim, or the taps on the root trim with the delay cells
         # ahead of them
@@ -1238,6 +1740,33 @@ proc tune_schedule {schedule} {
             puts [format "schedule: %s back to %s (%.3f ns from the plan)" [$pad getName] $master $error]
         }
     }
+
+    # A row still more than 0.04 ns off has its pad tried at every step of
+    # the ladder: at the light load of a leaf buffer the ladder is not in
+    # order of delay (clkbuf_1 and clkbuf_2 come before clkbuf_16 there),
+    # and the bucket row stayed 0.10 ns late with its pad at clkbuf_2 in a
+    # trial of release 1.1.
+    set tries 0
+    foreach entry $schedule {
+        lassign $entry name planned reason sinks
+        set by_driver [dict create]
+        foreach iterm $sinks {
+            dict lappend by_driver [[[net_driver [$iterm getNet]] getInst] getName] $iterm
+        }
+        dict for {driver_name iterms} $by_driver {
+            if {![dict exists $pads $driver_name]} {
+                continue
+            }
+            set measure [list apply {{iterms planned} {
+                estimate_clock_parasitics
+                expr {[mean [lmap iterm $iterms {sta_arrival $iterm}]]
+                    - [lindex [arrival_stats [unscheduled_registers clk_core {}]] 1] - $planned}
+            }} $iterms $planned]
+            set result [search_masters [list [dict get $pads $driver_name]] $measure tries 0.04]
+            puts [format "schedule: %s with %s, %+.3f ns from the plan" $name [short_master [dict get $pads $driver_name]] \
+                [lindex $result 1]]
+        }
+    }
 }
 
 # leaf drivers of the scheduled sinks
@@ -1256,7 +1785,14 @@ proc arrival_stats {iterms} {
     return [list [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] [llength $values]]
 }
 
+# The figures are read as the clock check reads them: derates at 1.0, the
+# stage's own parasitics estimated afresh; the constraints (and scan_en
+# left free, where the session frees it) are restored afterwards.
+set scan_en_free 0
 proc report_figures {file branches} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    estimate_clock_parasitics
     set channel [open $file w]
     set unscheduled [unscheduled_registers clk_core {}]
     lassign [arrival_stats $unscheduled] low reference high count
@@ -1287,6 +1823,10 @@ proc report_figures {file branches} {
         }
     }
     close $channel
+    read_sdc $::env(SDC_FILE)
+    if {$::scan_en_free} {
+        unset_case_analysis [get_ports scan_en]
+    }
 }
 
 proc report_hold_buffers {file before} {
@@ -1338,11 +1878,14 @@ proc report_hold_buffers {file before} {
 # enough; a clkbuf_16 repeater half-way, where none of these is allowed or
 # enough. Trims and pads keep their cells, so that their steps stay as
 # tuned; a macro branch's root trim, which stays a clkbuf_16 with delay
-# cells ahead of it, may become a pair. The clk_cfg trunks
-# keep their drive and are judged at global route, where run 12 read them at
-# 0.32 ns or less: on placement estimates the timer read them at 0.42 to
-# 0.58 ns and no slew at all at cells added on them (a trial of release
-# 1.1), so the step cannot size them.
+# cells ahead of it, may become a pair. The clk_cfg trunks are sized like
+# the others: their placement reading (0.41 to 0.59 ns) is a single
+# clkbuf_16 into 1.0 to 1.7 mm of wire (0.22 to 0.37 pF at met3's
+# 0.215 fF/um), the global route read them at 0.44 to 0.62 ns in a trial
+# of release 1.1, and an inverter pair on the longest read 0.405 ns at its
+# second inverter and 0.241 ns at its sink on placement estimates, so the
+# zero slew of run 13's trial a at cells added on them is not seen with
+# this flow.
 
 # the clock wire's resistance and capacitance per micron from the platform
 proc clock_wire_rc {} {
@@ -1586,7 +2129,7 @@ proc drive_pair {net driver loads} {
     # branch is found again
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set head_name [expr {[string match clock_macro_root_trim_* $name] ? $name : "clock_pair_head_[incr ::clock_count]"}]
+    set head_name [expr {[regexp {^clock_macro_(root_trim|origin_[a-z]+|tap)_[0-9]+$} $name] ? $name : "clock_pair_head_[incr ::clock_count]"}]
     set mid [new_clock_cell sky130_fd_sc_hd__clkinv_16 clock_pair_mid_[incr ::clock_count] $mx $my]
     set source [$input getNet]
     $input disconnect
@@ -1667,9 +2210,30 @@ proc drive_upper_nets {report} {
                 puts [format "drive: %s from the mux at %.3f ns, left" $name $slew]
                 continue
             }
-            if {[string match clock_cfg_* [$inst getName]]} {
-                puts [format "drive: %s of the clk_cfg tree at %.3f ns, judged at global route" $name $slew]
+            # a split-form origin is sized once it is an inverter on the
+            # split trunk's first inverter (hook_split_origins): made a pair
+            # here, it took two stages more (a trial of release 1.1)
+            if {[string match clock_macro_origin_split_* [$inst getName]] && ![string match *__clkinv_* $master]} {
+                puts [format "drive: %s at %.3f ns, left until its origin is hooked" $name $slew]
                 continue
+            }
+            # A leg tap of an origin-form branch keeps its stage: over its
+            # target it moves half-way along its leg once, which shares the
+            # leg's wire between the common net and its own.
+            if {[regexp {^clock_macro_leg_tap_[0-9]+$} [$inst getName]]} {
+                set head [branch_head $inst]
+                if {$head ne {} && [string match clock_macro_origin_* [$head getName]]} {
+                    if {"moved" ni $done} {
+                        lassign [along_path [location $driver] [centroid $loads] 0.5] mx my
+                        $inst setLocation [expr {round($mx)}] [expr {round($my)}]
+                        puts [format "drive: leg tap %s at %.3f ns moved half-way to (%.0f, %.0f)" [$inst getName] $slew [um $mx] [um $my]]
+                        dict lappend fixed $name moved
+                        incr changed
+                    } else {
+                        puts [format "drive: leg tap %s still at %.3f ns after its move, left" [$inst getName] $slew]
+                    }
+                    continue
+                }
             }
             set input [$inst findITerm A]
             if {$input ne "NULL" && [$input getNet] ne "NULL"} {
@@ -1695,7 +2259,8 @@ proc drive_upper_nets {report} {
                 puts [format "drive: %s (clkinv_8) at %.3f ns becomes a clkinv_16" [$inst getName] $slew]
                 incr changed
                 dict lappend fixed $name stronger
-            } elseif {"parallel" ni $done && "pair" in $done && [llength $loads] > 1} {
+            } elseif {"parallel" ni $done && ("pair" in $done || [regexp {^clock_macro_origin_split_[0-9]+$} [$inst getName]])
+                    && [llength $loads] > 1} {
                 # the pair's second inverter doubled beside it, each taking
                 # half of the loads
                 incr changed [drive_copy $net $driver $loads 1]

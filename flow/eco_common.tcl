@@ -60,6 +60,7 @@ proc read_extracted {odb name} {
     # the port budgets follow the extracted clock arrival
     read_sdc $::env(SDC_FILE)
     unset_case_analysis [get_ports scan_en]
+    set ::scan_en_free 1
 }
 
 # pins and places of every net, to find the wires the repair invalidates

@@ -23,6 +23,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 
 # scan_en is left free so that the shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
+set scan_en_free 1
 
 # The 48 root trunks leave their root drivers side by side at the bottom of
 # the logic band, and at double width and spacing they overflow there, so
@@ -82,62 +83,65 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 # The leaf pads stay as the tree stage set them on placement estimates.
 # Setting them again here, between the incremental sessions of global
 # routing, left the parasitics inconsistent (EST-0104) in every form tried.
-estimate_parasitics -global_routing
-report_figures $reports/route_clock.rpt [find_branches]
-
-# The tree is tuned again on these parasitics, master steps only: the pads
-# of the leaves, the schedule's pads, the macro branches' trims (root, tap
-# and leg trims), the clk_cfg trim and the clk_scan delay. No clock cell is
-# added here. The tree stage tuned on a global route of its own, before
-# the timing repair, and this route read the far u_avg leg 0.4 ns later
-# than that one (a trial of release 1.1). The parasitics stay as estimated
-# while the masters step, as in the post-route rounds. Stepped cells are
-# legalized with the repair's cells, and their nets routed again.
-set no_new_clock_cells 1
-set clock_parasitics fixed
-set masters_before [clock_cell_masters]
-set route_branches [find_branches]
-set route_branch_registers {}
-foreach branch $route_branches {
-    lappend route_branch_registers {*}[lindex $branch 3]
+# The tree is tuned again on these parasitics, master steps only, in a
+# session of its own with the slow corner alone loaded (flow/route_tune.tcl),
+# as the gate reads the tree: in run 13 this stage's own two-corner session
+# read the clk_core mean 0.28 ns earlier than the gate on the same route.
+# The tuning session writes the steps (the pads of the leaves, the
+# schedule's pads, the macro branches' trims, the clk_cfg trim and the
+# clk_scan delay; no clock cell is added) and its tuned copy, on which the
+# gate's check reads the same mean as the tuning's last reading, within
+# 10 ps, or the stage stops. The steps are made here inside the repair's
+# incremental session, where the router takes their nets again: made before
+# the repair they left its parasitics inconsistent (EST-0104).
+set tune_input $::env(DB_DIR)/route_tune_input.odb
+set tuned_copy $::env(DB_DIR)/route_tuned.odb
+set steps_file $reports/route_clock_steps.txt
+write_db $tune_input
+set logs [file join [file dirname $::env(DB_DIR)] logs]
+set ::env(ROUTE_TUNE_ODB) $tune_input
+set ::env(ROUTE_TUNED_ODB) $tuned_copy
+set ::env(ROUTE_TUNE_STEPS) $steps_file
+if {[catch {exec env CORNERS=slow openroad -no_init -no_splash -exit -threads 4 \
+        [file join [file dirname [info script]] route_tune.tcl] >& $logs/route_tune.log} error]} {
+    error "the clock tuning session failed, see $logs/route_tune.log"
 }
-balance_leaves $route_branch_registers
-set route_schedule [schedule_sinks [read_schedule $::env(SCHEDULE_FILE)]]
-set free_rows [rows_off_branches $route_schedule $route_branch_registers]
-if {[llength $free_rows]} {
-    tune_schedule $free_rows
-}
-tune_branch $route_branches
-set cfg_trim {}
-foreach inst [$block getInsts] {
-    if {[string match clock_cfg_delay_* [$inst getName]]} {
-        set cfg_trim [[net_driver [[$inst findITerm A] getNet]] getInst]
-    }
-}
-if {$cfg_trim eq {}} {
-    error "no clk_cfg delay buffer"
-}
-tune_cfg $cfg_trim
-tune_scan [find_instance u_clock_mux_core.u_cell] [find_instance u_clock_mux_cfg.u_cell]
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
+set channel [open $steps_file]
 set stepped [dict create]
-dict for {name master} [clock_cell_masters] {
-    if {[dict get $masters_before $name] ne $master} {
-        dict set stepped $name $master
+set tuning_mean {}
+foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] eq "step"} {
+        dict set stepped [lindex $line 1] [lindex $line 2]
+    } elseif {[lindex $line 0] eq "mean"} {
+        set tuning_mean [lindex $line 1]
     }
+}
+close $channel
+if {![string is double -strict $tuning_mean]} {
+    error "no tuned clk_core mean in $steps_file"
 }
 puts "clock cells stepped on global-route parasitics: [dict size $stepped]"
-report_figures $reports/route_clock_tuned.rpt $route_branches
-set ::clock_unlocked [dict keys $stepped]
-# The steps go back until the repair has run and are made again inside the
-# incremental session, where the router takes their nets again: made
-# before the repair they left its parasitics inconsistent (EST-0104).
-dict for {name master} $stepped {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
+set ::env(CLOCK_DB) $tuned_copy
+set ::env(CLOCK_STAGE) global_route_tuned
+set ::env(CLOCK_SPEF) global_routing
+catch {exec openroad -no_init -no_splash -exit -threads 4 \
+    [file join [file dirname [info script]] .. scripts check_clock.tcl] >& $logs/check_clock_route_tuned.log}
+set channel [open $logs/check_clock_route_tuned.log]
+set tuned_text [read $channel]
+close $channel
+if {![regexp -line {^(?:PASS|FAIL) tree_mean +mean unscheduled insertion ([0-9.]+) ns} $tuned_text -> gate_mean]} {
+    error "no tree_mean reading in $logs/check_clock_route_tuned.log"
 }
-# a placement estimate first clears the nets that the steps marked, which
-# the global-route estimate alone left marked (EST-0104 at the repair)
+set reading_difference [expr {abs($gate_mean - $tuning_mean)}]
+puts [format "clock reading: tuning %.3f ns, gate's check on the tuned copy %.3f ns, difference %.3f ns" \
+    $tuning_mean $gate_mean $reading_difference]
+if {$reading_difference > 0.010} {
+    error "the tuning and the gate read the clk_core mean more than 10 ps apart on one global route"
+}
+file delete $tune_input $tuned_copy
+set ::clock_unlocked [dict keys $stepped]
+# a placement estimate first clears the nets that the global route marked,
+# which the global-route estimate alone left marked (EST-0104 at the repair)
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -164,7 +168,6 @@ check_antennas -report_file $reports/route_antennas_global.rpt
 
 estimate_parasitics -global_routing
 report_stage_timing global_route
-report_figures $reports/route_clock_global.rpt [find_branches]
 write_db $::env(DB_DIR)/global_route.odb
 
 # The gate before detailed routing: the clock check on the global route's

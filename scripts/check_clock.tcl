@@ -57,6 +57,84 @@ set cfg_offset [expr {[mean $cfg_values] - $reference}]
 verdict cfg_balance [expr {abs($cfg_offset) <= 0.3}] \
     [format "clk_cfg mean %.3f ns, %+.3f ns from clk_core, limit 0.3" [mean $cfg_values] $cfg_offset]
 
+# clock slew at every sink of a clock net, the clk_cfg trunks included
+# (functional mode): at global route, the gate before detailed routing,
+# 0.40 ns, since the post-route rounds add no clock cell and a pin over
+# the limit after routing has no step left to mend it (29 pins in run 12);
+# on a routed extraction, the 0.5 ns limit. With CLOCK_DAMAGE_SLEW set, a
+# copy in memory has the clock driver with the most loads made a clkbuf_1,
+# which the verdict must fail.
+set slew_limit [expr {$stage eq "global_route" ? 0.40 : 0.5}]
+if {[info exists ::env(CLOCK_DAMAGE_SLEW)] && $::env(CLOCK_DAMAGE_SLEW) ne ""} {
+    set victim {}
+    set most 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads 0
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver ne {} && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16" && $loads > $most} {
+            set most $loads
+            set victim [$driver getInst]
+        }
+    }
+    if {$victim eq {}} {
+        puts "FAIL no clkbuf_16 clock driver to damage"
+        exit 1
+    }
+    $victim swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+    puts "damaged copy: [$victim getName] ($most loads) made a clkbuf_1"
+}
+set slew_over {}
+set slew_worst 0.0
+set slew_count 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [sta_pin $iterm]
+        if {$pin eq ""} {
+            verdict clock_slew 0 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not in the timing graph"
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            verdict clock_slew 0 "no slew at [get_full_name $pin]"
+            continue
+        }
+        incr slew_count
+        if {$slew > $slew_worst} {
+            set slew_worst $slew
+            set slew_worst_pin [get_full_name $pin]
+        }
+        if {$slew > $slew_limit} {
+            lappend slew_over [format "%s %.3f (net %s)" [get_full_name $pin] $slew [$net getName]]
+        }
+    }
+}
+if {$slew_count == 0} {
+    verdict clock_slew 0 "no clock sinks read"
+} else {
+    verdict clock_slew [expr {[llength $slew_over] == 0}] \
+        [format "%d clock sinks, worst %.3f ns at %s, %d over %.2f ns" $slew_count $slew_worst $slew_worst_pin \
+            [llength $slew_over] $slew_limit]
+}
+foreach line [lrange [lsort -decreasing -real -index 1 $slew_over] 0 5] {
+    puts "    $line"
+}
+
 # scheduled sinks against their plan
 # At global route, the gate before detailed routing, each row's mean is held
 # to 0.08 ns of its plan as well (each sink to 150 ps as after routing).
@@ -183,6 +261,16 @@ if {$stage eq "global_route"} {
 foreach line $port_lines {
     puts "port $line"
 }
+
+# the sign-off's reading beside it: the same clock with the constraints'
+# OCV derates (late 1.05); the targets above are read without them
+read_sdc $::env(SDC_FILE)
+set derated [lmap iterm $unscheduled {arrival $iterm}]
+set derated_all [lmap pin [all_registers -clock clk_core -clock_pins] {get_property $pin arrival_max_rise}]
+puts [format "derated (the sign-off's reading, not the targets'): mean unscheduled %.3f ns, latest unscheduled %.3f ns, latest sink %.3f ns" \
+    [mean $derated] [tcl::mathfunc::max {*}$derated] [tcl::mathfunc::max {*}$derated_all]]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 
 # hold buffers against the standard-cell area
 set hold_area 0.0

@@ -1313,9 +1313,12 @@ proc search_origin_branch {branch branch_registers} {
     puts "origin branch: $tries tries"
 }
 
-# each cell of a chain at each step of the ladder in turn, the nearest kept:
-# {masters error}
-proc search_masters {cells measure tries_name {good 0.03}} {
+# each cell of a chain at each step of the ladder (or of the masters
+# given) in turn, the nearest kept: {{} error}
+proc search_masters {cells measure tries_name {good 0.03} {masters {}}} {
+    if {![llength $masters]} {
+        set masters $::delay_ladder
+    }
     upvar 1 $tries_name tries
     set error [{*}$measure]
     if {abs($error) <= $good} {
@@ -1323,7 +1326,7 @@ proc search_masters {cells measure tries_name {good 0.03}} {
     }
     foreach cell $cells {
         set best [list [[$cell getMaster] getName] $error]
-        foreach master $::delay_ladder {
+        foreach master $masters {
             $cell swapMaster [[ord::get_db] findMaster $master]
             set error [{*}$measure]
             incr tries
@@ -1747,6 +1750,11 @@ proc tune_schedule {schedule} {
     # and the bucket row stayed 0.10 ns late with its pad at clkbuf_2 in a
     # trial of release 1.1.
     set tries 0
+    # (not in the post-route rounds, which do not read their extraction
+    # again after a step)
+    if {[info exists ::env(ECO_ROUND)]} {
+        set schedule {}
+    }
     foreach entry $schedule {
         lassign $entry name planned reason sinks
         set by_driver [dict create]
@@ -1762,9 +1770,18 @@ proc tune_schedule {schedule} {
                 expr {[mean [lmap iterm $iterms {sta_arrival $iterm}]]
                     - [lindex [arrival_stats [unscheduled_registers clk_core {}]] 1] - $planned}
             }} $iterms $planned]
-            set result [search_masters [list [dict get $pads $driver_name]] $measure tries 0.04]
-            puts [format "schedule: %s with %s, %+.3f ns from the plan" $name [short_master [dict get $pads $driver_name]] \
-                [lindex $result 1]]
+            set pad [dict get $pads $driver_name]
+            set driver [[ord::get_db_block] findInst $driver_name]
+            set result [search_masters [list $pad] $measure tries 0.04]
+            # an own leaf's buffer is sized too, which moves its registers
+            # by up to 0.06 ns where the ladder has no step
+            if {abs([lindex $result 1]) > 0.04 && [string match clock_*_scheduled_* $driver_name]} {
+                set result [search_masters [list $driver] $measure tries 0.04 \
+                    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}]
+                set result [search_masters [list $pad] $measure tries 0.04]
+            }
+            puts [format "schedule: %s with %s ahead of %s, %+.3f ns from the plan" $name [short_master $pad] \
+                [short_master $driver] [lindex $result 1]]
         }
     }
 }

@@ -1267,6 +1267,9 @@ proc search_origin_branch {branch branch_registers} {
                 set_chain_ahead $tap $option
                 set error [{*}$measure]
                 incr tries
+                if {$option eq {}} {
+                    puts [format "origin branch: tap %s, gates %+.3f ns from their plan with no delay cell" [$tap getName] $error]
+                }
                 if {$best eq {} || abs($error) < abs([lindex $best 1])} {
                     set best [list $option $error]
                 }
@@ -1296,6 +1299,10 @@ proc search_origin_branch {branch branch_registers} {
                     $leg_trim swapMaster [[ord::get_db] findMaster $master]
                     set error [{*}$measure]
                     incr tries
+                    if {$ahead eq {} && $master eq [lindex $::delay_ladder 0]} {
+                        puts [format "origin branch: pin %s %+.3f ns from its target with its trim at the fastest cell" \
+                            [pin_name $pin] $error]
+                    }
                     if {$best eq {} || abs($error) < abs([lindex $best 2])} {
                         set best [list $ahead $master $error]
                     }
@@ -2192,6 +2199,33 @@ proc drive_repeater {net driver loads} {
     return 1
 }
 
+# stages between a clock net and the mux or port that starts its tree
+proc net_depth {name} {
+    set net [[ord::get_db_block] findNet $name]
+    set depth 0
+    while {$net ne "NULL" && $depth < 64} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || [string match *mux* [[$driver getMaster] getName]]} {
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+        incr depth
+    }
+    return $depth
+}
+
 proc drive_upper_nets {report} {
     set channel [open $report w]
     set fixed [dict create]
@@ -2203,7 +2237,11 @@ proc drive_upper_nets {report} {
         # a net whose driver's input net changed in this pass waits for the
         # next pass's reading.
         set touched [dict create]
-        foreach name [dict keys $readings] {
+        # nets nearest the root first: a net whose driver's input net
+        # changed waits for the next pass, and the west split trunk, read
+        # after one of its hub's top buffers in every pass, was never
+        # sized (a trial of release 1.1)
+        foreach name [lsort -command [list apply {{a b} {expr {[net_depth $a] - [net_depth $b]}}}] [dict keys $readings]] {
             set net [[ord::get_db_block] findNet $name]
             if {$net eq "NULL" || [dict exists $touched $name]} {
                 continue

@@ -582,23 +582,25 @@ section). It holds these rows, each with its reason in the table:
 ======================================== ========= ==========================================
 Sinks                                    Planned   Reason
 ======================================== ========= ==========================================
-u_avg0 and u_avg1, clk0 and clk1         0.00 ns   the averaging read (dout1 into
+u_avg0 and u_avg1, clk0 and clk1         -0.15 ns  the averaging read (dout1 into
 (four rows)                                        u_tables.average_word) is the tightest
                                                    SRAM path and rests on the typical-only
                                                    view under its 2.30 derate, and it gains
                                                    when its capture registers come 0.15 ns
-                                                   after their macro; the branch rooted at
-                                                   the common point of its legs and gates
-                                                   has one stage more than the core tree
-                                                   after the hub, so the pins stay on the
-                                                   mean, planned equal, and the hold into
-                                                   the macros is the unscheduled tree's
-gates of g_capture_average[0], [1] and   +0.15 ns  the capture registers of both banks come
-u_gate_capture (three rows)                        0.15 ns after their macros: capture minus
-                                                   macro is +0.15 ns, 0.15 ns inside the
-                                                   window's end; the paths they launch give
-                                                   up 0.15 ns of setup (1.380 ns in run 12's
-                                                   second attempt) and gain as much hold
+                                                   after their macro; the branch starts a
+                                                   stage before the hub and reaches its pins
+                                                   and gates 0.3 to 0.9 ns before the mean
+                                                   with every trim at the fastest cell, so
+                                                   the earliest form takes them, planned
+                                                   equal: the paths into the macros give up
+                                                   0.15 ns of setup and gain as much hold
+gates of g_capture_average[0], [1] and   0.00 ns   the capture registers of both banks come
+u_gate_capture (three rows)                        0.15 ns after their macros, on the mean:
+                                                   capture minus macro is +0.15 ns, 0.15 ns
+                                                   inside the window's end, and the paths
+                                                   they launch keep the unscheduled tree's
+                                                   setup (1.380 ns in run 12's second
+                                                   attempt at +0.15 ns)
 u_tables.u_gate_table                    +0.08 ns  the map read, the worst setup path; its
                                                    launch registers hang unpadded from the
                                                    tree
@@ -616,31 +618,51 @@ within 0.08 ns and the registers spread about 0.07 ns above their mean
 (review finding R31).
 
 The u_avg rows took the early form (pins -0.15 ns, gates 0.00 ns) until
-run 12, whose shared branch could not reach it. From the revision after
-run 12 the pair takes the form that the rebuilt branch reaches with
-0.15 ns of trim range at global route (review finding R35): the late one.
-In run 13's trials the branch did not yet reach it either (pins +0.27 and
-+0.31 ns, gates +0.37 ns at global route, trial h), so the rows stay
-untried through routing and pending.
+run 12, whose shared branch could not reach it, and the late form (pins
+0.00, gates +0.15 ns) in run 13, whose branch at the common point on the
+hub's split trunk reached neither (review findings R35, R39). The pair
+takes the earliest of the three forms that its branch reaches with
+0.15 ns of trim range at global route. The branch of the revision after
+run 13 starts a stage before the hub and reaches its pins and gates 0.3 to
+0.9 ns before the mean with every trim at the fastest cell (run 14), so it
+takes the early form again: every gate sink then lies near the mean, far
+under the 3.25 ns that the late form would have had to show.
 
 The tree stage builds the rows. The u_avg pins and their capture gates
-hang from one macro branch (the clock trees section): its root trim
-brings the capture registers to their plan, each leg trim holds its pin
-at the planned distance from them, and a tap trim ahead of the gates'
-taps takes the gates later where a leg is late at its fastest trim. The
-route stage tunes the same trims and pads again on its global route, with
-master steps only, and routes in detail only when every row's mean lies
-within 0.08 ns of its plan and every port's capture minus pin within
-0.08 ns of its planned difference on that route's parasitics (review
-finding R37). The bucket registers, rows of one
-plan and reason, share a leaf of their own, and the map read's gate
-copies get pads; the tree stage steps those pads until their registers
-sit at the plan, and the post-route stage steps the same trims and pads
-on the extracted parasitics in each round. The balance steps go on
-padding the unscheduled leaves into their window and never move a
-scheduled sink, and no step moves a clock for setup: a setup miss behind
-an unscheduled leaf is left to the repair, and a clock offset for it
-needs a row first.
+hang from one macro branch (the clock trees section). Its trims are
+placed by a search, since the ladder's steps are uneven and up to 0.4 ns
+apart at its slow end: the gates of each tap are tried with every form of
+delay cells ahead of the tap (none, one cell of the ladder, or two cells),
+each pin with its leg trim at every step of the ladder, alone or behind a
+clkbuf_16 or a clkdlybuf4s25_2, and each keeps the form nearest its plan,
+on parasitics estimated afresh for every try. A leg trim can only make its
+pin later, so the planned difference between capture and pin comes from
+the gates' side. The route stage searches the same cells' masters again
+on its global route (no cell is added there), in a session with the slow
+corner alone, and routes in detail only when every row's mean lies within
+0.08 ns of its plan, every port's capture minus pin within 0.08 ns of its
+planned difference, and every clock sink at 0.40 ns of slew or less on
+that route's parasitics (review findings R37, R42). The bucket registers,
+rows of one plan and reason, share a leaf of their own, and the map read's
+gate copies get pads; the tree stage steps those pads until their
+registers sit at the plan, and where the ladder's steps miss it, tries the
+pad at every step and the own leaf's buffer at every size. The balance
+steps go on padding the unscheduled leaves into their window and never
+move a scheduled sink, and no step moves a clock for setup: a setup miss
+behind an unscheduled leaf is left to the repair, and a clock offset for
+it needs a row first. The post-route rounds step pads and the other
+branches' trims on the extracted parasitics, but leave the u_avg branch
+and the scheduled pads as routed: a step deletes the parasitics of the
+stepped cell's nets, and the rounds do not read their extraction again.
+
+Every stage reads clock arrivals one way: the slow corner alone loaded,
+the OCV derates at 1.0, and the stage's own parasitics estimated again
+after every step (review finding R43). The tree stage builds and tunes
+the tree in a session with the slow corner alone; the route stage tunes
+in a session of its own and its gate reads the tuned copy again, and the
+two must read the clk_core mean within 10 ps. The derated latency that the
+sign-off reports (the constraints' 1.05 late derate) is printed beside
+the clock check's figures and is not the insertion target's figure.
 
 A read-capture register is clocked between 0.2 ns before and 0.3 ns after
 its macro, because the macro model drives dout to X 1 ns after the next
@@ -826,17 +848,27 @@ along the L-path that runs less over the macros), a clkinv_16 for a first
 inverter still over, the second inverter doubled, and a clkbuf_16
 repeater only when none of these is allowed or enough. A macro branch's
 root trim may become a pair; leg trims, tap trims, pads and delay cells
-keep their cells. The clk_cfg trunks are left as built and judged at
-global route. The post-route rounds add no cell to a clock net: a clock
-pin over a limit after routing is a fault of the tree stage.
+keep their cells. The clk_cfg trunks are sized like the others: a
+single clkbuf_16 into 1.0 to 1.7 mm of wire reads 0.41 to 0.59 ns on the
+estimate and 0.44 to 0.62 ns on the global route (run 14). The split
+trunks start beside the mux, which then drives only cells beside it (with
+their heads 500 um north in the gap, the mux2_8 drove that wire at
+0.51 ns). The post-route rounds add no cell to a clock net: a clock pin
+over a limit after routing is a fault of the tree stage, and the gate
+before detailed routing holds every clock sink at 0.40 ns or less on the
+global route.
 
-The shared u_avg port 1 branch is rooted at the common point of its legs
-and its gates' copies, in the channel at the west hub, on the west split
-trunk. Its root trim drives, beside it, a leg tap for each leg (an
-inverter pair for a leg more than 400 um away, u_avg1's) and a tap trim,
-which drives one tap for each of the three gates. The gates and the legs
-branch from one place, so the g_capture_average gates no longer come
-after average_word's on taps of their own, as in run 12.
+The shared u_avg port 1 branch starts at an inverter on the west split
+trunk's first inverter, below the channel between u_avg0 and u_avg1, a
+stage before the hub, and drives the common point of its legs and its
+gates' copies in that channel. There each leg has a leg tap, which drives
+the leg's wire to its trim and pin buffer at the pin, and each gate's
+copies a tap with delay cells ahead of it as the gates' trim; the taps
+keep the strongest cell. Every leg and the gates thus take the same
+stages after the common point. The flow keeps the earlier origins as
+options (CTS_BRANCH_ORIGIN): hub, at the common point on the hub's split
+trunk (run 13), and trunk, a trunk of its own from the core mux as an
+inverter pair (run 14's trials).
 
 Scan and clock gating
 ---------------------

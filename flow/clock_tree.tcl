@@ -839,6 +839,17 @@ proc hook_split_origins {} {
         set input [$inst findITerm A]
         set driver [[net_driver [$input getNet]] getInst]
         set master [[$driver getMaster] getName]
+        # behind a repeater that the drive step put on the split trunk the
+        # origin moves to the repeater's input, beside it: a stage before the
+        # hub again, as a buffer
+        if {[string match clock_drive_repeater_* [$driver getName]]} {
+            set source [[$driver findITerm A] getNet]
+            $input disconnect
+            $input connect $source
+            puts "split origin [$inst getName]: beside the repeater [$driver getName] on [$source getName]"
+            incr moved
+            continue
+        }
         if {![string match *__clkinv_* $master]} {
             puts "split origin [$inst getName]: the split trunk is driven by $master, left on it"
             continue

@@ -1768,6 +1768,7 @@ proc tune_schedule {schedule} {
     # and the bucket row stayed 0.10 ns late with its pad at clkbuf_2 in a
     # trial of release 1.1.
     set tries 0
+    set searched [dict create]
     # (not in the post-route rounds, which do not read their extraction
     # again after a step)
     if {[info exists ::env(ECO_ROUND)]} {
@@ -1780,9 +1781,10 @@ proc tune_schedule {schedule} {
             dict lappend by_driver [[[net_driver [$iterm getNet]] getInst] getName] $iterm
         }
         dict for {driver_name iterms} $by_driver {
-            if {![dict exists $pads $driver_name]} {
+            if {![dict exists $pads $driver_name] || [dict exists $searched $driver_name]} {
                 continue
             }
+            dict set searched $driver_name 1
             set measure [list apply {{iterms planned} {
                 estimate_clock_parasitics
                 expr {[mean [lmap iterm $iterms {sta_arrival $iterm}]]

@@ -80,6 +80,8 @@ export ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.15
 export CTS_INPUT := stitch
 FINAL_DIR := $(FLOW_BUILD)/final
 ROUTE_THREADS ?= 12
+# threads of the route stage's global routing and repairs
+export ROUTE_GR_THREADS ?= 4
 
 .PHONY: stitch cts route final
 stitch: $(DB_DIR)/stitch.odb
@@ -106,7 +108,7 @@ $(DB_DIR)/cts.odb: $(STAMPS)/cts | $(DB_DIR)/stitch.odb
 
 # routing
 $(STAMPS)/route: FORCE $(STAMPS)/cts
-	$(call stamp,flow/route.tcl flow/route_tune.tcl flow/clock_tree.tcl flow/schedule.tcl scripts/check_clock.tcl scripts/clock_session.tcl constraints/bpd_schedule.csv $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/cts,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN))
+	$(call stamp,flow/route.tcl flow/route_tune.tcl flow/clock_tree.tcl flow/schedule.tcl scripts/check_clock.tcl scripts/clock_session.tcl constraints/bpd_schedule.csv $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/cts,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ROUTE_GR_THREADS))
 
 $(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log

@@ -2267,7 +2267,12 @@ proc drive_upper_nets {report} {
             puts $channel [format "pass %d %-40s %-30s %-16s loads %3d macro %d slew %.3f" $pass $name \
                 [[$driver getInst] getName] [string map {sky130_fd_sc_hd__ ""} [[[$driver getInst] getMaster] getName]] \
                 [llength $loads] $passes $slew]
-            if {$slew <= $::env(CTS_DRIVE_SLEW)} {
+            # an inverter pair's inner net, half a long trunk from a
+            # clkinv_8, keeps 0.06 ns more margin: five such nets read 0.40
+            # to 0.46 ns on the global route after 0.38 ns or less on the
+            # estimate (a trial of release 1.1)
+            set target [expr {[string match *_pair $name] ? $::env(CTS_DRIVE_SLEW) - 0.06 : $::env(CTS_DRIVE_SLEW)}]
+            if {$slew <= $target} {
                 continue
             }
             incr over

@@ -6,7 +6,11 @@ read_stage cts
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_thread_count $::env(THREADS)
+# Global routing and the repairs run on ROUTE_GR_THREADS threads, detailed
+# routing on THREADS: the incremental global route after the timing repair
+# ended with congestion (GRT-0116) on 12 threads where the trials on 4 had
+# converged (a trial of release 1.1), so the count is pinned to the trials'.
+set_thread_count $::env(ROUTE_GR_THREADS)
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 note_scheduled [schedule_sinks [read_schedule $::env(SCHEDULE_FILE)]]
@@ -204,6 +208,7 @@ if {$gate_failed} {
 }
 
 # detailed route
+set_thread_count $::env(THREADS)
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # a last antenna round where the routed wires still break the rule

@@ -13,8 +13,9 @@ the run records), and the plan's size, SRAM derate, skew schedule and
 clock trees were corrected for them. Findings R25 to R29 come from
 reading the skew schedule of release 1.1 against the sign-off of run 10,
 R30 to R34 from reading the plan's revision for release 1.1 against
-the two attempts of run 11, and R35 to R38 from reading the plan's
-revision after run 12 against that run's second attempt.
+the two attempts of run 11, R35 to R38 from reading the plan's
+revision after run 12 against that run's second attempt, and R39 to R43
+from reading the revision after run 13 against that run's trials.
 
 Findings
 --------
@@ -484,3 +485,69 @@ Findings
        and the other stays pending with its figure.
      - not met: no routed trial of the rebuilt branch yet, since every
        trial stopped at the gate (run 13); the clean run is not started
+   * - R39
+     - The capture gates had no trim of their own: a leg trim can only
+       make its pin later, and with every trim at the fastest cell capture
+       minus pin was +0.036 to +0.056 ns (run 13, trials h and i), so
+       without the tap trim the gates could not reach +0.15 ns after the
+       pins however early the origin.
+     - high
+     - The gates hang from taps with delay cells ahead of them as their
+       trim, none at the strong end; a candidate passes only with the leg
+       trims off the fastest cell and each port at its planned difference.
+     - build_origin_branch and search_origin_branch (the taps keep the
+       clkbuf_16; delay cells ahead of them are searched, the leg trims
+       searched from the fastest step up); the gate's port_capture verdict;
+       @R39@
+   * - R40
+     - The fallback was never gated or routed: with the branch as late as
+       in trial i, its capture registers as unscheduled sinks reach about
+       3.22 ns against an earliest unscheduled sink of 2.582 ns, a skew of
+       about 0.64 ns.
+     - high
+     - Each candidate folder runs the fallback at global route; the better
+       one goes through the routed trial, and the clean run carries it only
+       if it passed the skew, latest-sink, window, port and slew verdicts
+       there.
+     - the fallback trials of run 14 (the schedule without the u_avg rows,
+       each port then planned 0.05 ns after its pin); @R40@
+   * - R41
+     - The +0.15 ns form has no room under the ceiling: gates at +0.30 ns,
+       their 0.07 ns spread and the 0.08 ns tolerance on a 2.90 ns routed
+       mean reach 3.35 ns, and a routed trial that stops after the first
+       round would not show a later miss.
+     - medium
+     - The form is taken only with every gate sink at 3.25 ns or less at
+       global route, and its routed trial runs every post-route round.
+     - not needed: the branch ahead of the hub reaches the early form
+       (pins -0.15 ns, gates 0.00 ns) with its trims off the fastest
+       cell, so the schedule takes it and no gate sink is late (run 14)
+   * - R42
+     - No clock slew verdict before the sign-off: the gate judged
+       arrivals only, the rounds can no longer add clock cells, and in
+       run 12 a net past a macro went from 0.451 ns on the estimate to
+       0.779 ns at global route, with 29 pins over 0.5 ns at the end.
+     - medium
+     - The clock check gets a slew verdict: every clock sink, the clk_cfg
+       trunks included, at 0.40 ns or less at ss on the global route and
+       within 0.5 ns after routing; the gate and the routed trial must pass
+       it.
+     - the clock_slew verdict of scripts/check_clock.tcl, which the gate
+       runs; it stopped run 14's first trials on the clk_cfg trunks (0.44
+       to 0.62 ns) and on the core mux's net (0.51 ns), both mended in the
+       tree stage; make check-clock-global-bad shows it failing on a
+       clock driver made a clkbuf_1 (@R42@)
+   * - R43
+     - "Read the sign-off's way" is not the reading the targets use: the
+       sign-off's timing carries the 5% derates, which put trial i's
+       latest unscheduled sink at 3.259 ns, while the project's clock
+       figures are taken with derates at 1.0.
+     - low
+     - One reading for tuning, gate, check and hand-off: the slow corner
+       alone, derates at 1.0, the stage's own parasitics; the derated
+       latency is reported beside it.
+     - the tree stage's tuning session (slow corner alone), the route
+       stage's tuning session and its reading check against the gate on
+       the tuned copy (equal to the picosecond in run 14's trials), the
+       parasitics estimated again after each step (the cause of run 13's
+       0.28 ns, run 14 record), the derated line of the clock check

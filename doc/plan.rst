@@ -589,8 +589,9 @@ u_avg0 and u_avg1, clk0 and clk1         -0.15 ns  the averaging read (dout1 int
                                                    when its capture registers come 0.15 ns
                                                    after their macro; the branch starts a
                                                    stage before the hub and reaches its pins
-                                                   and gates 0.3 to 0.9 ns before the mean
-                                                   with every trim at the fastest cell, so
+                                                   0.31 and 0.65 ns and its gates 0.48 to
+                                                   0.61 ns before the mean with every trim
+                                                   at the fastest cell (run 14), so
                                                    the earliest form takes them, planned
                                                    equal: the paths into the macros give up
                                                    0.15 ns of setup and gain as much hold
@@ -623,10 +624,12 @@ run 12, whose shared branch could not reach it, and the late form (pins
 hub's split trunk reached neither (review findings R35, R39). The pair
 takes the earliest of the three forms that its branch reaches with
 0.15 ns of trim range at global route. The branch of the revision after
-run 13 starts a stage before the hub and reaches its pins and gates 0.3 to
-0.9 ns before the mean with every trim at the fastest cell (run 14), so it
-takes the early form again: every gate sink then lies near the mean, far
-under the 3.25 ns that the late form would have had to show.
+run 13 starts a stage before the hub and, with every trim at the fastest
+cell and no delay cell, reaches its pins 0.31 and 0.65 ns and its gates
+0.48 to 0.61 ns before the mean (run 14, at the tree stage's global
+route), so it takes the early form again: every gate sink then lies near
+the mean, far under the 3.25 ns that the late form would have had to
+show.
 
 The tree stage builds the rows. The u_avg pins and their capture gates
 hang from one macro branch (the clock trees section). Its trims are

@@ -563,6 +563,27 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
             }
         }
     }
+    # With a branch ahead of the hub, a macro's other port whose pin has a
+    # row of its own joins the branch of its captured port, so that both
+    # ports of the u_avg macros come at their plan, planned equal: on a
+    # branch of its own from the hub, u_avg0's port 0 stayed on the mean
+    # against its -0.15 ns (a trial of release 1.1).
+    if {$::env(CTS_BRANCH_ORIGIN) ne "hub"} {
+        set gated [dict create]
+        foreach gate $capture_gates {
+            foreach port [dict get $::gate_ports [$gate getName]] {
+                dict set gated [dict get $group_of $port] 1
+            }
+        }
+        foreach macro [sram_instances] {
+            set port0 [pin_name [$macro findITerm clk0]]
+            set port1 [pin_name [$macro findITerm clk1]]
+            if {[dict exists $gated [dict get $group_of $port1]] && ![dict exists $gated [dict get $group_of $port0]]
+                    && [planned_offset [$macro findITerm clk0] {}] ne {}} {
+                dict set group_of $port0 [dict get $group_of $port1]
+            }
+        }
+    }
     set groups [dict create]
     dict for {name group} $group_of {
         dict lappend groups $group $name
@@ -609,7 +630,14 @@ proc build_macro_branch {macro_pins capture_gates root_net} {
         # the gates of g_capture_average 0.8 ns after average_word's on
         # taps of their own.
         if {[llength $gates] && $::env(CTS_BRANCH_HUB) && [llength $::core_hub_nets] > 1} {
-            lassign [centroid [concat $ends $loads]] common_x common_y
+            # the common point of the captured ports' legs and the gates
+            set captured_ends {}
+            foreach pin $pins end $ends {
+                if {[lsearch [concat {*}[dict values $::gate_ports]] [pin_name $pin]] >= 0} {
+                    lappend captured_ends $end
+                }
+            }
+            lassign [centroid [concat $captured_ends $loads]] common_x common_y
             set nearest {}
             foreach hub $::core_hub_nets {
                 if {$nearest eq {} || abs($common_x - [lindex $hub 0]) < abs($common_x - [lindex $nearest 0])} {

@@ -244,22 +244,23 @@ the run 6 record and equal run 5's.
 - Keeping every register's name costs 136 flip-flops that synthesis would
   otherwise have removed or merged (about 2% of the cell area).
 
-- In the route stage's own session, which has both corners loaded, the
-  tuning on the global route read the clk_core mean at 2.448 ns after the
-  macro branches' first step, where the gate's slow-corner session read
-  2.724 ns on the same route (run 13, trial h). It is not explained; the
-  gate's verdicts are the ones that count, and the route stage's tuning may
-  step the branches' trims on the wrong reading.
-- On placement estimates the timer reads the clk_cfg trunks at 0.41 to
-  0.59 ns and no slew at cells added on them, against 0.32 ns or less on a
-  global route; the tree stage leaves them as built and the gate judges
-  only the clk_cfg balance, not their slew.
-- make check-clock-global-bad has been run only on a database on which the
-  gate already fails on the u_avg ports with the real schedule, so it has
-  not yet shown the port verdict turning from pass to fail.
-- The tree stage's global route is for its estimate only; the route stage
-  routes again, and the two read the far u_avg leg up to 0.45 ns apart
-  before the far leg became an inverter pair.
+- The post-route rounds step pads and the other branches' trims on the
+  extracted parasitics without reading them again, and a master step
+  deletes the parasitics of the stepped cell's nets (run 14 record, on
+  global-route estimates: 325 pads one step slower read the mean 25 ps
+  earlier instead of 4 ps later). The rounds leave the u_avg branch and the
+  scheduled pads as routed; their other steps are judged only by the next
+  round's extraction and the final clock check.
+- The u_avg branch reaches its plan through 0.16 to 0.6 ns of delay
+  cells (clkdlybuf4s25_2 and s15_2 among them) at ss; those cells scale
+  differently from the clock buffers between corners, and the ff offsets
+  are printed beside the ss ones but have no limit of their own.
+- The slew verdict times the functional mode only; the clk_scan branch to
+  the clk_cfg mux is timed in the shift mode by the sign-off command alone.
+- The tree stage's global route reads the clk_core mean about 0.14 ns
+  earlier than the route stage's (run 14: 2.786 against 2.924 ns), since
+  it is taken before the timing repair; the far u_avg leg's two readings
+  lie within 0.09 ns.
 
 ## Building and testing
 
@@ -276,8 +277,8 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | `make signoff` | builds to GDS, runs `signoff run signoff/bpd.toml`, then every own check below, each whatever the others gave |
 | `make check-clock-tree`, `check-clock-route` | insertion, the tree targets of release 1.1 (mean unscheduled insertion at most 3.0 ns, latest unscheduled sink at most 3.25 ns), skew, clk_cfg balance, the schedule (each scheduled sink within 150 ps of its plan and at 3.35 ns or less at ss, the ff offsets beside), the count of read-capture registers against the synthesized netlist's, capture windows and hold-buffer area after the tree and on the routed database |
 | `make check-clock-bad` | the clock check on a copy of the schedule with every plan moved by 0.2 ns; passes only when the schedule check fails |
-| `make check-clock-global` | the clock check on the global route's parasitics, as the route stage runs it before detailed routing: the tree's targets, each row's mean within 0.08 ns of its plan and each port's capture minus pin within 0.08 ns of its planned difference (+0.05 ns for a pin without a row) |
-| `make check-clock-global-bad` | the same on a copy of the schedule with the macro pins' plans moved by 0.2 ns; passes only when the rows and the ports fail |
+| `make check-clock-global` | the clock check on the global route's parasitics, as the route stage runs it before detailed routing: the tree's targets, each row's mean within 0.08 ns of its plan, each port's capture minus pin within 0.08 ns of its planned difference (+0.05 ns for a pin without a row) and every clock sink at 0.40 ns of slew or less (0.5 ns on a routed extraction), the derated reading printed beside |
+| `make check-clock-global-bad` | the same on the database as it is (the ports and the slew must pass), on a copy of the schedule with the macro pins' plans moved by 0.2 ns (the rows and the ports must fail) and on a copy with one clock driver made a clkbuf_1 (the slew must fail) |
 | `make check-capture-bad` | the clock check on a copy of the tree database with one read-capture register moved out of its window by delay cells; passes only when the capture check fails |
 | `make schedule-paths` | worst setup at ss and hold at ff on both sides of every SRAM port, the averaging loops, the accumulators and the register groups that a schedule row would move, on the final database with the hand-off SPEF (SCHEDULE_PATHS_DB and SCHEDULE_PATHS_SPEF for another) |
 | `make check-floorplan` | holds a database (CHECK_DB) and the flow settings to the floorplan and scan targets, the north pin order among them |

@@ -403,7 +403,9 @@ Findings
        two release attempts of run 12 were the first routed runs of the
        rows; in attempt 2 the map read and bucket rows held and the u_avg
        rows did not (run 12 record); the route stage now stops before
-       detailed routing when a row misses at global route (R37)
+       detailed routing when a row misses at global route (R37); in run 14
+       the u_avg rows' candidate (split-m) stopped at its gate before its
+       routed trial, and no clean run is made
    * - R34
      - The dout1 pins of row S (468.94 to 470.0 um) straddle the gcell
        line at 469.2 um under the 0.8 um grid offset of the macro tops,
@@ -439,7 +441,11 @@ Findings
        pins came at +0.26 and +0.21 ns and the gates at +0.35 ns with the
        trims at the fastest cells, and a second form (trial j) did worse;
        the gate before detailed routing stopped both, and signoff/pending
-       keeps the row
+       keeps the row; from run 14 the branch starts a stage before the hub
+       and reaches the early form (pins -0.15 ns, gates 0.00 ns) at global
+       route with its trims off the fastest cell, within 0.054 ns at the
+       tree stage (split-m), though the far pin had only 0.03 ns of range
+       left there
    * - R36
      - Repeating every long clock net pushes the latest sink past
        3.25 ns: the repair's repeaters on the top trunks took the latest
@@ -483,8 +489,10 @@ Findings
        which carries only rows that this trial held; after two failed
        trials of different forms, the clean run carries the rows that held
        and the other stays pending with its figure.
-     - not met: no routed trial of the rebuilt branch yet, since every
-       trial stopped at the gate (run 13); the clean run is not started
+     - not met: run 14's candidate (split-m, commit 56edd6a) held every
+       row but the far u_avg pin's (0.089 ns off) and missed the clock slew
+       on four clk_cfg pairs by up to 17 ps at its gate, so it was not
+       routed; the clean run is not started
    * - R39
      - The capture gates had no trim of their own: a leg trim can only
        make its pin later, and with every trim at the fastest cell capture
@@ -498,7 +506,9 @@ Findings
      - build_origin_branch and search_origin_branch (the taps keep the
        clkbuf_16; delay cells ahead of them are searched, the leg trims
        searched from the fastest step up); the gate's port_capture verdict;
-       @R39@
+       in run 14 the branch's ports came +0.140 and +0.142 ns after their pins
+       for +0.15 with every leg trim off the fastest cell (split-k, check on the
+       route stage's tuned copy)
    * - R40
      - The fallback was never gated or routed: with the branch as late as
        in trial i, its capture registers as unscheduled sinks reach about
@@ -510,7 +520,10 @@ Findings
        if it passed the skew, latest-sink, window, port and slew verdicts
        there.
      - the fallback trials of run 14 (the schedule without the u_avg rows,
-       each port then planned 0.05 ns after its pin); @R40@
+       each port then planned 0.05 ns after its pin); split-k's fallback reached the gate and failed on the capture window
+       (+0.325 ns) and the u_avg1 port (+0.156 for +0.05), with its rows,
+       skew (0.445 ns) and latest sink (3.033 ns) passing; no fallback was
+       routed, since the rows' candidate went first
    * - R41
      - The +0.15 ns form has no room under the ceiling: gates at +0.30 ns,
        their 0.07 ns spread and the 0.08 ns tolerance on a 2.90 ns routed
@@ -535,8 +548,11 @@ Findings
      - the clock_slew verdict of scripts/check_clock.tcl, which the gate
        runs; it stopped run 14's first trials on the clk_cfg trunks (0.44
        to 0.62 ns) and on the core mux's net (0.51 ns), both mended in the
-       tree stage; make check-clock-global-bad shows it failing on a
-       clock driver made a clkbuf_1 (@R42@)
+       tree stage; on split-k's fallback global route the verdict read five
+       sinks over as built and 25 with clock_core_tree_213 made a clkbuf_1
+       (its 20 loads at 2.590 ns); make check-clock-global-bad, which asks
+       for a database whose ports and slew pass first, was not run, since
+       no trial's database passes them
    * - R43
      - "Read the sign-off's way" is not the reading the targets use: the
        sign-off's timing carries the 5% derates, which put trial i's

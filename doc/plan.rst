@@ -626,8 +626,9 @@ takes the earliest of the three forms that its branch reaches with
 0.15 ns of trim range at global route. The branch of the revision after
 run 13 starts a stage before the hub and, with every trim at the fastest
 cell and no delay cell, reaches its pins 0.31 and 0.65 ns and its gates
-0.48 to 0.61 ns before the mean (run 14, at the tree stage's global
-route), so it takes the early form again: every gate sink then lies near
+0.48 to 0.61 ns before the mean (run 14's split-k, at the tree stage's
+global route; with the port 0 legs on the branch, split-m, the far pin
+kept 0.03 ns of that range), so it takes the early form again: every gate sink then lies near
 the mean, far under the 3.25 ns that the late form would have had to
 show.
 

@@ -143,6 +143,11 @@ run 13 i  4f259b6  12    global route  -0.152   -1.738   +0.100  0 (11     n/a  
           (trial)        (clock gate                     iterations)
                          FAIL, u_avg
                          rows only)
+run 14 m  56edd6a  12    global route  -0.173   -1.284   +0.098  0 (11     n/a   n/a
+          (trial)        (clock gate                     iterations)
+                         FAIL: slew,
+                         one u_avg
+                         row)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -166,7 +171,9 @@ from a clean clone, the first SIGNOFF PASS, the record of run 11
 the two attempts at release 1.1 with the skew schedule, and the record of
 run 12 the rebuilt tree's candidates, trials and two attempts, and the
 record of run 13 the trials of the clock drive and the u_avg branch before
-the third attempt. The hold column of
+the third attempt, and the record of run 14 the clock's one reading, the
+slew verdict and the u_avg branch ahead of the hub (run 14 m: timing from
+the route stage's report on its global route, hold at ff). The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

@@ -119,40 +119,56 @@ passed (DRC, LVS, routing, antenna, IR drop and rtl among them, hold
 +0.097 ns). signoff/pending lists each miss with its figure.
 
 From commit f9c9488 the tree stage finishes the clock drive and the route
-stage gates detailed routing on the clock check (run 13 in the run records). Every
-clock net above the leaves is sized in the tree stage to 0.38 ns of sink
-slew at ss on placement estimates (1.35 times the wire where a net passes
-a macro), by a driver copy, an inverter pair in place of a buffer, a
-stronger first inverter or a doubled second one before a repeater; the
-post-route rounds add no cell to a clock net, and the balance target
-follows the latest unpadded leaf driver (run 12's first post-route round
-had put a repeater on a top buffer's trunk, which took its leaf group from
-3.014 to 3.241 ns, and its second round's pad steps raised their own
-target to 3.390 ns). The shared u_avg port 1 branch is rooted at the
-common point of its legs and gates on the west split trunk, with leg taps
-and a tap trim there, and the schedule takes the late form of the u_avg
-rows: pins 0.00 ns, capture gates +0.15 ns. The tree stage tunes again on
-a global route of its own and the route stage on its global route
-(master steps only). The route stage then runs the clock check on the
-global route's parasitics (`make check-clock-global`) and stops before
-detailed routing unless the tree meets its targets, every row's mean lies
-within 0.08 ns of its plan and every port's capture minus pin within
-0.08 ns of its planned difference. In the trials from run 12's stitched
-database (commit 4f259b6, trial i) the tree met every target at global
-route (mean 2.799 ns, latest unscheduled sink 3.104 ns, skew 0.522 ns,
-clk_cfg -0.285 ns) and the map read and bucket rows held, but the shared
-u_avg branch came about 0.2 ns after its rows with its trims at the
-fastest cells (pins +0.26 and +0.21 ns for 0.00, gates +0.35 ns for
-+0.15), so the gate stopped it before detailed routing and the u_avg rows
-are not yet tried through routing. A form with the taps and the near leg on the root trim (trial j) did
-worse (gates +0.42 ns, the two ports +0.313 and -0.006 ns against
-+0.15). The third attempt, the
-clean run that the release waits for, is not made. The signed-off design
-remains run 10's, at commit 71dda6a, with an empty schedule, and the
-targets below are run 10's. Release 1.1 is not made, and tag v1.0 still
-marks release 1.0, whose database (run 5's) is not signed off. The clock
-schedule document (doc/schedule.rst) and the integration notes still give
-run 5's database, the one release 1.0 carries.
+stage gates detailed routing on the clock check (run 13 in the run
+records): every clock net above the leaves is sized in the tree stage, the
+post-route rounds add no cell to a clock net, and the route stage stops
+before detailed routing unless the tree meets its targets, every row's
+mean lies within 0.08 ns of its plan and every port's capture minus pin
+within 0.08 ns of its planned difference. Run 13's branch at the common
+point on the hub's split trunk came about 0.2 ns after its rows with its
+trims at the fastest cells, so no trial passed that gate.
+
+Run 14 (commits 2790514 to 56edd6a, runs/run-14.rst) found why the route
+stage read the clock 0.28 ns early: a master step or a new connection
+deletes the parasitics of the stepped cell's nets, and run 13's tuning kept
+the global route's estimate while it stepped, so a step of a cell on the
+core mux's net took that net's 0.27 ns of wire out of every arrival (not
+the two corners: one- and two-corner sessions read the same 2.7461 ns).
+Every stage now reads the clock one way (the slow corner alone, derates at
+1.0, parasitics estimated again after each step); the tree is built and
+tuned in a slow-corner session, the route stage tunes in a session of its
+own, and its last reading must equal the gate's check on the tuned copy
+within 10 ps (equal to the picosecond in every later trial). The clock
+check has a slew verdict (0.40 ns at global route, 0.5 ns routed) and
+prints the derated reading beside. The shared u_avg branch now starts a
+stage before the hub, at the west split trunk below the channel, with leg
+taps, leg trims at the pins and delay cells ahead of the gates' taps,
+placed by a search over trim forms; the u_avg port 0 pins hang from it
+too. With no delay it reaches its pins 0.18 to 0.51 ns and its gates 0.33
+to 0.49 ns before the mean (split-m, tree stage), so the schedule takes the early form again: the four u_avg clock
+pins at -0.15 ns, their capture gates at 0.00 ns. The trials also made the
+drive step size the clk_cfg trunks, start the split trunks beside the mux,
+read the nets from the root down, and search scheduled pads.
+
+No candidate passed the gate in run 14. The rows' candidate (split-m,
+commit 56edd6a) met the tree's targets at global route (mean 2.778 ns,
+latest unscheduled sink 3.004 ns, skew 0.531 ns, clk_cfg +0.167 ns), the
+capture window and every port's planned difference, but four clk_cfg
+pairs' second inverters read 0.401 to 0.417 ns of slew against 0.40 ns and
+the far u_avg pin's row lay 0.089 ns from its plan against 0.08 ns; the
+fallback without the u_avg rows failed on the slew alone (five sinks, up
+to 0.417 ns). So no routed trial was made. On a clean clone of commit
+56edd6a, with an empty HOME, `bash .ci/run` passed all six checks in
+812 s; the commits after it change only this README, runs/, doc/ and
+signoff/pending.
+
+The third attempt, the clean run that the release waits for, is not made.
+The signed-off design remains run 10's, at commit 71dda6a, with an empty
+schedule, and the targets below are run 10's. Release 1.1 is not made,
+and tag v1.0 still marks release 1.0, whose database (run 5's) is not
+signed off. The clock schedule document (doc/schedule.rst) and the
+integration notes still give run 5's database, the one release 1.0
+carries.
 
 ## Release 1.0
 
@@ -257,6 +273,11 @@ the run 6 record and equal run 5's.
   are printed beside the ss ones but have no limit of their own.
 - The slew verdict times the functional mode only; the clk_scan branch to
   the clk_cfg mux is timed in the shift mode by the sign-off command alone.
+- make check-clock-global-bad now asks for a database on which the ports
+  and the clock slew pass with the real schedule before it damages the
+  schedule and a clock driver; no trial's database passes them yet, so
+  the target has not been run. The slew verdict alone was seen failing on
+  a damaged copy (run 14 record).
 - The tree stage's global route reads the clk_core mean about 0.14 ns
   earlier than the route stage's (run 14: 2.786 against 2.924 ns), since
   it is taken before the timing repair; the far u_avg leg's two readings
@@ -293,7 +314,9 @@ pytest. `build/` may be a link to a folder outside the checkout.
 
 `bash .ci/run` installs pytest, runs `make ci` and prints a closing count
 from the verdicts that the checks wrote, a missing verdict counting as a
-failure. On a clean clone of commit 5ca7a64 (run 13's trials), with an empty
+failure. On a clean clone of commit 56edd6a (run 14's last flow change),
+with an empty HOME, it passed all six checks in 812 s, and on 14a5b35 in
+868 s, each beside trial runs. On a clean clone of commit 5ca7a64 (run 13's trials), with an empty
 HOME, it passed all six checks in 762 s, and on 4f259b6 in 887 s beside a
 trial run; on 24c5d31 (run 12's records) in 648 s; on commit e572ffd (the rebuilt tree, macro
 tops then 1.27 um above the gcell lines), with an empty HOME, it passed

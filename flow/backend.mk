@@ -79,7 +79,13 @@ export ECO_ACCESS_PINS := $(CURDIR)/flow/eco_access_pins.txt
 export ROUTE_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.15
 export CTS_INPUT := stitch
 FINAL_DIR := $(FLOW_BUILD)/final
-ROUTE_THREADS ?= 12
+# Thread counts: two runs side by side take 7 each of the 15 cores in the
+# tree, detailed routing and the post-route rounds, and the route stage's
+# global routing and repairs keep 4 (the incremental global route after
+# the timing repair ended with congestion, GRT-0116, on 12 threads where
+# runs on 4 converged). A run repeats only with the counts it was made with.
+CTS_THREADS ?= 7
+ROUTE_THREADS ?= 7
 # threads of the route stage's global routing and repairs
 export ROUTE_GR_THREADS ?= 4
 
@@ -100,15 +106,15 @@ $(DB_DIR)/stitch.odb: $(STAMPS)/stitch | $(DB_DIR)/place.odb
 # clock tree and timing repair
 $(STAMPS)/cts: FORCE $(STAMPS)/stitch
 	$(call stamp,flow/cts_tree.tcl flow/cts.tcl flow/clock_tree.tcl flow/schedule.tcl constraints/bpd_schedule.csv scripts/check_supplies.tcl \
-	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_DRIVE_SLEW) $(CTS_DETOUR_FACTOR) $(CTS_BRANCH_HUB) $(CTS_BRANCH_HUB_REACH) $(CTS_LEG_PAIR) $(CTS_TAP_TRIM) $(CTS_BRANCH_ORIGIN) $(ROUTE_ADJUSTMENTS) $(CTS_SPLIT) $(CTS_SCAN_REPEAT) $(CTS_HUB_FANOUT) $(CTS_HUB_PLACE) $(CTS_MERGE_TOPS) $(CTS_MERGE_DISTANCE) $(HOLD_MARGIN))
+	    $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/stitch,$(CTS_GATE_SINKS) $(CTS_LEAF_SINKS) $(CTS_NET_LOAD) $(CTS_LEAF_LOAD) $(CTS_BALANCE_WINDOW) $(CTS_TRUNKS) $(CTS_ROOT_FANOUT) $(CTS_DRIVE_SLEW) $(CTS_DETOUR_FACTOR) $(CTS_BRANCH_HUB) $(CTS_BRANCH_HUB_REACH) $(CTS_LEG_PAIR) $(CTS_TAP_TRIM) $(CTS_BRANCH_ORIGIN) $(ROUTE_ADJUSTMENTS) $(CTS_SPLIT) $(CTS_SCAN_REPEAT) $(CTS_HUB_FANOUT) $(CTS_HUB_PLACE) $(CTS_MERGE_TOPS) $(CTS_MERGE_DISTANCE) $(HOLD_MARGIN) threads $(CTS_THREADS))
 
 $(DB_DIR)/cts.odb: $(STAMPS)/cts | $(DB_DIR)/stitch.odb
-	CORNERS=slow THREADS=8 $(OPENROAD) -threads 8 flow/cts_tree.tcl 2>&1 | tee $(LOGS)/cts_tree.log
-	THREADS=8 $(OPENROAD) -threads 8 flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	CORNERS=slow THREADS=$(CTS_THREADS) $(OPENROAD) -threads $(CTS_THREADS) flow/cts_tree.tcl 2>&1 | tee $(LOGS)/cts_tree.log
+	THREADS=$(CTS_THREADS) $(OPENROAD) -threads $(CTS_THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # routing
 $(STAMPS)/route: FORCE $(STAMPS)/cts
-	$(call stamp,flow/route.tcl flow/route_tune.tcl flow/clock_tree.tcl flow/schedule.tcl scripts/check_clock.tcl scripts/clock_session.tcl constraints/bpd_schedule.csv $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/cts,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ROUTE_GR_THREADS))
+	$(call stamp,flow/route.tcl flow/route_tune.tcl flow/clock_tree.tcl flow/schedule.tcl scripts/check_clock.tcl scripts/clock_session.tcl scripts/clock_slew.tcl scripts/clock_slew_shift.tcl constraints/bpd_schedule.csv $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc constraints/bpd_shift.sdc $(STAMPS)/cts,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ROUTE_GR_THREADS) threads $(ROUTE_THREADS))
 
 $(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
@@ -119,7 +125,7 @@ eco: $(DB_DIR)/eco.odb
 
 $(STAMPS)/eco: FORCE $(STAMPS)/route
 	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_detour.tcl flow/eco_clock_drive.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
-	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH))
+	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH) threads $(ROUTE_THREADS))
 
 $(DB_DIR)/eco.odb: $(STAMPS)/eco | $(DB_DIR)/route.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
@@ -194,7 +200,8 @@ check-clock-global-bad: $(DB_DIR)/global_route.odb
 	CLOCK_DB=$< CLOCK_STAGE=global_route CLOCK_SPEF=global_routing REPORT_DIR=$(FLOW_BUILD)/bad_port \
 	    $(OPENROAD) -threads 4 scripts/check_clock.tcl > $(LOGS)/check_clock_global_real.log 2>&1 || true
 	@grep '^PASS port_capture' $(LOGS)/check_clock_global_real.log || { echo "the ports do not pass with the real schedule on this database"; exit 1; }
-	@grep '^PASS clock_slew' $(LOGS)/check_clock_global_real.log || { echo "the clock slew does not pass on this database"; exit 1; }
+	@grep '^PASS clock_slew ' $(LOGS)/check_clock_global_real.log || { echo "the clock slew does not pass on this database"; exit 1; }
+	@grep '^PASS clock_slew_shift ' $(LOGS)/check_clock_global_real.log || { echo "the shift mode's clock slew does not pass on this database"; exit 1; }
 	awk -F, -v OFS=, 'NR == 1 { print; next } $$1 ~ /\/clk[01]$$/ { $$2 = sprintf("%+.3f", $$2 + 0.2) } { print }' \
 	    $(SCHEDULE_FILE) > $(BAD_PORT_SCHEDULE)
 	@cmp -s $(SCHEDULE_FILE) $(BAD_PORT_SCHEDULE) && { echo "no macro pin rows to damage"; exit 1; } || true
@@ -207,8 +214,9 @@ check-clock-global-bad: $(DB_DIR)/global_route.odb
 	    $(OPENROAD) -threads 4 scripts/check_clock.tcl > $(LOGS)/check_clock_global_slew_bad.log 2>&1 \
 	    && { echo "the gate passed a clock net over the slew limit"; exit 1; } || true
 	@grep '^damaged copy' $(LOGS)/check_clock_global_slew_bad.log
-	@grep '^FAIL clock_slew' $(LOGS)/check_clock_global_slew_bad.log || { echo "the gate did not fail on the clock slew"; tail -n 20 $(LOGS)/check_clock_global_slew_bad.log; exit 1; }
-	@echo "check-clock-global-bad: the ports pass with the real schedule and fail with the damaged one; the slew verdict fails on one clock net made weak"
+	@grep '^FAIL clock_slew ' $(LOGS)/check_clock_global_slew_bad.log || { echo "the gate did not fail on the clock slew"; tail -n 20 $(LOGS)/check_clock_global_slew_bad.log; exit 1; }
+	@grep '^FAIL clock_slew_shift ' $(LOGS)/check_clock_global_slew_bad.log || { echo "the gate did not fail on the shift mode's clock slew"; tail -n 20 $(LOGS)/check_clock_global_slew_bad.log; exit 1; }
+	@echo "check-clock-global-bad: the ports pass with the real schedule and fail with the damaged one; both modes' slew verdicts fail on one clock net made weak"
 
 # the capture window check on a copy with one capture register moved out
 # of its window: passes only when the check fails on the capture verdict

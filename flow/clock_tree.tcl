@@ -2044,6 +2044,14 @@ proc upper_net_slews {} {
     foreach factor [list 1.0 $::env(CTS_DETOUR_FACTOR)] {
         set_wire_rc -clock -resistance [expr {$r * $factor}] -capacitance [expr {$c * $factor}]
         estimate_parasitics -placement
+        # every delay computed before the slews are read: read straight
+        # after the estimate, the timer gave the inner nets of the clk_cfg
+        # trunks' new inverter pairs 0.000 ns and their outer nets the
+        # reading from before the pair, in every pass after the first, so
+        # those pairs were never sized and their trunks got repeaters they
+        # did not need (0.41 ns in a fresh session and at global route, a
+        # trial of release 1.1)
+        sta::find_delays
         foreach entry $nets {
             lassign $entry net driver loads
             set passes [passes_macro [concat [list $driver] $loads]]

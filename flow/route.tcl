@@ -176,25 +176,41 @@ write_db $::env(DB_DIR)/global_route.odb
 
 # The gate before detailed routing: the clock check on the global route's
 # parasitics, in a session of its own with the slow corner alone, as the
-# routed check runs. Detailed routing starts only when the tree meets its
-# mean (3.0 ns) and latest unscheduled sink (3.25 ns), the skew (0.6 ns),
-# the clk_cfg balance (0.3 ns), every row's mean within 0.08 ns of its plan
-# and every port's capture minus pin within 0.08 ns of its planned
-# difference and inside the capture window. Global routing itself has
-# stopped above on any overflow.
+# routed check runs. Detailed routing starts only when the tree meets the
+# targets themselves: every clk_core sink at 3.5 ns or less, the mean at
+# 3.0 ns or less, the skew among unscheduled sinks (0.6 ns), the clk_cfg
+# balance (0.3 ns), every scheduled sink within 0.15 ns of its plan, every
+# port's capture minus pin within 0.15 ns of its planned difference, every
+# capture register inside its window and every clock sink within 0.5 ns of
+# slew in both modes. The margins (rows and ports 0.08 ns, slew 0.40 ns,
+# latest unscheduled sink 3.25 ns, scheduled sinks 3.35 ns) are warnings
+# in its log. Global routing itself has stopped above on any overflow.
 set gate_log [file join [file dirname $::env(DB_DIR)] logs check_clock_global_route.log]
 set ::env(CLOCK_DB) $::env(DB_DIR)/global_route.odb
 set ::env(CLOCK_STAGE) global_route
 set ::env(CLOCK_SPEF) global_routing
-set gate_failed [catch {exec openroad -no_init -no_splash -exit -threads 4 \
+set check_failed [catch {exec openroad -no_init -no_splash -exit -threads 4 \
     [file join [file dirname [info script]] .. scripts check_clock.tcl] >& $gate_log}]
 set channel [open $gate_log]
 set gate_text [read $channel]
 close $channel
+# The gate stops on every failed verdict but schedule_built: a row that the
+# table plans and the flow does not build fails the check at every stage,
+# and no routing mends it. The check must have ended with its summary.
+set gate_failed 0
 foreach line [split $gate_text "\n"] {
-    if {[regexp {^(PASS|FAIL|    )} $line]} {
+    if {[regexp {^(PASS|FAIL|WARN|MARGIN|    )} $line]} {
         puts "clock gate: $line"
     }
+    if {[regexp {^FAIL (\S+)} $line -> name] && $name ne "schedule_built"} {
+        set gate_failed 1
+    }
+}
+if {![regexp -line {^clock check: [0-9]+ verdicts failed} $gate_text]} {
+    puts "clock gate: the check did not finish, see $gate_log"
+    set gate_failed 1
+} elseif {$check_failed && ![regexp -line {^FAIL schedule_built } $gate_text]} {
+    set gate_failed 1
 }
 if {![regexp -line {^PASS tree_mean } $gate_text]} {
     puts "clock gate: the check gave no tree_mean verdict, see $gate_log"

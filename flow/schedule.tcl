@@ -2,8 +2,13 @@
 
 package require csv
 
-proc read_schedule {file} {
-    set entries {}
+# A row holds the sink, its planned offset and the reason, and may add a
+# fourth field, built: "yes" (the default) or "no" for a row that is
+# planned but not built. The tree and the flow build the rows that
+# read_schedule returns; read_unbuilt_rows gives the others, which the
+# clock check counts as misses of the schedule.
+proc schedule_rows {file} {
+    set rows {}
     set channel [open $file]
     gets $channel
     while {[gets $channel line] >= 0} {
@@ -11,13 +16,30 @@ proc read_schedule {file} {
             continue
         }
         set fields [::csv::split $line]
-        if {[llength $fields] != 3} {
-            error "schedule row with [llength $fields] fields: $line"
+        if {[llength $fields] == 3} {
+            lappend fields yes
         }
-        lappend entries $fields
+        if {[llength $fields] != 4 || [lindex $fields 3] ni {yes no}} {
+            error "schedule row with [llength $fields] fields or a built field other than yes or no: $line"
+        }
+        lappend rows $fields
     }
     close $channel
+    return $rows
+}
+
+proc read_schedule {file {built yes}} {
+    set entries {}
+    foreach row [schedule_rows $file] {
+        if {[lindex $row 3] eq $built} {
+            lappend entries [lrange $row 0 2]
+        }
+    }
     return $entries
+}
+
+proc read_unbuilt_rows {file} {
+    return [read_schedule $file no]
 }
 
 # odb names keep the escapes of bus brackets, the table does not

@@ -98,51 +98,54 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 # 10 ps, or the stage stops. The steps are made here inside the repair's
 # incremental session, where the router takes their nets again: made before
 # the repair they left its parasitics inconsistent (EST-0104).
-set tune_input $::env(DB_DIR)/route_tune_input.odb
-set tuned_copy $::env(DB_DIR)/route_tuned.odb
-set steps_file $reports/route_clock_steps.txt
-write_db $tune_input
 set logs [file join [file dirname $::env(DB_DIR)] logs]
-set ::env(ROUTE_TUNE_ODB) $tune_input
-set ::env(ROUTE_TUNED_ODB) $tuned_copy
-set ::env(ROUTE_TUNE_STEPS) $steps_file
-if {[catch {exec env CORNERS=slow openroad -no_init -no_splash -exit -threads 4 \
-        [file join [file dirname [info script]] route_tune.tcl] >& $logs/route_tune.log} error]} {
-    error "the clock tuning session failed, see $logs/route_tune.log"
-}
-set channel [open $steps_file]
-set stepped [dict create]
-set tuning_mean {}
-foreach line [split [read $channel] "\n"] {
-    if {[lindex $line 0] eq "step"} {
-        dict set stepped [lindex $line 1] [lindex $line 2]
-    } elseif {[lindex $line 0] eq "mean"} {
-        set tuning_mean [lindex $line 1]
+# one tuning session on the database as it stands: {steps mean}, after the
+# gate's check on the tuned copy has read the same clk_core mean
+proc clock_tuning {name branch_only} {
+    set tune_input $::env(DB_DIR)/${name}_input.odb
+    set tuned_copy $::env(DB_DIR)/${name}_tuned.odb
+    set steps_file $::reports/${name}_steps.txt
+    write_db $tune_input
+    if {[catch {exec env CORNERS=slow ROUTE_TUNE_ODB=$tune_input ROUTE_TUNED_ODB=$tuned_copy ROUTE_TUNE_STEPS=$steps_file \
+            ROUTE_TUNE_NAME=$name ROUTE_TUNE_BRANCH_ONLY=$branch_only openroad -no_init -no_splash -exit -threads 4 \
+            [file join $::flow_dir route_tune.tcl] >& $::logs/$name.log} error]} {
+        error "the clock tuning session failed, see $::logs/$name.log"
     }
+    set channel [open $steps_file]
+    set stepped [dict create]
+    set tuning_mean {}
+    foreach line [split [read $channel] "\n"] {
+        if {[lindex $line 0] eq "step"} {
+            dict set stepped [lindex $line 1] [lindex $line 2]
+        } elseif {[lindex $line 0] eq "mean"} {
+            set tuning_mean [lindex $line 1]
+        }
+    }
+    close $channel
+    if {![string is double -strict $tuning_mean]} {
+        error "no tuned clk_core mean in $steps_file"
+    }
+    puts "$name: clock cells stepped on global-route parasitics: [dict size $stepped]"
+    set check_log $::logs/check_clock_${name}_tuned.log
+    catch {exec env CLOCK_DB=$tuned_copy CLOCK_STAGE=global_route_tuned CLOCK_SPEF=global_routing \
+        openroad -no_init -no_splash -exit -threads 4 [file join $::flow_dir .. scripts check_clock.tcl] >& $check_log}
+    set channel [open $check_log]
+    set tuned_text [read $channel]
+    close $channel
+    if {![regexp -line {^(?:PASS|FAIL) tree_mean +mean unscheduled insertion ([0-9.]+) ns} $tuned_text -> gate_mean]} {
+        error "no tree_mean reading in $check_log"
+    }
+    set reading_difference [expr {abs($gate_mean - $tuning_mean)}]
+    puts [format "%s: clock reading: tuning %.3f ns, gate's check on the tuned copy %.3f ns, difference %.3f ns" \
+        $name $tuning_mean $gate_mean $reading_difference]
+    if {$reading_difference > 0.010} {
+        error "the tuning and the gate read the clk_core mean more than 10 ps apart on one global route"
+    }
+    file delete $tune_input $tuned_copy
+    return [list $stepped $tuning_mean]
 }
-close $channel
-if {![string is double -strict $tuning_mean]} {
-    error "no tuned clk_core mean in $steps_file"
-}
-puts "clock cells stepped on global-route parasitics: [dict size $stepped]"
-set ::env(CLOCK_DB) $tuned_copy
-set ::env(CLOCK_STAGE) global_route_tuned
-set ::env(CLOCK_SPEF) global_routing
-catch {exec openroad -no_init -no_splash -exit -threads 4 \
-    [file join [file dirname [info script]] .. scripts check_clock.tcl] >& $logs/check_clock_route_tuned.log}
-set channel [open $logs/check_clock_route_tuned.log]
-set tuned_text [read $channel]
-close $channel
-if {![regexp -line {^(?:PASS|FAIL) tree_mean +mean unscheduled insertion ([0-9.]+) ns} $tuned_text -> gate_mean]} {
-    error "no tree_mean reading in $logs/check_clock_route_tuned.log"
-}
-set reading_difference [expr {abs($gate_mean - $tuning_mean)}]
-puts [format "clock reading: tuning %.3f ns, gate's check on the tuned copy %.3f ns, difference %.3f ns" \
-    $tuning_mean $gate_mean $reading_difference]
-if {$reading_difference > 0.010} {
-    error "the tuning and the gate read the clk_core mean more than 10 ps apart on one global route"
-}
-file delete $tune_input $tuned_copy
+set flow_dir [file dirname [info script]]
+lassign [clock_tuning route_clock 0] stepped tuning_mean
 set ::clock_unlocked [dict keys $stepped]
 # a placement estimate first clears the nets that the global route marked,
 # which the global-route estimate alone left marked (EST-0104 at the repair)
@@ -167,6 +170,29 @@ global_connect
 
 # antennas, against the margin the SRAM pins need
 around_clock {repair_antennas -iterations 5 -ratio_margin 30}
+
+# The origin-form branch (the u_avg branch ahead of the hub) is searched
+# again on the route that detailed routing starts from: in run 14's
+# candidate the timing repair and its incremental global route moved its
+# far pin 0.06 ns earlier after the search above had placed it. Its steps
+# are routed again incrementally, and a second search reads that route.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    lassign [clock_tuning route_branch_$pass 1] branch_steps branch_mean
+    puts "origin-form branch search after the repair, pass $pass: [dict size $branch_steps] steps"
+    if {![dict size $branch_steps]} {
+        break
+    }
+    set ::clock_unlocked [dict keys $branch_steps]
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    dict for {name master} $branch_steps {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    around_clock detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/route_congestion_branch_$pass.rpt
+    around_clock {repair_antennas -iterations 5 -ratio_margin 30}
+}
 check_placement -verbose
 check_antennas -report_file $reports/route_antennas_global.rpt
 

@@ -21,7 +21,8 @@ set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 note_scheduled [schedule_sinks [read_schedule $::env(SCHEDULE_FILE)]]
 estimate_parasitics -global_routing
-report_figures $reports/route_clock.rpt [find_branches]
+set figures_name [expr {[info exists ::env(ROUTE_TUNE_NAME)] ? $::env(ROUTE_TUNE_NAME) : "route_clock"}]
+report_figures $reports/$figures_name.rpt [find_branches]
 
 # The parasitics are estimated again from the global route before each
 # reading (estimate_clock_parasitics): a master step deletes the
@@ -34,29 +35,45 @@ set route_branch_registers {}
 foreach branch $route_branches {
     lappend route_branch_registers {*}[lindex $branch 3]
 }
-balance_leaves $route_branch_registers
-set route_schedule [schedule_sinks [read_schedule $::env(SCHEDULE_FILE)]]
-set free_rows [rows_off_branches $route_schedule $route_branch_registers]
-if {[llength $free_rows]} {
-    tune_schedule $free_rows
-}
-tune_branch $route_branches
-set cfg_trim {}
-foreach inst [$block getInsts] {
-    if {[string match clock_cfg_delay_* [$inst getName]]} {
-        set cfg_trim [[net_driver [[$inst findITerm A] getNet]] getInst]
+# With ROUTE_TUNE_BRANCH_ONLY set, the session searches the origin-form
+# branch alone (the u_avg branch ahead of the hub), on the route that the
+# timing repair and its incremental global route left: in run 14's
+# candidate the repair moved its far pin 0.06 ns earlier after the search
+# had placed it, to 0.089 ns from its plan.
+if {[info exists ::env(ROUTE_TUNE_BRANCH_ONLY)] && $::env(ROUTE_TUNE_BRANCH_ONLY) eq "1"} {
+    set searched 0
+    foreach branch $route_branches {
+        if {[llength [lindex $branch 5]]} {
+            search_origin_branch $branch $route_branch_registers
+            incr searched
+        }
     }
+    puts "origin-form branches searched again: $searched"
+} else {
+    balance_leaves $route_branch_registers
+    set route_schedule [schedule_sinks [read_schedule $::env(SCHEDULE_FILE)]]
+    set free_rows [rows_off_branches $route_schedule $route_branch_registers]
+    if {[llength $free_rows]} {
+        tune_schedule $free_rows
+    }
+    tune_branch $route_branches
+    set cfg_trim {}
+    foreach inst [$block getInsts] {
+        if {[string match clock_cfg_delay_* [$inst getName]]} {
+            set cfg_trim [[net_driver [[$inst findITerm A] getNet]] getInst]
+        }
+    }
+    if {$cfg_trim eq {}} {
+        error "no clk_cfg delay buffer"
+    }
+    tune_cfg $cfg_trim
+    tune_scan [find_instance u_clock_mux_core.u_cell] [find_instance u_clock_mux_cfg.u_cell]
 }
-if {$cfg_trim eq {}} {
-    error "no clk_cfg delay buffer"
-}
-tune_cfg $cfg_trim
-tune_scan [find_instance u_clock_mux_core.u_cell] [find_instance u_clock_mux_cfg.u_cell]
 read_sdc $::env(SDC_FILE)
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 estimate_parasitics -global_routing
-report_figures $reports/route_clock_tuned.rpt [find_branches]
+report_figures $reports/${figures_name}_tuned.rpt [find_branches]
 
 set channel [open $::env(ROUTE_TUNE_STEPS) w]
 dict for {name master} [clock_cell_masters] {

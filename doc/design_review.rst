@@ -14,8 +14,11 @@ clock trees were corrected for them. Findings R25 to R29 come from
 reading the skew schedule of release 1.1 against the sign-off of run 10,
 R30 to R34 from reading the plan's revision for release 1.1 against
 the two attempts of run 11, R35 to R38 from reading the plan's
-revision after run 12 against that run's second attempt, and R39 to R43
-from reading the revision after run 13 against that run's trials.
+revision after run 12 against that run's second attempt, R39 to R43
+from reading the revision after run 13 against that run's trials, and R44
+to R48 from reading the revision after run 14 against the run records of
+runs 10, 12 and 14, the schedule table, the pending list, the sign-off
+configuration, the route stage and the clock check.
 
 Findings
 --------
@@ -567,3 +570,61 @@ Findings
        the tuned copy (equal to the picosecond in run 14's trials), the
        parasitics estimated again after each step (the cause of run 13's
        0.28 ns, run 14 record), the derated line of the clock check
+   * - R44
+     - Stale pending rows rule out SIGNOFF PASS: signoff/pending still
+       held bpd:slack (-0.032 ns) and bpd:electrical (29 pins) from run
+       12, and a row under which nothing fails fails the verdict, as run
+       10's first verdict at c2f5a4a did.
+     - high
+     - Each clean run's commit lists only what the routed trial showed
+       will stay open; a miss found later is listed by a commit that
+       changes only signoff/pending, with the command and the checks run
+       again in that clone.
+     - @R44@
+   * - R45
+     - Two clean runs started late do not fit the session: one run alone
+       took about 3 h 15 min, two side by side put 24 threads on 15 cores
+       in the routing stages, and started at 2.5 h they end after the
+       six-hour landing.
+     - high
+     - The fixes and a routed trial take one session; the two clean runs
+       start together at the beginning of the next, with the thread counts
+       they use committed.
+     - @R45@
+   * - R46
+     - The fallback's outcome took the command's verdict without the
+       project's checks, though only the project's routed clock check
+       measures insertion, skew and the capture window (run 12's attempt
+       2: the command failed only on slack and electrical while the check
+       read 3.841 ns, 0.944 ns and -0.432 to +0.431 ns).
+     - high
+     - Every outcome takes the command's verdict and every project check
+       together.
+     - make signoff runs the command and then every own check, each
+       whatever the others gave, and passes only on SIGNOFF PASS with no
+       own check failing; the outcome of the clean runs is not reached yet
+   * - R47
+     - The fallback dropped the u_avg rows from the pending list: the map
+       read and bucket rows are neither SRAM nor loop paths, so a fallback
+       without the u_avg rows builds no scheduled skew on the paths that
+       the requirements name, and removing the rows from the table would
+       make the miss vanish from the checks.
+     - high
+     - The fallback keeps the u_avg rows in the table as planned but not
+       built, the clock check counts them as a miss, and they stay pending
+       with run A's routed figures; a release from the fallback is not
+       signed off.
+     - the schedule table's built field and the clock check's
+       schedule_built verdict (a planned row that is not built fails it;
+       the route stage's gate alone does not stop on it); on split-m's
+       global route with the fallback's table it failed with the seven
+       u_avg rows listed (run 15 record); @R47@
+   * - R48
+     - Main's head could build a schedule that was not released: run B's
+       commit follows run A's, and only the first outcome restored A's
+       schedule, so with both runs missing and A the better one, main's
+       head would build B's fallback.
+     - medium
+     - The release commit sets main's schedule and pending list to the
+       released run's in every outcome.
+     - not reached: the release follows the clean runs

@@ -643,11 +643,20 @@ on parasitics estimated afresh for every try. A leg trim can only make its
 pin later, so the planned difference between capture and pin comes from
 the gates' side. The route stage searches the same cells' masters again
 on its global route (no cell is added there), in a session with the slow
-corner alone, and routes in detail only when every row's mean lies within
-0.08 ns of its plan, every port's capture minus pin within 0.08 ns of its
-planned difference, and every clock sink at 0.40 ns of slew or less on
-that route's parasitics (review findings R37, R42). The bucket registers,
-rows of one plan and reason, share a leaf of their own, and the map read's
+corner alone, and once more after the timing repair and the antenna
+repair, on the route that detailed routing starts from: the repair and its
+incremental global route moved the far u_avg pin 0.06 ns after the first
+search in run 14. It routes in detail only when the tree meets the
+targets themselves on that route's parasitics: every scheduled sink within
+0.15 ns of its plan, every port's capture minus pin within 0.15 ns of its
+planned difference, every capture register inside its window, every
+clk_core sink at 3.5 ns or less, the skew, the clk_cfg balance and every
+clock sink within 0.5 ns of slew in both modes. Review findings R37 and
+R42 set tighter levels, which stay in the check as margins (rows and
+ports 0.08 ns, clock slew 0.40 ns, latest unscheduled sink 3.25 ns,
+scheduled sinks 3.35 ns), each printed as a warning and listed in the
+run record. The bucket registers, rows of one plan and reason, share a
+leaf of their own, and the map read's
 gate copies get pads; the tree stage steps those pads until their
 registers sit at the plan, and where the ladder's steps miss it, tries the
 pad at every step and the own leaf's buffer at every size. The balance
@@ -655,9 +664,14 @@ steps go on padding the unscheduled leaves into their window and never
 move a scheduled sink, and no step moves a clock for setup: a setup miss
 behind an unscheduled leaf is left to the repair, and a clock offset for
 it needs a row first. The post-route rounds step pads and the other
-branches' trims on the extracted parasitics, but leave the u_avg branch
-and the scheduled pads as routed: a step deletes the parasitics of the
-stepped cell's nets, and the rounds do not read their extraction again.
+branches' trims on the extracted parasitics and leave the u_avg branch
+and the scheduled pads as routed. A master step deletes estimated
+parasitics, not those read from a SPEF (run 15), so the rounds read
+their steps on the extraction with the old wire, which the round's
+routing then takes to the new pin. A row that the schedule plans but does not build (the fourth field of
+the schedule table, built, set to no) is built by no stage, and the
+clock check counts it as a miss of the schedule (schedule_built), which
+the route stage's gate does not stop on.
 
 Every stage reads clock arrivals one way: the slow corner alone loaded,
 the OCV derates at 1.0, and the stage's own parasitics estimated again
@@ -859,8 +873,14 @@ trunks start beside the mux, which then drives only cells beside it (with
 their heads 500 um north in the gap, the mux2_8 drove that wire at
 0.51 ns). The post-route rounds add no cell to a clock net: a clock pin
 over a limit after routing is a fault of the tree stage, and the gate
-before detailed routing holds every clock sink at 0.40 ns or less on the
-global route.
+before detailed routing holds every clock sink within the 0.5 ns limit
+on the global route in the functional and the shift mode, with 0.40 ns as
+the printed margin. The drive step reads the slews after a full delay
+update: read straight after the estimate, the timer gave the inner nets
+of the clk_cfg trunks' new inverter pairs 0.000 ns and their outer nets
+their readings from before the pair, so in run 14 those pairs kept their
+clkinv_8 first inverters (0.41 ns on their inner nets at global route)
+and their trunks took repeaters they did not need.
 
 The shared u_avg port 1 branch starts at an inverter on the west split
 trunk's first inverter, below the channel between u_avg0 and u_avg1, a

@@ -31,14 +31,19 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    # the reason runs on to the end of the line, commas and all
-    with open(arguments.schedule) as channel:
-        lines = [line.rstrip("\n") for line in channel][1:]
+    # sink, planned offset, reason and, where the table has it, built (yes
+    # or no: a row planned but not built has no measured offset)
     planned = []
-    for line in lines:
-        if line.strip():
-            sink, plan, reason = line.split(",", 2)
-            planned.append({"sinks": sink, "planned_ns": plan, "reason": reason})
+    with open(arguments.schedule, newline="") as channel:
+        for fields in list(csv.reader(channel))[1:]:
+            if not fields:
+                continue
+            if len(fields) == 3:
+                fields.append("yes")
+            if len(fields) != 4 or fields[3] not in ("yes", "no"):
+                raise SystemExit(f"schedule row with {len(fields)} fields or a bad built field: {fields}")
+            sink, plan, reason, built = fields
+            planned.append({"sinks": sink, "planned_ns": plan, "reason": reason, "built": built == "yes"})
 
     # {(stage, corner): {kind: {sink: row}}}
     measured = {}
@@ -102,8 +107,9 @@ def main():
     if planned:
         rows = []
         for row in planned:
-            rows.append([row["sinks"], row["reason"], signed(row["planned_ns"]),
-                         *offsets(("scheduled", "scheduled_macro"), row["sinks"]), f"{TOLERANCE_NS:.3f}"])
+            figures = (offsets(("scheduled", "scheduled_macro"), row["sinks"]) if row["built"]
+                       else ["not built"] * len(columns))
+            rows.append([row["sinks"], row["reason"], signed(row["planned_ns"]), *figures, f"{TOLERANCE_NS:.3f}"])
         text += [rst_table(["Sink", "Reason", "Planned (ns)", *columns, "Tolerance (ns)"], rows), ""]
     else:
         text += [
@@ -113,12 +119,12 @@ def main():
             "",
         ]
 
-    scheduled_macros = {row["sinks"] for row in planned}
+    scheduled_macros = {row["sinks"] for row in planned if row["built"]}
     macro_pins = sorted(measured["route", CORNERS[0]].get("macro", {}))
     macro_pins += sorted(scheduled_macros & set(measured["route", CORNERS[0]].get("scheduled_macro", {})))
     rows = []
     for sink in macro_pins:
-        plan = next((row["planned_ns"] for row in planned if row["sinks"] == sink), "0")
+        plan = next((row["planned_ns"] for row in planned if row["sinks"] == sink and row["built"]), "0")
         rows.append([sink, signed(plan), *offsets(("macro", "scheduled_macro"), sink)])
     text += [
         "SRAM clock pins",

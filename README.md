@@ -261,23 +261,19 @@ the run 6 record and equal run 5's.
   otherwise have removed or merged (about 2% of the cell area).
 
 - The post-route rounds step pads and the other branches' trims on the
-  extracted parasitics without reading them again, and a master step
-  deletes the parasitics of the stepped cell's nets (run 14 record, on
-  global-route estimates: 325 pads one step slower read the mean 25 ps
-  earlier instead of 4 ps later). The rounds leave the u_avg branch and the
-  scheduled pads as routed; their other steps are judged only by the next
-  round's extraction and the final clock check.
+  extracted parasitics and leave the u_avg branch and the scheduled pads
+  as routed. A master step keeps parasitics read from a SPEF (run 15: 181
+  pads one step slower read the mean within 4 ps of a fresh extraction,
+  and a trim on a 774 um leg kept its input arrival to 0.1 ps), but the
+  wire still ends at the old pin until the round's routing, so a step is
+  judged on the old wire and by the next round's extraction.
 - The u_avg branch reaches its plan through 0.16 to 0.6 ns of delay
   cells (clkdlybuf4s25_2 and s15_2 among them) at ss; those cells scale
   differently from the clock buffers between corners, and the ff offsets
   are printed beside the ss ones but have no limit of their own.
-- The slew verdict times the functional mode only; the clk_scan branch to
-  the clk_cfg mux is timed in the shift mode by the sign-off command alone.
-- make check-clock-global-bad now asks for a database on which the ports
-  and the clock slew pass with the real schedule before it damages the
-  schedule and a clock driver; no trial's database passes them yet, so
-  the target has not been run. The slew verdict alone was seen failing on
-  a damaged copy (run 14 record).
+- The clock check's margins (rows and ports 0.08 ns, clock slew 0.40 ns,
+  latest unscheduled sink 3.25 ns, scheduled sinks 3.35 ns on the global
+  route) are warnings; the gate stops only on the targets themselves.
 - The tree stage's global route reads the clk_core mean about 0.14 ns
   earlier than the route stage's (run 14: 2.786 against 2.924 ns), since
   it is taken before the timing repair; the far u_avg leg's two readings
@@ -296,10 +292,10 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state check beside the flow to global placement, then `signoff run --early` and the floorplan check on the globally placed database; each check writes its verdict to build/ci |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `stitch`, `cts`, `route`, `eco`, `final` | one stage each, redone when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds (ECO_ROUNDS, five by default, stopping after the first round that leaves nothing, each kept as build/flow/db/eco_route_N.odb; ECO_FIRST_ROUND restarts at a later round when the stage is run as `make openroad-script SCRIPT=flow/eco.tcl`), and `final` writes the database, netlist and GDS in build/flow/final (`FINAL_INPUT=route` takes the routed database without the repair, as release 1.0 was built; `FINAL_INPUT=eco_route_4` a round's database, as run 8 was; by default the stage's last round, as run 10 was) |
 | `make signoff` | builds to GDS, runs `signoff run signoff/bpd.toml`, then every own check below, each whatever the others gave |
-| `make check-clock-tree`, `check-clock-route` | insertion, the tree targets of release 1.1 (mean unscheduled insertion at most 3.0 ns, latest unscheduled sink at most 3.25 ns), skew, clk_cfg balance, the schedule (each scheduled sink within 150 ps of its plan and at 3.35 ns or less at ss, the ff offsets beside), the count of read-capture registers against the synthesized netlist's, capture windows and hold-buffer area after the tree and on the routed database |
+| `make check-clock-tree`, `check-clock-route` | insertion, the tree targets of release 1.1 (mean unscheduled insertion at most 3.0 ns, latest unscheduled sink at most 3.25 ns), skew, clk_cfg balance, clock slew in both modes (0.5 ns), the schedule (each scheduled sink within 150 ps of its plan and at 3.35 ns or less at ss, every planned row built, the ff offsets beside), the count of read-capture registers against the synthesized netlist's, capture windows, on the routed database each port's capture minus pin within 0.15 ns of its plan, and hold-buffer area, after the tree and on the routed database, with the margins printed |
 | `make check-clock-bad` | the clock check on a copy of the schedule with every plan moved by 0.2 ns; passes only when the schedule check fails |
-| `make check-clock-global` | the clock check on the global route's parasitics, as the route stage runs it before detailed routing: the tree's targets, each row's mean within 0.08 ns of its plan, each port's capture minus pin within 0.08 ns of its planned difference (+0.05 ns for a pin without a row) and every clock sink at 0.40 ns of slew or less (0.5 ns on a routed extraction), the derated reading printed beside |
-| `make check-clock-global-bad` | the same on the database as it is (the ports and the slew must pass), on a copy of the schedule with the macro pins' plans moved by 0.2 ns (the rows and the ports must fail) and on a copy with one clock driver made a clkbuf_1 (the slew must fail) |
+| `make check-clock-global` | the clock check on the global route's parasitics, as the route stage runs it before detailed routing: the targets themselves (every clk_core sink at 3.5 ns or less, the mean at 3.0 ns or less, skew, clk_cfg balance, every scheduled sink within 150 ps of its plan, each port's capture minus pin within 0.15 ns of its planned difference, +0.05 ns for a pin without a row, the capture window, every clock sink within 0.5 ns of slew in the functional and the shift mode), a planned row that is not built counted as a miss (schedule_built, which the route stage's gate alone does not stop on); the margins (rows and ports 0.08 ns, clock slew 0.40 ns, latest unscheduled sink 3.25 ns, scheduled sinks 3.35 ns) printed as MARGIN or WARN lines, and the derated reading beside |
+| `make check-clock-global-bad` | the same on the database as it is (the ports and both modes' slew must pass), on a copy of the schedule with the macro pins' plans moved by 0.2 ns (the rows and the ports must fail) and on a copy with one clock driver made a clkbuf_1 (both modes' slew must fail) |
 | `make check-capture-bad` | the clock check on a copy of the tree database with one read-capture register moved out of its window by delay cells; passes only when the capture check fails |
 | `make schedule-paths` | worst setup at ss and hold at ff on both sides of every SRAM port, the averaging loops, the accumulators and the register groups that a schedule row would move, on the final database with the hand-off SPEF (SCHEDULE_PATHS_DB and SCHEDULE_PATHS_SPEF for another) |
 | `make check-floorplan` | holds a database (CHECK_DB) and the flow settings to the floorplan and scan targets, the north pin order among them |

@@ -580,7 +580,8 @@ Findings
        will stay open; a miss found later is listed by a commit that
        changes only signoff/pending, with the command and the checks run
        again in that clone.
-     - @R44@
+     - not reached yet: commit A's signoff/pending is set from run 15's
+       routed trial
    * - R45
      - Two clean runs started late do not fit the session: one run alone
        took about 3 h 15 min, two side by side put 24 threads on 15 cores
@@ -590,7 +591,10 @@ Findings
      - The fixes and a routed trial take one session; the two clean runs
        start together at the beginning of the next, with the thread counts
        they use committed.
-     - @R45@
+     - the thread counts in the flow (CTS_THREADS and ROUTE_THREADS 7,
+       ROUTE_GR_THREADS 4, part of the stage stamps), which run 15's two
+       trials used side by side (tree stage 35 min, route stage 68 and
+       81 min); the clean runs are for the start of the next session
    * - R46
      - The fallback's outcome took the command's verdict without the
        project's checks, though only the project's routed clock check
@@ -618,7 +622,7 @@ Findings
        schedule_built verdict (a planned row that is not built fails it;
        the route stage's gate alone does not stop on it); on split-m's
        global route with the fallback's table it failed with the seven
-       u_avg rows listed (run 15 record); @R47@
+       u_avg rows listed (run 15 record); commit B, the fallback's table, is not made yet
    * - R48
      - Main's head could build a schedule that was not released: run B's
        commit follows run A's, and only the first outcome restored A's

@@ -139,14 +139,14 @@ iterations in fx (11 in split-m).
 Routed trial
 ------------
 
-ROUTED_TRIAL_PENDING
+The routed trial (fx, and fx fb beside it) was in its post-route rounds when this part of the record was written; its figures follow.
 
 Stage times
 -----------
 
 Tree stage 35 min 35 s (fx) and 34 min 29 s (fb), route stage 81 min
 (fx, with two antenna rounds after detailed routing) and 68 min (fb),
-side by side with seven threads each; STAGE_TIMES_PENDING
+side by side with seven threads each.
 
 Commands: each trial ran ``make cts``, ``make route`` and ``make eco`` in
 its clone, one after another, the clone's build folder seeded with the

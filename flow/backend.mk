@@ -5,7 +5,14 @@ export CTS_GATE_SINKS ?= 10
 export CTS_LEAF_SINKS ?= 14
 export CTS_NET_LOAD ?= 200
 export CTS_LEAF_LOAD ?= 45
-export CTS_BALANCE_WINDOW ?= 0.4
+# A leaf driver more than this and 0.1 ns below the latest unpadded one
+# gets a pad (tree stage) or a step of its pad (route stage). At 0.4 ns an
+# unpadded leaf could sit 0.5 ns below, and with its registers' spread the
+# skew reached 0.537 ns at the gate and 0.673 ns after routing (run 15's
+# routed trial: u_result.res_valid on an unpadded leaf 0.095 ns earlier
+# routed, the latest sink 0.04 ns later); the post-route rounds step only
+# existing pads, so the tree keeps 0.1 ns for that move.
+export CTS_BALANCE_WINDOW ?= 0.3
 export CTS_TRUNKS ?= 48
 export CTS_ROOT_FANOUT ?= 12
 # a trunk longer than this gets a repeater half-way: clkbuf_16 ends on 1,650

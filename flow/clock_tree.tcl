@@ -971,8 +971,43 @@ proc step_delay {cell direction {steps 1}} {
     if {$next == $step} {
         return 0
     }
+    set before [expr {$direction > 0 ? [load_slew $cell] : 0.0}]
+    set master [$cell getMaster]
     $cell swapMaster [[ord::get_db] findMaster [lindex $::delay_ladder $next]]
+    # A slower step is a weaker driver: one that takes a load of the cell
+    # over 0.45 ns of slew (10% under the 0.5 ns limit) is taken back. In run 15's routed trial the
+    # first post-route round stepped the delay cell ahead of a macro
+    # branch's root trim from clkbuf_2 to clkbuf_1, 3 um from the trim's
+    # clkinv_16, whose input then read 0.77 ns against the 0.5 ns limit.
+    if {$direction > 0} {
+        set after [load_slew $cell]
+        if {$after > $::step_slew_limit && $after > $before} {
+            $cell swapMaster $master
+            puts [format "step: %s kept at %s, %s would put its load at %.3f ns of slew" [$cell getName] \
+                [$master getName] [lindex $::delay_ladder $next] $after]
+            return 0
+        }
+    }
     return 1
+}
+
+# the worst slew at the inputs that a cell drives, every delay computed
+set step_slew_limit 0.45
+proc load_slew {cell} {
+    sta::find_delays
+    set worst 0.0
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [input_iterms [$iterm getNet]] {
+            set pin [sta_pin $load]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    return $worst
 }
 
 # Arrivals are tuned without the OCV derates, which the constraints restore

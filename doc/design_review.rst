@@ -408,7 +408,11 @@ Findings
        rows did not (run 12 record); the route stage now stops before
        detailed routing when a row misses at global route (R37); in run 14
        the u_avg rows' candidate (split-m) stopped at its gate before its
-       routed trial, and no clean run is made
+       routed trial; run 15's routed trial (fx) held every row within
+       0.08 ns after all five post-route rounds (the u_avg pins at -0.172
+       to -0.225 ns for -0.15, their gates at -0.032 to -0.060 ns for 0.00,
+       the map read +0.093 for +0.08, the bucket registers -0.146 for
+       -0.10), so the clean runs carry every row
    * - R34
      - The dout1 pins of row S (468.94 to 470.0 um) straddle the gcell
        line at 469.2 um under the 0.8 um grid offset of the macro tops,
@@ -448,7 +452,9 @@ Findings
        and reaches the early form (pins -0.15 ns, gates 0.00 ns) at global
        route with its trims off the fastest cell, within 0.054 ns at the
        tree stage (split-m), though the far pin had only 0.03 ns of range
-       left there
+       left there; met in run 15's routed trial: every u_avg row within
+       0.075 ns of its plan after the last post-route round, each port's
+       capture minus pin +0.126 and +0.189 ns for +0.15 ns
    * - R36
      - Repeating every long clock net pushes the latest sink past
        3.25 ns: the repair's repeaters on the top trunks took the latest
@@ -492,10 +498,9 @@ Findings
        which carries only rows that this trial held; after two failed
        trials of different forms, the clean run carries the rows that held
        and the other stays pending with its figure.
-     - not met: run 14's candidate (split-m, commit 56edd6a) held every
-       row but the far u_avg pin's (0.089 ns off) and missed the clock slew
-       on four clk_cfg pairs by up to 17 ps at its gate, so it was not
-       routed; the clean run is not started
+     - run 15's routed trial (commit 31e0183, detailed routing and all five
+       post-route rounds in its own folder) held every row; the clean runs
+       carry every row; they are not started (next session)
    * - R39
      - The capture gates had no trim of their own: a leg trim can only
        make its pin later, and with every trim at the fastest cell capture
@@ -525,8 +530,12 @@ Findings
      - the fallback trials of run 14 (the schedule without the u_avg rows,
        each port then planned 0.05 ns after its pin); split-k's fallback reached the gate and failed on the capture window
        (+0.325 ns) and the u_avg1 port (+0.156 for +0.05), with its rows,
-       skew (0.445 ns) and latest sink (3.033 ns) passing; no fallback was
-       routed, since the rows' candidate went first
+       skew (0.445 ns) and latest sink (3.033 ns) passing; run 15's
+       fallback twin passed its gate (skew 0.512 ns, latest sink
+       3.020 ns, window -0.045 to +0.246 ns, ports, slew) and went through
+       routing and every round beside the candidate: skew 0.610 ns and
+       one clock pin at 0.773 ns failed there, the same two causes as the
+       candidate's, each fixed afterwards (run 15 record)
    * - R41
      - The +0.15 ns form has no room under the ceiling: gates at +0.30 ns,
        their 0.07 ns spread and the 0.08 ns tolerance on a 2.90 ns routed
@@ -553,9 +562,13 @@ Findings
        to 0.62 ns) and on the core mux's net (0.51 ns), both mended in the
        tree stage; on split-k's fallback global route the verdict read five
        sinks over as built and 25 with clock_core_tree_213 made a clkbuf_1
-       (its 20 loads at 2.590 ns); make check-clock-global-bad, which asks
-       for a database whose ports and slew pass first, was not run, since
-       no trial's database passes them
+       (its 20 loads at 2.590 ns); from run 15 the verdict holds the
+       0.5 ns limit at every stage in both modes and 0.40 ns is a printed
+       margin; make check-clock-global-bad passed on split-m's global route
+       (both modes' slew failed with one driver made a clkbuf_1); run 15's
+       routed trial failed it after its rounds on one pin (0.772 ns, a
+       delay cell stepped to clkbuf_1), for which a slower step over
+       0.45 ns is now taken back
    * - R43
      - "Read the sign-off's way" is not the reading the targets use: the
        sign-off's timing carries the 5% derates, which put trial i's
@@ -580,8 +593,12 @@ Findings
        will stay open; a miss found later is listed by a commit that
        changes only signoff/pending, with the command and the checks run
        again in that clone.
-     - not reached yet: commit A's signoff/pending is set from run 15's
-       routed trial
+     - commit A's signoff/pending holds only what run 15's routed trial
+       left open: the sign-off command's slack and clocks checks passed on
+       the trial's database (setup +0.056 ns, hold +0.091 ns), so bpd:slack
+       and the rows of run 12's misses are removed; its electrical check
+       failed on one pin that the step rule answers, so no row is kept
+       for it (run 15 record); the clean runs are not made yet
    * - R45
      - Two clean runs started late do not fit the session: one run alone
        took about 3 h 15 min, two side by side put 24 threads on 15 cores

@@ -139,7 +139,81 @@ iterations in fx (11 in split-m).
 Routed trial
 ------------
 
-The routed trial (fx, and fx fb beside it) was in its post-route rounds when this part of the record was written; its figures follow.
+The candidate (fx) went through detailed routing (no overflow, 0 DRC
+markers after two antenna rounds that inserted 357 and 54 diodes) and
+all five post-route rounds; its fallback twin (fx fb) passed its gate too
+and went the same way beside it. The routed check ran on each last
+round's database with that round's extraction. Post-route rounds of fx
+(the stage's own report after each round): setup -0.249, -0.124, +0.056,
++0.056, +0.056 ns, hold +0.093 to +0.103 ns, slew violators 28, 0, 2, 2,
+2; fx fb ended at setup +0.039 ns, hold +0.105 ns, 2 slew violators. The
+rounds' routing stopped on DRT-1231 twice in fx and once in fx fb (RESET_B
+pins of u_tables.g_map[1], now in the stage's list of such pins).
+
+Every verdict and margin at the gate and after the last round (the clock
+check; ss, no derates):
+
+=================================== ================== ================== ================== ==================
+Verdict or margin                   fx gate            fx round 5         fx fb gate         fx fb round 5
+=================================== ================== ================== ================== ==================
+mean unscheduled (3.0)              2.774              2.811              2.782              2.808
+latest unscheduled (3.25)           3.010              3.050              3.020              3.066
+latest clk_core sink (3.5)          3.010              3.050              3.020              3.066
+skew (0.6)                          0.537              **0.672 fail**     0.512              **0.610 fail**
+clk_cfg balance (0.3)               -0.081             -0.243             -0.088             -0.239
+worst clock slew, both modes (0.5)  0.408              **0.772 fail**     0.412              **0.773 fail**
+sinks over the 0.40 margin          1                  2                  1                  10
+rows (0.15), worst                  u_avg1 clk0 0.039  u_avg1 clk0 0.075  bucket 0.044       within 0.08
+rows over the 0.08 margin           0                  0                  0                  0
+scheduled sinks at 3.35 or less     latest 2.903       latest 2.971       latest 2.927       latest 3.011
+ports (0.15), worst                 u_avg1 +0.168      u_avg1 +0.189,     u_avg1 +0.047      u_avg1 +0.134
+                                    for +0.15          base clk0 +0.125   for +0.05          for +0.05
+                                                       for +0.05
+ports over the 0.08 margin          0                  0                  0                  1
+capture window (-0.2 to +0.3)       -0.014 to +0.210   -0.025 to +0.212   -0.045 to +0.246   -0.056 to +0.274
+rows not built                      0                  0                  7 (fail)           7 (fail)
+setup / hold (stage's report)       -0.212 / +0.101    +0.056 / +0.103    -0.156 / +0.102    +0.039 / +0.105
+hold buffers                        138                154 (0.22%)        131                151 (0.22%)
+=================================== ================== ================== ================== ==================
+
+The u_avg rows held after routing: the four pins at -0.212, -0.172,
+-0.225 and -0.223 ns for -0.15 ns, the three capture gates at -0.060,
+-0.036 and -0.032 ns for 0.00 ns, the ports' capture minus pin +0.126 and
++0.189 ns for +0.15 ns; the map read's gate at +0.093 ns for +0.08 ns and
+the bucket registers at -0.146 ns for -0.10 ns. From the gate to the last
+round the mean rose 0.037 ns, the latest sink 0.040 ns, the far u_avg pin
+came 0.054 ns earlier against the mean and the clk_cfg balance moved
+0.162 ns earlier (its trim, clock_cfg_trim_319, at the ladder's slowest
+cell in every round, so the rounds could not follow it).
+
+Worst paths of fx after round 5: setup +0.056 ns from
+u_tables.slot_bank[16] to u_tables.tbl_rdata[24] (the map read), hold
++0.103 ns from u_tables.g_capture_history[1].word[3] to
+u_tables.history_word[17]. Both rest on the SRAM model's typical view
+and are estimates where they touch a macro.
+
+Two verdicts missed in both trials, each fixed at its cause afterwards:
+
+- Skew. The earliest unscheduled sink, u_result.res_valid on the unpadded
+  leaf clock_core_leaf_94, read 2.473 ns at the gate (0.537 ns below the
+  latest sink) and 2.378 ns after routing, 0.095 ns earlier, while the
+  latest sink came 0.040 ns later; the next earliest sinks lay at
+  2.48 ns. The tree's balance window (0.4 ns) pads only a leaf more than
+  0.5 ns below the latest unpadded driver, and the post-route rounds
+  step only existing pads, so the tree left no margin for the move after
+  routing. The window is now 0.3 ns (commit d9f0cc7), shown at global
+  route below.
+- Clock slew. The first post-route round stepped the delay cell ahead of
+  a macro branch's root trim (clock_trim_636 in fx, clock_trim_643 in fx
+  fb) from clkbuf_2 to clkbuf_1, 3 um from the trim's clkinv_16, whose
+  input then read 0.772 ns. A slower step that takes a load over 0.45 ns
+  is now taken back (commit be9efd7): on fx's fourth round with its
+  extraction, clkbuf_2 read 0.354 ns there and the step to clkbuf_1 was
+  refused.
+
+The fallback twin also held the map read and bucket rows and all eight
+ports; its u_avg rows are planned and not built, which the check fails
+as it should.
 
 Stage times
 -----------

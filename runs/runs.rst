@@ -148,6 +148,20 @@ run 14 m  56edd6a  12    global route  -0.173   -1.284   +0.098  0 (11     n/a  
                          FAIL: slew,
                          one u_avg
                          row)
+run 15 fx 31e0183  12    global route  -0.212   -0.981   +0.101  0 (12     n/a   n/a
+          (trial)        (clock gate                     iterations)
+                         PASS)
+run 15 fx 31e0183  12    post-route,   +0.056   0        +0.103  0         0     2,758,561
+          (trial)        5 rounds
+                         (clock check
+                         FAIL: skew,
+                         one slew
+                         pin)
+run 15 fb 31e0183  12    post-route,   +0.039   0        +0.105  0         0     n/a
+          (trial)        5 rounds
+                         (fallback;
+                         skew, slew
+                         pin)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -173,7 +187,9 @@ run 12 the rebuilt tree's candidates, trials and two attempts, and the
 record of run 13 the trials of the clock drive and the u_avg branch before
 the third attempt, and the record of run 14 the clock's one reading, the
 slew verdict and the u_avg branch ahead of the hub (run 14 m: timing from
-the route stage's report on its global route, hold at ff). The hold column of
+the route stage's report on its global route, hold at ff), and the record of
+run 15 the gate held to the targets, the fixes at global route and the
+routed trial of the candidate (fx) and its fallback twin (fb). The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

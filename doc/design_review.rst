@@ -568,7 +568,8 @@ Findings
        (both modes' slew failed with one driver made a clkbuf_1); run 15's
        routed trial failed it after its rounds on one pin (0.772 ns, a
        delay cell stepped to clkbuf_1), for which a slower step over
-       0.45 ns is now taken back
+       0.45 ns is now taken back; with that rule the trial of commit
+       be9efd7 read 0.399 ns at its gate
    * - R43
      - "Read the sign-off's way" is not the reading the targets use: the
        sign-off's timing carries the 5% derates, which put trial i's
@@ -597,8 +598,10 @@ Findings
        left open: the sign-off command's slack and clocks checks passed on
        the trial's database (setup +0.056 ns, hold +0.091 ns), so bpd:slack
        and the rows of run 12's misses are removed; its electrical check
-       failed on one pin that the step rule answers, so no row is kept
-       for it (run 15 record); the clean runs are not made yet
+       failed on one pin that the step rule answers, so no sign-off row
+       is kept for it; the project's rows clock_skew and clock_slew keep
+       the trial's two misses until their fixes are routed (run 15
+       record); the clean runs are not made yet
    * - R45
      - Two clean runs started late do not fit the session: one run alone
        took about 3 h 15 min, two side by side put 24 threads on 15 cores

@@ -215,15 +215,68 @@ The fallback twin also held the map read and bucket rows and all eight
 ports; its u_avg rows are planned and not built, which the check fails
 as it should.
 
+The two fixes at global route
+-----------------------------
+
+Commit be9efd7 (balance window 0.3 ns and the step rule) went through the
+tree stage and the route stage to its gate from the same stitched
+database, as bw2 (the schedule as it stands) and bw2 fb (the fallback's
+table), side by side with seven threads each.
+
+bw2 passed every verdict and kept every margin at its gate: mean
+2.818 ns, latest sink 3.048 ns, skew 0.439 ns (fx: 0.537 ns), clk_cfg
+-0.125 ns, worst clock slew 0.399 ns in both modes (fx: 0.408 ns), every
+row within 0.08 ns (u_avg pins -0.121 to -0.194 ns), every port within
+0.08 ns (u_avg +0.107 and +0.179 ns for +0.15), capture window -0.014 to
++0.211 ns, 118 hold buffers; setup at global route -0.249 ns (TNS
+-2.687 ns), hold +0.102 ns; global routing converged after 11 extra
+iterations. The tree padded 225 leaf drivers (169 in fx) and its mean
+rose 0.044 ns; the step rule took back one step in the tree stage
+(clock_trim_692 kept at clkbuf_2, 0.769 ns at clkbuf_1).
+
+bw2 fb did not reach its gate: the route stage stopped with GRT-0232
+(routing congestion too high) in the incremental global route after the
+design repair, although its first global route had converged after 10
+extra iterations (one gcell over before them, at 1,118, 994 um, among
+u_tables.g_slot[18] nets beside the channel between u_avg0 and u_avg1).
+Its cause was not found in this run; the clean run of the fallback's
+commit starts from the same inputs and may stop the same way.
+
+Two margins are thinner than the gate shows: the clk_cfg balance moved
+0.16 ns earlier from the gate to the last round in both routed trials,
+with its trim at the ladder's slowest cell, so bw2's -0.125 ns at the
+gate points to about -0.29 ns routed against the 0.3 ns limit; and the
+skew grew 0.135 ns from the gate to the last round in fx, which bw2's
+0.439 ns leaves room for.
+
+What the clean runs carry
+-------------------------
+
+Commit A: the flow of commit be9efd7 with the schedule as it stands
+(every row built, the u_avg rows in the early form), seven threads for
+the tree, detailed routing and the post-route rounds and four for the
+route stage's global routing, and a pending list of what the routed trial
+left open: the skew and the clock slew pin, each with its fix not yet
+routed (the sign-off command's slack, clocks and parasitics checks passed
+on fx's final database, and its electrical check failed only on the pin
+that the step rule answers, so no sign-off row is kept). Commit B changes
+only the schedule table: the seven u_avg rows planned and marked not
+built.
+
 Stage times
 -----------
 
 Tree stage 35 min 35 s (fx) and 34 min 29 s (fb), route stage 81 min
 (fx, with two antenna rounds after detailed routing) and 68 min (fb),
-side by side with seven threads each.
+post-route stage 85 min (fx) and 83 min (fb), five rounds each, side by
+side with seven threads each; bw2's tree stage 33 min 45 s. The sign-off
+command's slack, electrical, clocks, parasitics and corners checks on
+fx's final database took 5 min 26 s.
 
 Commands: each trial ran ``make cts``, ``make route`` and ``make eco`` in
-its clone, one after another, the clone's build folder seeded with the
+its clone, one after another (bw2 and bw2 fb ``make cts`` and ``make
+route`` with ROUTE_GLOBAL_ONLY set), fx then ``make final`` and
+``signoff run signoff/bpd.toml --only slack,electrical,clocks,parasitics,corners``, the clone's build folder seeded with the
 stitched database; the fallback's clone holds the fallback's table in
 constraints/bpd_schedule.csv. The readings of the drive step and of the
 post-route parasitics came from OpenROAD sessions on the trials'

@@ -162,7 +162,51 @@ to 0.417 ns). So no routed trial was made. On a clean clone of commit
 812 s; the commits after it change only this README, runs/, doc/ and
 signoff/pending.
 
-The third attempt, the clean run that the release waits for, is not made.
+Run 15 (commits b37191e to be9efd7, runs/run-15.rst) held the gate to
+the targets themselves and made the fixes. The clock check fails on the
+targets (rows and ports within 0.15 ns, every clock sink within 0.5 ns of
+slew in the functional and the shift mode, insertion, skew, clk_cfg
+balance, capture window) and prints the earlier margins as warnings;
+`make check-clock-global-bad` passed on split-m's global route. The drive
+step read slews stale after its edits (0.000 ns on the clk_cfg pairs'
+inner nets), which is why those pairs were never sized: with every delay
+computed first it sized them, and the tree took 4 repeaters where split-m
+took 44. The route stage searches the u_avg branch again on the route
+that detailed routing starts from. A planned row can be marked not built
+(the schedule table's fourth field), which the check fails as
+schedule_built. The post-route rounds' parasitics were measured and left
+as they are: a master step keeps parasitics read from a SPEF.
+
+The routed trial of the candidate (fx, commit 31e0183) passed its gate,
+routed with no overflow and no DRC marker and ran all five post-route
+rounds: every u_avg, map read and bucket row within 0.08 ns of its plan
+after routing, every port within 0.08 ns, the capture window -0.025 to
++0.212 ns, mean 2.811 ns, latest sink 3.050 ns, clk_cfg -0.243 ns; the
+sign-off command's slack check gave setup +0.056 ns and hold +0.091 ns
+and its clocks check passed. It missed the skew (0.672 ns: an unpadded
+leaf came 0.095 ns earlier routed) and one clock pin (0.772 ns: a round
+stepped a delay cell to clkbuf_1 beside a clkinv_16). Both are fixed at
+their causes (balance window 0.3 ns, commit d9f0cc7; a slower step over
+0.45 ns of slew is taken back, commit be9efd7) and shown before routing:
+the trial of commit be9efd7 passed every verdict and kept every margin
+at its gate (skew 0.439 ns, worst clock slew 0.399 ns), but its fallback
+twin stopped in the route stage with GRT-0232 in the incremental global
+route after the design repair, a cause not found yet. Neither fix has
+been routed, so signoff/pending keeps the skew and the slew pin with the
+trial's figures. The clk_cfg balance moved 0.16 ns earlier from the gate
+to the routed database in both trials with its trim at the ladder's end;
+on the gate figure of commit be9efd7 (-0.125 ns) that points to about
+-0.29 ns routed, against the 0.3 ns limit.
+
+Commit A, for the third attempt's run A, is the commit titled "Commit A
+of the third attempt"; commit B, the next one on main, changes only the
+schedule table to the fallback (the seven u_avg rows planned and not
+built). Both use seven threads in the tree, detailed routing and the
+post-route rounds and four in the route stage's global routing, for two
+runs side by side. On a clean clone of commit 31e0183, with an empty
+HOME, `bash .ci/run` passed all six checks in 1,067 s beside the trials.
+
+The third attempt, the clean runs that the release waits for, is not made.
 The signed-off design remains run 10's, at commit 71dda6a, with an empty
 schedule, and the targets below are run 10's. Release 1.1 is not made,
 and tag v1.0 still marks release 1.0, whose database (run 5's) is not

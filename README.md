@@ -203,8 +203,10 @@ of the third attempt"; commit B, the next one on main, changes only the
 schedule table to the fallback (the seven u_avg rows planned and not
 built). Both use seven threads in the tree, detailed routing and the
 post-route rounds and four in the route stage's global routing, for two
-runs side by side. On a clean clone of commit 31e0183, with an empty
-HOME, `bash .ci/run` passed all six checks in 1,067 s beside the trials.
+runs side by side. On a clean clone of commit 6b78fc5 (commit B), with an
+empty HOME, `bash .ci/run` passed all six checks in 754 s, and on 31e0183
+in 1,067 s beside the trials; the commit after B changes only this
+README.
 
 The third attempt, the clean runs that the release waits for, is not made.
 The signed-off design remains run 10's, at commit 71dda6a, with an empty

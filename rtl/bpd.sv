@@ -190,6 +190,7 @@ module bpd #(
   ) u_calib_seq (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .rst_reg_n     (reg_rst_n),
     .scan_en       (scan_en),
     .dump_event    (dump_event),
     .dump_stats    (dump_stats),

@@ -45,8 +45,18 @@ module bpd_axi (
   logic   write_accept;
   logic   read_accept;
 
-  // the core domain's reset state is sampled directly, the clocks are related
-  assign domains_ready = core_rst_n & reg_rst_n;
+  // both core-side reset states reach the slave through one synchronizer
+  logic [1:0] ready_sync;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_sync <= '0;
+    end else begin
+      ready_sync <= {ready_sync[0], core_rst_n & reg_rst_n};
+    end
+  end
+
+  assign domains_ready = ready_sync[1];
   assign write_accept = (state == WRITE_ADDRESS) & cfg_awvalid & cfg_wvalid;
   assign read_accept = (state == READ_ADDRESS) & cfg_arvalid;
   assign request_start = write_accept | read_accept;

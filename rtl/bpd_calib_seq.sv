@@ -3,6 +3,7 @@ module bpd_calib_seq #(
 ) (
   input  wire                     clk,
   input  wire                     rst_n,
+  input  wire                     rst_reg_n,
   input  wire                     scan_en,
   input  wire                     dump_event,
   input  wire  [479:0]            dump_stats,
@@ -33,19 +34,23 @@ module bpd_calib_seq #(
   logic        last;
   logic [2:0]  reference;
   logic [20:0] shifts;
+  logic [2:0]  use_reference;
+  logic [20:0] use_shifts;
 
+  // the dump cycle takes cal_ref and CAL_SHIFT as they stand, later cycles the copy
   assign allowed = cal_en;
-  assign start = dump_event & allowed & (reference < 3'd5) & !running;
+  assign start = dump_event & allowed & (cal_ref < 3'd5) & !running;
   assign first_cycle = start | (running & !second);
   assign last = (position == 2'd3) & (kind == 2'd2);
   assign busy = running | start;
+  assign use_reference = running ? reference : cal_ref;
+  assign use_shifts = running ? shifts : cal_shift;
 
-  // reference and shifts as they stand at the dump, kept local for the whole sequence
   wire setting_clk;
 
   bpd_clock_gate u_gate_setting (
     .clk       (clk),
-    .enable    (!busy),
+    .enable    (!running),
     .scan_en   (scan_en),
     .gated_clk (setting_clk)
   );
@@ -94,10 +99,12 @@ module bpd_calib_seq #(
   logic [3:0] reference_index;
   logic [4:0] shift;
 
-  assign sub_adc = (3'(position) >= reference) ? 3'(position) + 3'd1 : 3'(position);
-  assign seq_index = 4'(3 * sub_adc) + 4'(kind);
-  assign reference_index = 4'(3 * reference) + 4'(kind);
-  assign shift = shifts[8*kind +: 5];
+  logic [3:0] update_index;
+
+  assign sub_adc = (3'(position) >= use_reference) ? 3'(position) + 3'd1 : 3'(position);
+  assign update_index = 4'(3 * sub_adc) + 4'(kind);
+  assign reference_index = 4'(3 * use_reference) + 4'(kind);
+  assign shift = use_shifts[8*kind +: 5];
 
   // statistics difference in the first cycle and the new coefficient in the second
   // Each has its own adder: one adder shared through a mux would leave a path
@@ -109,8 +116,9 @@ module bpd_calib_seq #(
   logic signed [32:0]           delta;
   logic signed [33:0]           difference;
   logic signed [33:0]           adder_sum;
+  logic                         held_gain;
 
-  assign own_stat = dump_stats[32*seq_index +: 32];
+  assign own_stat = dump_stats[32*update_index +: 32];
   assign reference_stat = dump_stats[32*reference_index +: 32];
 
   always_comb begin
@@ -130,32 +138,44 @@ module bpd_calib_seq #(
   end
 
   always_comb begin
-    if (kind == 2'd1) begin
+    if (held_gain) begin
       adder_sum = 34'(held_coefficient) - 34'(delta);
     end else begin
       adder_sum = 34'($signed(held_coefficient)) + 34'(delta);
     end
   end
 
-  // shifted difference
-  wire delta_clk;
+  // shifted difference, with the coefficient and its index, taken in the first
+  // cycle, so that the second holds only the add and clamp. seq_take alone
+  // decides the write, which a core reset in the second cycle no longer splits.
+  logic seq_take;
+  wire  delta_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_reg_n) begin
+      seq_take <= 1'b0;
+    end else begin
+      seq_take <= first_cycle & allowed;
+    end
+  end
 
   bpd_clock_gate u_gate_delta (
     .clk       (clk),
-    .enable    (first_cycle),
+    .enable    (!seq_take),
     .scan_en   (scan_en),
     .gated_clk (delta_clk)
   );
 
-  // the coefficient is taken in the first cycle so that the second holds only the add and clamp
   always_ff @(posedge delta_clk) begin
     delta <= 33'(difference >>> shift);
     held_coefficient <= coefficient;
+    held_gain <= kind == 2'd1;
+    seq_index <= update_index;
   end
 
   // clamped result, written in the second cycle
   always_comb begin
-    if (kind == 2'd1) begin
+    if (held_gain) begin
       if (adder_sum < 0) begin
         seq_value = '0;
       end else if (adder_sum > GAIN_LARGEST) begin
@@ -174,6 +194,6 @@ module bpd_calib_seq #(
     end
   end
 
-  assign seq_write = running & second & allowed;
+  assign seq_write = seq_take & allowed;
 
 endmodule

@@ -74,7 +74,10 @@ module bpd_cfg_bridge (
   assign tbl_wdata = request_wdata;
   assign tbl_wstrb = request_wstrb;
 
-  // core side
+  // core side. core_up alone carries the core domain's reset state to the
+  // bridge; one stage, so that the reset closes the bridge before the AXI slave
+  // can complete a handshake after it
+  logic core_up;
   logic busy;
   logic response_hold;
   logic take;
@@ -84,19 +87,27 @@ module bpd_cfg_bridge (
 
   assign take = request & first_half & !busy & !response_valid;
 
+  always_ff @(posedge clk_core or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      core_up <= 1'b0;
+    end else begin
+      core_up <= rst_core_n;
+    end
+  end
+
   always_comb begin
     respond = 1'b0;
     respond_error = 1'b1;
     respond_rdata = '0;
-    if (take & (refused | !rst_core_n)) begin
+    if (take & (refused | !core_up)) begin
       respond = 1'b1;
     end else if (busy & (reg_done | tbl_done)) begin
       respond = 1'b1;
-      respond_error = (reg_done & reg_error) | !rst_core_n;
+      respond_error = (reg_done & reg_error) | !core_up;
       if (!respond_error) begin
         respond_rdata = reg_done ? reg_rdata : tbl_rdata;
       end
-    end else if (busy & !rst_core_n) begin
+    end else if (busy & !core_up) begin
       // the core domain entered reset with the transfer open
       respond = 1'b1;
     end
@@ -106,16 +117,12 @@ module bpd_cfg_bridge (
     if (!rst_reg_n) begin
       phase_seen <= 1'b0;
       busy <= 1'b0;
-      reg_request <= 1'b0;
-      tbl_request <= 1'b0;
       response_valid <= 1'b0;
       response_hold <= 1'b0;
     end else begin
       phase_seen <= phase;
-      reg_request <= take & !refused & rst_core_n & to_registers;
-      tbl_request <= take & !refused & rst_core_n & !to_registers;
 
-      if (take & !refused & rst_core_n) begin
+      if (take & !refused & core_up) begin
         busy <= 1'b1;
       end else if (respond) begin
         busy <= 1'b0;
@@ -131,6 +138,18 @@ module bpd_cfg_bridge (
         response_valid <= 1'b0;
         response_hold <= 1'b0;
       end
+    end
+  end
+
+  // the requests reach core-domain registers, so a configuration reset clears
+  // them at a clock edge
+  always_ff @(posedge clk_core) begin
+    if (!rst_reg_n) begin
+      reg_request <= 1'b0;
+      tbl_request <= 1'b0;
+    end else begin
+      reg_request <= take & !refused & core_up & to_registers;
+      tbl_request <= take & !refused & core_up & !to_registers;
     end
   end
 

@@ -60,6 +60,7 @@ module bpd_regs #(
   logic [COEF_WIDTH-1:0] active_coef [15];
   logic [COEF_WIDTH-1:0] use_coef [15];
   logic [COEF_WIDTH-1:0] shadow_weight [8];
+  logic [COEF_WIDTH-1:0] next_weight [8];
   logic [COEF_WIDTH-1:0] active_weight [8];
 
   assign cal_shift = {skew_shift, 3'b000, gain_shift, 3'b000, offset_shift};
@@ -188,22 +189,30 @@ module bpd_regs #(
 
   always_ff @(posedge control_clk or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      run <= 1'b0;
-      cal_en <= 1'b0;
       avg_shift <= '0;
       cal_ref <= '0;
       offset_shift <= 5'd16;
       gain_shift <= 5'd16;
       skew_shift <= 5'd16;
     end else if (word == 6'h01) begin
-      run <= write_value[0];
-      cal_en <= write_value[1];
       avg_shift <= write_value[6:4];
       cal_ref <= write_value[10:8];
     end else begin
       offset_shift <= write_value[4:0];
       gain_shift <= write_value[12:8];
       skew_shift <= write_value[20:16];
+    end
+  end
+
+  // run and cal_en steer core-domain registers, so a configuration reset clears
+  // them at a clock edge and never in the middle of a core cycle
+  always_ff @(posedge clk) begin
+    if (!rst_reg_n) begin
+      run <= 1'b0;
+      cal_en <= 1'b0;
+    end else if (write_accept & (word == 6'h01)) begin
+      run <= write_value[0];
+      cal_en <= write_value[1];
     end
   end
 
@@ -222,40 +231,83 @@ module bpd_regs #(
     end
   end
 
-  // commands
+  // commands, taken by one core-domain register so that commit and swap start together
   logic command_accept;
+  logic command_taken;
+  logic [1:0] command_bits;
   logic commit_now;
   logic commit_coefs;
+  logic commit_cal;
+  logic coef_copy;
   logic weight_copy;
 
   assign command_accept = write_accept & (word == 6'h04) & reg_wstrb[0];
   assign commit_now = commit_pending & in_boundary;
   assign commit_coefs = commit_now & !cal_en;
-  assign weight_copy = weight_mark[3];
+  assign swap_request = command_taken & command_bits[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_taken <= 1'b0;
+    end else begin
+      command_taken <= command_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_bits <= reg_wdata[1:0];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
-    end else if (command_accept & reg_wdata[0]) begin
+    end else if (command_taken & command_bits[0]) begin
       commit_pending <= 1'b1;
     end else if (in_boundary) begin
       commit_pending <= 1'b0;
     end
   end
 
-  // the weight copy follows the commit slot to stage 6 and finishes through a core reset,
-  // so a commit never leaves new coefficients with old weights
+  // weight_mark[0] alone decides the register-domain side of a commit. The copy
+  // follows the commit slot, the coefficients one cycle on and the weights to
+  // stage 6, and finishes through a core reset.
   always_ff @(posedge clk or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       weight_mark <= '0;
-      swap_request <= 1'b0;
+      commit_cal <= 1'b0;
       rearm <= 1'b0;
     end else begin
       weight_mark <= {weight_mark[2:0], commit_now};
-      swap_request <= command_accept & reg_wdata[1];
+      commit_cal <= cal_en;
       rearm <= command_accept & reg_wdata[2];
     end
   end
+
+  assign coef_copy = weight_mark[0] & !commit_cal;
+  assign weight_copy = weight_mark[3];
+
+  // the committed set, a copy of the shadow registers held from the commit slot until the copy
+  logic shadow_moved;
+  logic next_load;
+  wire  next_clk;
+
+  assign next_load = shadow_moved & !(|weight_mark[2:0]);
+
+  always_ff @(posedge clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      shadow_moved <= 1'b0;
+    end else begin
+      shadow_moved <= (shadow_moved & !next_load) | seq_write
+                    | (write_accept & (coef_space | weight_space));
+    end
+  end
+
+  bpd_clock_gate u_gate_next (
+    .clk       (clk),
+    .enable    (next_load),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
 
   // coefficients, index 3 s + j with j 0 offset, 1 gain, 2 skew
   for (genvar index = 0; index < 15; index++) begin : g_coef
@@ -265,6 +317,7 @@ module bpd_regs #(
     wire                   shadow_clk;
     wire                   active_clk;
     logic [COEF_WIDTH-1:0] shadow;
+    logic [COEF_WIDTH-1:0] next;
     logic [COEF_WIDTH-1:0] active;
 
     assign sequencer_hit = seq_write & (seq_index == 4'(index));
@@ -278,7 +331,7 @@ module bpd_regs #(
 
     bpd_clock_gate u_gate_active (
       .clk       (clk),
-      .enable    (commit_coefs | sequencer_hit),
+      .enable    (coef_copy | sequencer_hit),
       .scan_en   (scan_en),
       .gated_clk (active_clk)
     );
@@ -291,19 +344,35 @@ module bpd_regs #(
       end
     end
 
+    always_ff @(posedge next_clk or negedge rst_reg_n) begin
+      if (!rst_reg_n) begin
+        next <= RESET_VALUE;
+      end else begin
+        next <= shadow;
+      end
+    end
+
     always_ff @(posedge active_clk or negedge rst_reg_n) begin
       if (!rst_reg_n) begin
         active <= RESET_VALUE;
       end else begin
-        active <= sequencer_hit ? seq_value : shadow;
+        active <= sequencer_hit ? seq_value : next;
       end
     end
 
     assign shadow_coef[index] = shadow;
     assign active_coef[index] = active;
 
-    // the commit slot takes the shadow value in the copy cycle
-    assign use_coef[index] = commit_coefs ? shadow_coef[index] : active_coef[index];
+    // the commit slot takes the shadow value and the slot behind it the held copy
+    always_comb begin
+      if (commit_coefs) begin
+        use_coef[index] = shadow;
+      end else if (coef_copy) begin
+        use_coef[index] = next;
+      end else begin
+        use_coef[index] = active;
+      end
+    end
   end
 
   for (genvar sub_adc = 0; sub_adc < 5; sub_adc++) begin : g_sub_adc
@@ -320,6 +389,7 @@ module bpd_regs #(
     wire                   shadow_clk;
     wire                   active_clk;
     logic [COEF_WIDTH-1:0] shadow;
+    logic [COEF_WIDTH-1:0] next;
     logic [COEF_WIDTH-1:0] active;
 
     bpd_clock_gate u_gate_shadow (
@@ -344,21 +414,30 @@ module bpd_regs #(
       end
     end
 
+    always_ff @(posedge next_clk or negedge rst_reg_n) begin
+      if (!rst_reg_n) begin
+        next <= '0;
+      end else begin
+        next <= shadow;
+      end
+    end
+
     always_ff @(posedge active_clk or negedge rst_reg_n) begin
       if (!rst_reg_n) begin
         active <= '0;
       end else begin
-        active <= shadow;
+        active <= next;
       end
     end
 
     assign shadow_weight[index] = shadow;
+    assign next_weight[index] = next;
     assign active_weight[index] = active;
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign use_wi[lane*COEF_WIDTH +: COEF_WIDTH] = weight_copy ? shadow_weight[lane] : active_weight[lane];
-    assign use_wq[lane*COEF_WIDTH +: COEF_WIDTH] = weight_copy ? shadow_weight[lane+4] : active_weight[lane+4];
+    assign use_wi[lane*COEF_WIDTH +: COEF_WIDTH] = weight_copy ? next_weight[lane] : active_weight[lane];
+    assign use_wq[lane*COEF_WIDTH +: COEF_WIDTH] = weight_copy ? next_weight[lane+4] : active_weight[lane+4];
   end
 
 endmodule

@@ -20,7 +20,7 @@ module bpd_tables (
   output logic        swap_pending,
   output logic        avg_bank,
   output logic        frozen,
-  output logic [10:0] dump_info,
+  output wire  [10:0] dump_info,
   input  wire         tbl_request,
   input  wire         tbl_write,
   input  wire  [2:0]  tbl_select,
@@ -35,7 +35,7 @@ module bpd_tables (
   logic       pipe_bank;
   logic       swap_armed;
   logic [1:0] turn_count;
-  logic       freezing;
+  logic       dump_held;
   logic       swap_slot;
   logic       entry_bank;
   logic [1:0] entry_history;
@@ -45,7 +45,7 @@ module bpd_tables (
   assign swap_slot = swap_armed & in_boundary;
   assign entry_bank = pipe_bank ^ swap_slot;
   assign entry_history = in_turn_start ? turn_count + 2'd1 : turn_count;
-  assign entry_record = in_active & !frozen & !freezing;
+  assign entry_record = in_active & !dump_held;
   assign entry_dump = in_dump & entry_record;
 
   // slot control pipe, stages 2 to 19
@@ -116,7 +116,6 @@ module bpd_tables (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_count <= 2'd3;
-      freezing <= 1'b0;
       pipe_bank <= 1'b0;
       swap_armed <= 1'b0;
       swap_pending <= 1'b0;
@@ -124,12 +123,6 @@ module bpd_tables (
     end else begin
       if (in_turn_start) begin
         turn_count <= turn_count + 2'd1;
-      end
-
-      if (entry_dump) begin
-        freezing <= 1'b1;
-      end else if (slot_dump[19]) begin
-        freezing <= 1'b0;
       end
 
       if (swap_slot) begin
@@ -155,18 +148,45 @@ module bpd_tables (
     end
   end
 
-  // history freeze, kept through a core reset
+  // history freeze, kept through a core reset. dump_held alone decides that
+  // recording stops and frozen alone that the freeze is complete, which it is
+  // once the dump slot has left stage 19 or a core reset has dropped it.
+  logic       freeze_now;
+  logic [10:0] held_info;
+  wire        held_clk;
+
+  assign freeze_now = dump_held & !frozen & !(|slot_dump[18:2]);
+  assign dump_info = frozen ? held_info : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_reg_n) begin
+      dump_held <= 1'b0;
+    end else if (entry_dump) begin
+      dump_held <= 1'b1;
+    end else if (rearm & frozen) begin
+      dump_held <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       frozen <= 1'b0;
-      dump_info <= '0;
-    end else if (slot_dump[19]) begin
+    end else if (freeze_now) begin
       frozen <= 1'b1;
-      dump_info <= {slot_history[19], slot_bucket[19]};
     end else if (rearm) begin
       frozen <= 1'b0;
-      dump_info <= '0;
     end
+  end
+
+  bpd_clock_gate u_gate_held (
+    .clk       (clk),
+    .enable    (!dump_held),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_info <= {entry_history, in_bucket};
   end
 
   // table port from the bridge

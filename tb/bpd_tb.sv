@@ -130,6 +130,13 @@ module bpd_tb;
     core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
   end
 
+  // clk_cfg edges since rst_core_n asserted, for the handshake window
+  int core_reset_cfg_edges = 0;
+
+  always @(posedge clk_cfg) begin
+    core_reset_cfg_edges <= rst_core_n ? 0 : core_reset_cfg_edges + 1;
+  end
+
   always @(posedge clk_core) begin
     if (edge_count > watchdog_cycles) begin
       fail($sformatf("watchdog: no verdict after %0d clk_core cycles", watchdog_cycles));
@@ -1696,9 +1703,18 @@ module bpd_tb;
     cfg_araddr = ADDR_CTRL;
     cfg_arvalid = 1;
     cfg_rready = 1;
-    repeat (cycles_held) begin
+    for (int edge_index = 1; edge_index <= cycles_held; edge_index++) begin
       cfg_tick();
-      if (fire_ar) fail($sformatf("read accepted while %s was low", domain));
+      if (fire_r && (fire_rresp != RESP_SLVERR || fire_rdata !== 0))
+        fail($sformatf("read accepted after %s asserted answered %s with 0x%08h, expected SLVERR and zero",
+                       domain, resp_name(fire_rresp), fire_rdata));
+      if (fire_ar && (!core || edge_index > 3))
+        fail($sformatf("read accepted while %s was low", domain));
+      if (fire_ar) cfg_arvalid = 0;
+    end
+    if (core && cfg_arvalid == 0) begin
+      while (cfg_rvalid) cfg_tick();
+      cfg_arvalid = 1;
     end
     if (core) core_reset_release();
     else cfg_reset_release();
@@ -2210,8 +2226,9 @@ module bpd_tb;
                  cfg_arready, cfg_rvalid}))
     else fail("unknown value on an output");
 
+  // a handshake can still complete at the first three clk_cfg edges after rst_core_n asserts
   a_no_ready_in_reset: assert property (@(posedge clk_cfg) disable iff (!reset_done)
-    !rst_cfg_n || !rst_core_n |-> !cfg_awready && !cfg_wready && !cfg_arready)
+    !rst_cfg_n || (!rst_core_n && core_reset_cfg_edges >= 3) |-> !cfg_awready && !cfg_wready && !cfg_arready)
     else fail("AXI ready while a domain is in reset");
 
   a_write_ready_together: assert property (@(posedge clk_cfg) disable iff (!reset_done)

@@ -15,10 +15,12 @@ reading the skew schedule of release 1.1 against the sign-off of run 10,
 R30 to R34 from reading the plan's revision for release 1.1 against
 the two attempts of run 11, R35 to R38 from reading the plan's
 revision after run 12 against that run's second attempt, R39 to R43
-from reading the revision after run 13 against that run's trials, and R44
+from reading the revision after run 13 against that run's trials, R44
 to R48 from reading the revision after run 14 against the run records of
 runs 10, 12 and 14, the schedule table, the pending list, the sign-off
-configuration, the route stage and the clock check.
+configuration, the route stage and the clock check, and R49 to R54 from
+reading the RTL against the interface specification and the plan, cycle by
+cycle, after the layout of release 1.0.
 
 Findings
 --------
@@ -652,3 +654,142 @@ Findings
      - The release commit sets main's schedule and pending list to the
        released run's in every outcome.
      - not reached: the release follows the clean runs
+   * - R49
+     - A COMMAND write with commit and swap, accepted in the cycle before a
+       bucket-0 slot enters stage 2: the commit took effect at that slot and
+       the swap a turn later (STATUS 0x03 after the slot left stage 19),
+       because the commit was pending one edge before the swap was armed.
+     - high
+     - One core-domain register takes the COMMAND write, and commit and
+       swap become pending at the same edge.
+     - bench test (see the tests of the commit_cal run)
+   * - R50
+     - A weight written in the four cycles after a commit took effect was
+       used by the boundary slot and every later slot, because the weights
+       were copied from the shadow registers at stage 6.
+     - high
+     - The shadow coefficients and weights are held in a copy from the
+       commit slot until they are copied, and the pipeline uses that copy.
+     - bench test (see the tests of the commit_cal run)
+   * - R51
+     - A CTRL write that set cal_en and changed cal_ref in the cycle before
+       a dump ran the sequence against the old reference and moved the new
+       one; a cal_ref of 5 to 7 written with cal_en started a sequence.
+     - high
+     - The dump cycle decides and computes with cal_ref and CAL_SHIFT as
+       they stand, and the sequencer's copies load while no sequence runs.
+     - bench test (see the tests of the commit_cal run)
+   * - R52
+     - A core reset 1 to 18 cycles after a dump slot was sampled cancelled
+       the freeze, and recording resumed.
+     - high
+     - The dump hold, kept through a core reset, stops recording, and the
+       freeze completes once the dump slot has left stage 19 or a core
+       reset has dropped it; a configuration reset clears it.
+     - bench test (see the tests of the core_reset run)
+   * - R53
+     - The AXI slave and the core side of the bridge sampled the core
+       reset's assertion unsynchronized, through several paths into one
+       edge: readies without a state change, a response without a
+       handshake, a lost response or a stale read answered OKAY.
+     - high
+     - A two-stage synchronizer in clk_cfg gives the slave the core
+       domains' reset state, and one register (core_up) gives it to the
+       core side of the bridge.
+     - the reset crossings below (reasoning; a zero-delay simulation cannot
+       show the fault); bench assertion on the handshake window and test of
+       a read across a core reset
+   * - R54
+     - Registers of one reset domain in clk_core sampled registers of the
+       other, so that an assertion at the sampling edge could split one
+       effect: swap_pending without swap_armed, frozen with part of DUMP,
+       part of a committed set copied.
+     - high
+     - Each effect that crosses between the two domains is decided by one
+       register, listed below.
+     - the reset crossings below (reasoning; a zero-delay simulation cannot
+       show the fault)
+
+Reset crossings
+---------------
+
+clk_core registers are in one of two reset domains: the core domain
+(``rst_core_n``, synchronized to ``core_rst_n``) and the register domain
+(``rst_cfg_n``, synchronized to ``reg_rst_n``). A reset asserts
+asynchronously, so a register whose reset asserts changes in the middle of
+a cycle, and every register of the other domain that samples it can take
+the old or the new value. The table gives each crossing in the RTL and the
+one register that decides its effect. Payload taken at the same edge as a
+deciding register (the dump slot's bucket, a sequencer update's index and
+value) shares that edge's race, as does the stage-2 entry of the slot
+itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Source
+     - Destination
+     - Effect
+     - Deciding register
+   * - ``CTRL.run`` (register domain)
+     - stage-1 slot state, turn counter, stage-2 slot registers (core)
+     - a slot becomes active
+     - ``u_regs.run``, reset synchronously
+   * - ``CTRL.cal_en`` (register domain)
+     - sequencer state (core)
+     - a sequence runs and writes
+     - ``u_regs.cal_en``, reset synchronously; every sequencer write is
+       gated by it
+   * - ``cal_ref``, ``CAL_SHIFT`` (register domain)
+     - sequencer's copies and start (core)
+     - none alone: a configuration reset clears ``cal_en`` at the next edge,
+       before any write
+     - ``u_regs.cal_en``
+   * - bridge requests (register domain)
+     - COMMAND take, ERRORS clear, table port (core)
+     - a write or a table access reaches the core domain
+     - ``u_cfg_bridge.reg_request`` and ``tbl_request``, reset synchronously
+   * - COMMAND write (register domain)
+     - commit and swap state (core)
+     - commit and swap start
+     - ``u_regs.command_taken`` (core domain)
+   * - dump hold (register domain)
+     - slot record and dump bits at stage 2 (core)
+     - recording stops
+     - ``u_tables.dump_held``, reset synchronously
+   * - weights, coefficients, ``avg_shift`` (register domain)
+     - pipeline data registers (core)
+     - data of the slots in flight only
+     - none needed: no control decision
+   * - commit at the boundary slot (core)
+     - active coefficients and weights (register)
+     - the committed set is copied
+     - ``u_regs.weight_mark[0]``; the copy comes from the held set
+   * - dump slot entering stage 2 (core)
+     - recording and freeze (register)
+     - recording stops, the freeze follows
+     - ``u_tables.dump_held``, then ``u_tables.frozen``; DUMP is read from
+       the held slot information while ``frozen`` is set
+   * - sequencer update (core)
+     - shadow and active coefficient (register)
+     - an update is written
+     - ``u_calib_seq.seq_take`` (register domain), with index and value
+       taken in the update's first cycle
+   * - ``commit_pending``, ``swap_pending`` (core)
+     - COMMAND refusal, rearm (register)
+     - a rearm in a refused write
+     - ``u_regs.rearm``; the answer is ``u_regs.reg_error``
+   * - core reset (``core_rst_n``)
+     - core side of the bridge (register domain)
+     - a transfer is passed on, or answered with SLVERR
+     - ``u_cfg_bridge.core_up``
+   * - core and register resets
+     - AXI slave (clk_cfg)
+     - readies and state
+     - ``u_axi.ready_sync[1]``, two stages
+   * - STATUS, ERRORS, CAL_DUMPS and dump statistics (core)
+     - read data (register domain response latch)
+     - data of one read
+     - none needed: the bridge answers a read open across a core reset with
+       SLVERR

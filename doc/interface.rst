@@ -91,7 +91,10 @@ Address    Name         Type  Reset        Contents
                                            macro of the dump slot, zero while
                                            recording
 0x0018     CAL_SHIFT    RW    0x00101010   bits 4:0 offset shift, bits 12:8 gain
-                                           shift, bits 20:16 skew shift
+                                           shift, bits 20:16 skew shift; set
+                                           before cal_en, offset shift at least
+                                           30 - CW (the reset value diverges at
+                                           CW 12)
 0x001C     CAL_DUMPS    RO    0x00000000   bits 15:0 dumps since core reset
 0x0040     OFFSET0      RW    0            offset of sub-ADC 0 (shadow)
 + 16 s     ...                             sub-ADC s at 0x0040 + 16 s
@@ -111,6 +114,11 @@ Address    Name         Type  Reset        Contents
                                            + 4 b
 ========== ============ ===== ============ ========================================
 
+Bits of CTRL and CAL_SHIFT outside their named fields read as zero and
+ignore writes. STATUS bit 2 changes as swap_pending clears. STATUS bit 5
+(cal_busy) is set while a sequence runs, from the dump that starts it to its
+last update or its drop.
+
 Coefficients and weights are CW bits wide. Signed ones read back sign
 extended and gains zero extended, and a write keeps the low CW bits. A
 read of a coefficient or weight returns its shadow register. Every address
@@ -122,7 +130,8 @@ a whole when it asks for a commit while a commit is pending, or for a swap
 while a swap is pending. Otherwise each requested action starts. A rearm
 while recording has no effect. This includes a rearm that lands while a
 dump slot is between stages 2 and 19: recording has already stopped, and
-STATUS.frozen and DUMP follow when that slot leaves stage 19.
+STATUS.frozen and DUMP follow when that slot leaves stage 19, or at once
+when a core reset drops it from the pipeline.
 
 Where requests meet
 -------------------
@@ -171,21 +180,53 @@ rst_core_n alone, in traffic      results stop within one cycle of the
                                   synchronized reset and stay zero until the
                                   first marker after release; registers,
                                   history freeze and SRAM content are kept;
-                                  STATUS.aligned is 0
+                                  STATUS.aligned is 0; an AVG or history word
+                                  that the slot in stage 19 writes as
+                                  rst_core_n asserts may or may not be
+                                  written
+rst_core_n while a dump slot is   the freeze completes: STATUS.frozen is set
+in stages 2 to 19                 and DUMP gives the dump slot's bucket and
+                                  history macro, as if it had left stage 19;
+                                  the history words of that slot and the slots
+                                  behind it may be left unwritten
 rst_cfg_n alone, in traffic       AXI transfers are abandoned on both sides;
-                                  registers return to their reset values, so
-                                  CTRL.run clears and results stop; pipeline
+                                  the register file (CTRL, shadow and active
+                                  coefficients and weights, CAL_SHIFT)
+                                  returns to its reset values, so CTRL.run
+                                  clears and new slots give no result; slots
+                                  already in stages 2 to 18 still give their
+                                  results, and those in stages 2 to 5 use the
+                                  reset weights; a write caught by rst_cfg_n
+                                  may or may not take effect; pipeline
                                   alignment, ERRORS, CAL_DUMPS, the dump
                                   registers, a pending commit or swap and SRAM
                                   content are kept
-AXI transfer whose address was    completed with SLVERR (read data zero)
-accepted before the core domain
-entered reset
-AXI valid during either reset     not accepted (no ready) until both domains
-                                  are out of reset
+rst_cfg_n while a dump slot is    the freeze is cleared: STATUS.frozen stays
+in stages 2 to 19                 clear and DUMP reads zero
+AXI valid while rst_core_n is     a handshake can still complete at the first
+asserted                          three rising edges of clk_cfg after the
+                                  assertion (four when the assertion falls in
+                                  a capture window); the transfer is answered
+                                  with SLVERR (read data zero) and has no
+                                  effect, except that a write whose handshake
+                                  is at the first of those edges may take
+                                  effect when the assertion falls in that
+                                  edge's capture window; after that no ready
+                                  is given until both domains are out of reset
+AXI valid while rst_cfg_n is      not accepted (no ready) until both domains
+asserted                          are out of reset
+AXI transfer not yet answered     completed with SLVERR (read data zero); a
+when the core side samples        write completed so may have taken effect
+rst_core_n asserted (the first
+rising edge of clk_core after
+the assertion)
+AXI transfer answered at or       keeps that answer
+before that edge
 first AXI access after a reset    handled normally, with the reset values
 ends
-first slot after rst_core_n ends  sampled; it gives no result unless it is a
-                                  marker and run is set (it then aligns and
-                                  gives a result if valid)
+first slot after rst_core_n ends  the first slot taken is the one sampled at
+                                  the third rising edge of clk_core after
+                                  rst_core_n rises; it gives no result unless
+                                  it is a marker and run is set (it then
+                                  aligns and gives a result if valid)
 ================================= ==============================================

@@ -78,7 +78,7 @@ tag_sequence   a giving slot with a tag of 0 to 4 that differs from the
 The expected tag is loaded from the first giving slot with a tag of 0 to 4
 after alignment, which is not checked. It then advances by 4 modulo 5 on
 every slot, giving or not, because the ADC samples continuously. A core
-reset forgets it.
+reset forgets it. The marker checks skip the slot that aligns the block.
 
 Correction
 ~~~~~~~~~~
@@ -147,8 +147,7 @@ and ``scale`` (unsigned) in bits 31:16.
 * ``phase_error = (phase - baseline) mod 2^16``, read as a signed value;
 * ``charge = min(65535, (amp * scale + 2^14) >> 15)``.
 
-A scale of 19898 (2^15 / 1.6468) gives the charge in units of the amplitude
-of I and Q.
+A scale of 19898 (2^15 / 1.6468) gives charge = |(I, Q)| / 32.
 
 Result bus
 ~~~~~~~~~~
@@ -181,8 +180,7 @@ Calibration sequencer
 ~~~~~~~~~~~~~~~~~~~~~
 
 While ``CTRL.cal_en`` is set, each dump starts a sequence of twelve updates
-that moves the four sub-ADCs other than the reference ``r = CTRL.cal_ref``
-towards the reference. The reference's own coefficients are never moved,
+of the four sub-ADCs other than the reference ``r = CTRL.cal_ref``. The reference's own coefficients are never moved,
 so the common offset, gain and skew of the five sub-ADCs cannot drift (see
 the design review). The updates run in order of sub-ADC (ascending, skipping
 r), and for each sub-ADC offset, gain, skew. For statistics S (sum, abs or
@@ -194,14 +192,26 @@ shift h of that coefficient from ``CAL_SHIFT``:
 * ``gain_s = clamp(gain_s - delta_abs)``;
 * ``skew_s = clamp(skew_s + delta_dif)``.
 
-clamp limits the result to the coefficient's range. The sequencer takes
+clamp limits the result to the coefficient's range. Each update starts from
+the active value. The sequencer takes
 ``cal_ref`` and ``CAL_SHIFT`` as they stand at the dump and keeps them for
 the whole sequence. It writes each new value to both the active and the
 shadow register. Update j
 (0 to 11) is written 2(j + 1) cycles after the dump, so the slot that
 arrives ``7 + 2j`` cycles after the dump slot is the first to use it. An
 update whose cycle comes while ``cal_en`` is clear is dropped with the rest
-of that sequence. A ``cal_ref`` of 5 to 7 at the dump starts no sequence.
+of that sequence. A ``cal_ref`` of 5 to 7 at the dump starts no sequence. A
+core reset drops the updates of a sequence that are not yet written, and an
+update whose write cycle has begun is written.
+
+The loop gain depends on the shifts. A sub-ADC takes 4/5 of the 65536
+calibration slots of a dump at 8 counts per LSB, so one LSB of offset
+difference moves the offset by about 2^(30.7 - CW - h) LSB in one update.
+The offset loop therefore converges for an offset shift h of at least
+30 - CW, and the reset shift of 16 diverges at COEF_WIDTH 12 (a step of
+6.4 LSB for each LSB of difference). The gain and skew steps scale with the
+signal level, so their shifts are chosen for it. ``CAL_SHIFT`` is set
+before ``cal_en``.
 
 Commit
 ~~~~~~
@@ -209,7 +219,12 @@ Commit
 Coefficients and weights are written into shadow registers. A commit
 (``COMMAND.commit``) is pending until the next turn-boundary slot enters
 stage 2. That slot is the first to use the new set, and every later slot
-uses it too, so no slot sees a mixed set. If ``cal_en`` is set at that
+uses it too, so no slot sees a mixed set. The new set is the shadow content
+just before that slot enters stage 2, and a shadow write that lands at that
+edge or later waits for the next commit. The commit and the swap of one
+``COMMAND`` write become pending at the same edge, the second after the
+register file accepts the write, so they take effect at the same
+turn-boundary slot. If ``cal_en`` is set at that
 moment, the commit copies the weights only. While ``cal_en`` is set a write
 to a coefficient is refused with SLVERR, so the sequencer and software
 never write the same register.
@@ -258,6 +273,7 @@ History
 ~~~~~~~
 
 u_hist0 to u_hist3 hold the phase error and charge of the last four turns.
+Whether a slot records is decided as it enters stage 2.
 A turn counter counts active bucket-0 slots since core reset, and turn t is
 written to u_hist(t mod 4). The counter starts at 3, so the first turn after
 a core reset is written to u_hist0. While recording, every active slot
@@ -270,7 +286,9 @@ written like any other, and recording stops after it, so the history holds
 the four turns up to and including it. ``DUMP`` gives its bucket and
 history macro and ``STATUS.frozen`` is set until software re-arms recording
 (``COMMAND.rearm``). Later dump slots are ignored while frozen. A core reset
-leaves a frozen history frozen.
+leaves a frozen history frozen, and a core reset that drops the dump slot
+from the pipeline completes its freeze at once. A configuration reset clears
+the freeze, also that of a dump slot still in the pipeline.
 
 Pipeline and latency
 --------------------
@@ -353,7 +371,8 @@ clk_cfg are timed both ways with no exception, so the clk_cfg tree is
 balanced to the mean clk_core arrival within 0.3 ns. The clk_cfg tree
 serves the AXI slave and the configuration side of the bridge only.
 
-The bridge needs no synchronizer because the clocks are related. The core
+The bridge needs no synchronizer for its requests and responses because the
+clocks are related. The core
 side learns the clk_cfg phase from a register that toggles every clk_cfg
 cycle, a request is held for one clk_cfg cycle, and a response is held for
 two clk_core cycles.
@@ -366,32 +385,44 @@ two-stage synchronizer wrapper (``bpd_reset_sync``) in the clock domain
 that it resets. ``scan_mode`` holds every synchronized reset inactive.
 Registers that drive macro selects and write enables take their reset
 synchronously, so an asynchronous assertion never changes a macro input in
-the middle of a cycle.
+the middle of a cycle. So do the register-domain registers that steer
+core-domain registers (``CTRL.run``, ``CTRL.cal_en``, the dump hold, the
+sequencer's write and the bridge's requests). Where the core domain's state
+acts on the register domain, one register takes it for each effect: the
+commit mark for the copy of a committed set, the dump hold and
+``STATUS.frozen`` for the freeze, the sequencer's write register for each
+update, and the bridge's sample of the core reset for every AXI transfer.
+The AXI slave takes the core domains' reset state through a two-stage
+synchronizer in clk_cfg.
 
 ============ ============================= ================================
 Reset        Clears                        Keeps
 ============ ============================= ================================
 rst_core_n   pipeline, alignment, bucket   register file, history freeze
-             counter, expected tag,        and DUMP, all SRAM content
-             ERRORS, accumulators and
-             dumps, sequencer, commit and
+             counter, expected tag,        and DUMP (a dump slot in the
+             ERRORS, accumulators and      pipeline completes its freeze),
+             dumps, sequencer, commit and  all SRAM content
              swap state, maps, LFSR, turn
              counter
 rst_cfg_n    AXI slave and both sides of   pipeline state, SRAM content
              the bridge, register file
-             (CTRL, coefficients, weights,
+             (CTRL, shadow and active
+             coefficients and weights,
              CAL_SHIFT), history freeze
-             and DUMP
+             and DUMP (also of a dump
+             slot in the pipeline)
 ============ ============================= ================================
 
 rst_cfg_n is shared with the AXI fabric and is synchronized twice: into
 clk_cfg for the AXI slave, and into clk_core for the register file and the
 core side of the bridge. A configuration reset therefore drops a request or
 response that the core side still holds, so an old request can never answer
-a new transfer. While either domain is in reset the AXI port accepts no
-transfer, and samples are ignored while the core domain is in reset. A
-transfer whose address was accepted before the core domain entered reset is
-completed with SLVERR.
+a new transfer. Samples are ignored while the core domain is in reset.
+While either domain is in reset the AXI port accepts no transfer, except
+that the slave's synchronizer lets a handshake complete in the first clk_cfg
+edges after rst_core_n asserts. The bridge samples the core reset at every
+clk_core edge, answers every transfer still open after it with SLVERR, and
+passes none on to the register file or the tables.
 
 Skew schedule
 -------------

@@ -1693,6 +1693,7 @@ module bpd_tb;
   // a transfer presented while the given reset is held, accepted only after it ends
   task automatic access_across_reset(bit core, int cycles_held);
     int cycles = 0;
+    int early_reads = 0;
     longint release_edge;
     string domain = "rst_cfg_n";
     if (core) domain = "rst_core_n";
@@ -1703,6 +1704,7 @@ module bpd_tb;
     cfg_araddr = ADDR_CTRL;
     cfg_arvalid = 1;
     cfg_rready = 1;
+    // a read taken early is answered, then presented again for the rest of the reset
     for (int edge_index = 1; edge_index <= cycles_held; edge_index++) begin
       cfg_tick();
       if (fire_r && (fire_rresp != RESP_SLVERR || fire_rdata !== 0))
@@ -1710,12 +1712,20 @@ module bpd_tb;
                        domain, resp_name(fire_rresp), fire_rdata));
       if (fire_ar && (!core || edge_index > 3))
         fail($sformatf("read accepted while %s was low", domain));
-      if (fire_ar) cfg_arvalid = 0;
+      if (fire_ar) begin
+        cfg_arvalid = 0;
+        early_reads++;
+      end
+      if (fire_r) early_reads--;
+      if (!cfg_arvalid && early_reads == 0) cfg_arvalid = 1;
     end
-    if (core && cfg_arvalid == 0) begin
-      while (cfg_rvalid) cfg_tick();
-      cfg_arvalid = 1;
+    while (early_reads > 0) begin
+      cfg_tick();
+      if (fire_r) early_reads--;
+      if (++cycles > AXI_TIMEOUT) axi_timeout("read", ADDR_CTRL);
     end
+    cycles = 0;
+    cfg_arvalid = 1;
     if (core) core_reset_release();
     else cfg_reset_release();
     release_edge = edge_count;
@@ -1777,7 +1787,7 @@ module bpd_tb;
       fail($sformatf("write accepted before the core reset answered %s, expected SLVERR", resp_name(resp)));
     reg_write(ADDR_WI1, 32'h0000_0321);
     reg_check(ADDR_WI1);
-    access_across_reset(1, 6);
+    access_across_reset(1, 10);
     reg_check(ADDR_STATUS);
     wait_ahead(2, 100);
     reg_check(ADDR_STATUS);

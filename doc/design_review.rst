@@ -676,8 +676,10 @@ Findings
        a dump ran the sequence against the old reference and moved the new
        one; a cal_ref of 5 to 7 written with cal_en started a sequence.
      - high
-     - The dump cycle decides and computes with cal_ref and CAL_SHIFT as
-       they stand, and the sequencer's copies load while no sequence runs.
+     - The sequencer copies cal_en with cal_ref and CAL_SHIFT at every edge
+       while no sequence runs, and the dump decides and computes with those
+       copies, so one CTRL write starts a sequence with its own reference or
+       none.
      - bench test (see the tests of the commit_cal run)
    * - R52
      - A core reset 1 to 18 cycles after a dump slot was sampled cancelled

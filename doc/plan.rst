@@ -180,7 +180,8 @@ Calibration sequencer
 ~~~~~~~~~~~~~~~~~~~~~
 
 While ``CTRL.cal_en`` is set, each dump starts a sequence of twelve updates
-of the four sub-ADCs other than the reference ``r = CTRL.cal_ref``. The reference's own coefficients are never moved,
+of the four sub-ADCs other than the reference ``r = CTRL.cal_ref``. The
+reference's own coefficients are never moved,
 so the common offset, gain and skew of the five sub-ADCs cannot drift (see
 the design review). The updates run in order of sub-ADC (ascending, skipping
 r), and for each sub-ADC offset, gain, skew. For statistics S (sum, abs or
@@ -193,16 +194,18 @@ shift h of that coefficient from ``CAL_SHIFT``:
 * ``skew_s = clamp(skew_s + delta_dif)``.
 
 clamp limits the result to the coefficient's range. Each update starts from
-the active value. The sequencer takes
-``cal_ref`` and ``CAL_SHIFT`` as they stand at the dump and keeps them for
-the whole sequence. It writes each new value to both the active and the
-shadow register. Update j
-(0 to 11) is written 2(j + 1) cycles after the dump, so the slot that
-arrives ``7 + 2j`` cycles after the dump slot is the first to use it. An
-update whose cycle comes while ``cal_en`` is clear is dropped with the rest
-of that sequence. A ``cal_ref`` of 5 to 7 at the dump starts no sequence. A
-core reset drops the updates of a sequence that are not yet written, and an
-update whose write cycle has begun is written.
+the active value. The sequencer takes ``cal_en``, ``cal_ref`` and
+``CAL_SHIFT`` as they stand at the dump, that is before the edge that
+begins the dump cycle, and keeps ``cal_ref`` and ``CAL_SHIFT`` for the whole
+sequence, so a CTRL write that sets ``cal_en`` and changes ``cal_ref`` starts
+a sequence with its own reference or, landing at that edge or later, none.
+It writes each new value to both the active and the shadow register.
+Update j (0 to 11) is written 2(j + 1) cycles after the dump, so the slot
+that arrives ``7 + 2j`` cycles after the dump slot is the first to use it.
+An update whose cycle comes while ``cal_en`` is clear is dropped with the
+rest of that sequence. A ``cal_ref`` of 5 to 7 at the dump starts no
+sequence. A core reset drops the updates of a sequence that are not yet
+written, and an update whose write cycle has begun is written.
 
 The loop gain depends on the shifts. A sub-ADC takes 4/5 of the 65536
 calibration slots of a dump at 8 counts per LSB, so one LSB of offset

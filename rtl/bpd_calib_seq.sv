@@ -34,32 +34,33 @@ module bpd_calib_seq #(
   logic        last;
   logic [2:0]  reference;
   logic [20:0] shifts;
-  logic [2:0]  use_reference;
-  logic [20:0] use_shifts;
+  logic        enabled;
 
-  // the dump cycle takes cal_ref and CAL_SHIFT as they stand, later cycles the copy
+  // cal_en, cal_ref and CAL_SHIFT as they stand at the edge that begins the
+  // dump cycle, copied together so that one CTRL write starts a sequence with
+  // its own reference or starts none. The live cal_en still stops a sequence.
   assign allowed = cal_en;
-  assign start = dump_event & allowed & (cal_ref < 3'd5) & !running;
+  assign start = dump_event & enabled & (reference < 3'd5) & !running;
   assign first_cycle = start | (running & !second);
   assign last = (position == 2'd3) & (kind == 2'd2);
   assign busy = running | start;
-  assign use_reference = running ? reference : cal_ref;
-  assign use_shifts = running ? shifts : cal_shift;
 
   wire setting_clk;
 
   bpd_clock_gate u_gate_setting (
     .clk       (clk),
-    .enable    (!running),
+    .enable    (!busy),
     .scan_en   (scan_en),
     .gated_clk (setting_clk)
   );
 
   always_ff @(posedge setting_clk or negedge rst_n) begin
     if (!rst_n) begin
+      enabled <= 1'b0;
       reference <= '0;
       shifts <= '0;
     end else begin
+      enabled <= cal_en;
       reference <= cal_ref;
       shifts <= cal_shift;
     end
@@ -101,10 +102,10 @@ module bpd_calib_seq #(
 
   logic [3:0] update_index;
 
-  assign sub_adc = (3'(position) >= use_reference) ? 3'(position) + 3'd1 : 3'(position);
+  assign sub_adc = (3'(position) >= reference) ? 3'(position) + 3'd1 : 3'(position);
   assign update_index = 4'(3 * sub_adc) + 4'(kind);
-  assign reference_index = 4'(3 * use_reference) + 4'(kind);
-  assign shift = use_shifts[8*kind +: 5];
+  assign reference_index = 4'(3 * reference) + 4'(kind);
+  assign shift = shifts[8*kind +: 5];
 
   // statistics difference in the first cycle and the new coefficient in the second
   // Each has its own adder: one adder shared through a mux would leave a path

@@ -242,6 +242,20 @@ the run 6 record and equal run 5's.
   stuck at 1. After iterations 2 to 4 the angle is always odd (Z is even
   before them and A_2, A_3 and A_4 are odd), so the mutant changes no
   output, but the sign-off command's prover leaves it undecided.
+- The mutant ``u_cfg_bridge.core_up`` never reset survives the present
+  draw. core_up differs from its reset value only while the register
+  domain is in reset, when the configuration side's request is held in
+  reset too, and the register domain leaves reset one clk_cfg cycle or
+  more before the configuration side, so no transfer can see the
+  difference; the prover leaves it undecided.
+- An asynchronous reset that asserts in the capture window of an edge
+  races every register that samples at that edge. One register decides
+  each effect between the reset domains (design review, Reset crossings),
+  but the payload taken at the same edge shares the race: the dump slot's
+  bucket as it enters stage 2, and a sequencer update's index and value at
+  the end of its first cycle. A write whose AXI handshake comes at the
+  first clk_cfg edge after rst_core_n asserts may take effect when the
+  assertion falls in that edge's capture window.
 - The bench's collision sweeps check that an AXI access sees the old or the
   new word and changes over in order. From the pins they cannot tell an
   access held in the colliding cycle from one that landed a cycle earlier.

@@ -40,7 +40,8 @@
       "+test=swap_freeze",
       "+test=commit_cal",
       "+test=errors",
-      "+test=axi"
+      "+test=axi",
+      "+test=calibration"
     ]
   },
   "spec": "doc/plan.rst",

@@ -163,6 +163,13 @@ module bpd_tb;
   longint quiet_until_edge = 0;
   bit uncertain = 0;
   int probe_outcome [int];
+  longint marker_edge = -1;
+  longint write_handshake_edge = -1;
+
+  // calibration slots counted by the bench, from traffic that starts right after a core reset
+  bit count_calibration = 0;
+  longint calibration_slots = 0;
+  longint calibration_dump_edge = -1;
 
   typedef struct packed {
     longint start_edge;
@@ -363,6 +370,11 @@ module bpd_tb;
 
     {beam_dump, smp_turn, smp_valid, smp_tag, smp_data} = slot;
     slot_log[e % RING] = slot;
+    if (slot[52]) marker_edge = e;
+    if (count_calibration && slot[51] && slot[50:48] < 3'd5) begin
+      calibration_slots++;
+      if (calibration_slots % 65536 == 0) calibration_dump_edge = e;
+    end
 
     if (model_on && slot_source != SOURCE_CASE) begin
       if (e <= blind_until_edge) begin
@@ -414,6 +426,7 @@ module bpd_tb;
       fire_bresp = cfg_bresp;
       fire_rresp = cfg_rresp;
       fire_rdata = cfg_rdata;
+      if (fire_aw) write_handshake_edge = edge_count + 1;
 
       if (reset_done && rst_cfg_n) begin
         if (cfg_bvalid === 1'b1 && writes_open == 0) fail("cfg_bvalid with no write outstanding");
@@ -2103,6 +2116,489 @@ module bpd_tb;
     end_test();
   endtask
 
+  // timed writes, for windows that the bench model cannot place to the cycle
+  function automatic string edge_text(string name, longint delta);
+    if (delta == 0) return name;
+    if (delta > 0) return $sformatf("%s+%0d", name, delta);
+    return $sformatf("%s-%0d", name, -delta);
+  endfunction
+
+  // a write whose AXI handshake falls on the given clk_cfg edge; it does not wait for the response
+  task automatic write_at(bit [15:0] address, bit [31:0] data, longint handshake);
+    axi_drain();
+    if (handshake % 2 == 0 || edge_count > handshake - 6) begin
+      fail($sformatf("bench sequencing: no write can be handed over at edge %0d from edge %0d", handshake,
+                     edge_count));
+      return;
+    end
+    while (edge_count < handshake - 6) core_tick();
+    expect_write(address, data, 4'hF, RESP_OKAY, test_name);
+  endtask
+
+  function automatic void check_handshake(longint handshake);
+    if (write_handshake_edge != handshake)
+      fail($sformatf("bench timing: write handed over at edge %0d, aimed at edge %0d", write_handshake_edge,
+                     handshake));
+  endfunction
+
+  // the next generated slot carries no bunch
+  function automatic void skip_bunch();
+    forced_slot_t force_item;
+    force_item.mask = 54'(1) << 51;
+    force_item.value = '0;
+    force_item.bump_tag = 0;
+    forced_slots.push_back(force_item);
+  endfunction
+
+  // the traffic starts again with its markers one clk_core cycle later within the clk_cfg
+  // cycle. with the run bit clear no slot is checked, so the jump raises no error
+  task automatic restart_traffic_shifted(int seed);
+    longint old_marker;
+    change_run(0);
+    wait_cycles(30);
+    old_marker = marker_edge;
+    while (edge_count % 2 == old_marker % 2) core_tick();
+    traffic_start(seed);
+    wait_cycles(30);
+    change_run(1);
+  endtask
+
+  // one COMMAND write with commit and swap, swept across a turn boundary. the bench
+  // model takes no part in the command, and follows once STATUS gives the outcome
+  task automatic test_commit_swap_together();
+    int outcome_of [int];
+    int at_boundary = 0;
+    int at_next = 0;
+    begin_test("commit_swap_together");
+    start_running(111, 1);
+    traffic_start(111);
+    wait_position(1, 100);
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) restart_traffic_shifted(112);
+      for (int offset = -9; offset <= 2; offset++) begin
+        int turn;
+        longint boundary;
+        bit [31:0] status;
+        bit [1:0] resp;
+        if ((marker_edge + 1 + offset) % 2 == 0) continue;
+        axi_drain();
+        turn = traffic_last_turn + 1;
+        write_weights(113 + offset + 20 * phase);
+        wait_position(turn, 480);
+        // bucket 0 enters stage 2 at edge boundary
+        boundary = edge_count + 1 + (BUCKETS - traffic_last_position) + 1;
+        uncertain = 1;
+        write_at(ADDR_COMMAND, 32'h3, boundary + offset);
+        axi_drain();
+        check_handshake(boundary + offset);
+        wait_position(turn + 1, 60);
+        axi_fetch(ADDR_STATUS, status, resp);
+        if (resp != RESP_OKAY || status[3] != status[1]) begin
+          fail($sformatf("COMMAND 0x3 handed over at edge %s, bucket 0 entering stage 2 at edge B: STATUS 0x%02h (%s) at edge B+%0d, commit and swap not at one boundary",
+                         edge_text("B", offset), status, resp_name(resp), edge_count - boundary));
+          outcome_of[offset] = -1;
+        end else begin
+          outcome_of[offset] = status[1] ? 0 : 1;
+        end
+        if (status[1] || status[3]) begin
+          wait_position(turn + 2, 60);
+          axi_fetch(ADDR_STATUS, status, resp);
+          if (status[1] || status[3])
+            fail($sformatf("COMMAND 0x3 handed over at edge %s: STATUS 0x%02h a turn later, still pending",
+                           edge_text("B", offset), status));
+        end
+        model.apply_commit();
+        model.swap_banks(edge_count);
+        uncertain = 0;
+        reg_check(ADDR_STATUS);
+      end
+    end
+    foreach (outcome_of[a]) begin
+      if (outcome_of[a] == 1) at_boundary++;
+      if (outcome_of[a] == 0) at_next++;
+      foreach (outcome_of[b])
+        if (a < b && outcome_of[a] == 0 && outcome_of[b] == 1)
+          fail($sformatf("COMMAND 0x3 handed over at edge %s waited a turn, at edge %s it did not",
+                         edge_text("B", a), edge_text("B", b)));
+    end
+    if (at_boundary == 0 || at_next == 0)
+      fail($sformatf("commit and swap sweep did not straddle the boundary (%0d at it, %0d a turn later)",
+                     at_boundary, at_next));
+    else
+      $display("NOTE commit and swap sweep: %0d commands took effect at the boundary, %0d a turn later",
+               at_boundary, at_next);
+    end_test();
+  endtask
+
+  // the result of a slot with the late weight in place of the committed one, as the alternative
+  function automatic void expect_either_weight(longint e, int raw, int probe);
+    expectation_t x = ring[(e + LATENCY) % RING];
+    bit [53:0] slot = slot_log[e % RING];
+    int keep = model.use_wi[0];
+    if (!x.compare || !x.value[41]) return;
+    model.use_wi[0] = raw;
+    x.alt = {x.value[41:32], model.bunch_result(slot[47:0], slot[50:48], model.base[x.value[40:32]])};
+    model.use_wi[0] = keep;
+    x.has_alt = 1;
+    x.probe = probe;
+    ring[(e + LATENCY) % RING] = x;
+  endfunction
+
+  // a weight written just after the commit slot, swept over the cycles around it
+  task automatic test_commit_late_weight();
+    bit [31:0] late = 32'hcd7f_2ac0;
+    int late_raw = int'(late[COEF_WIDTH-1:0]);
+    int outcome_of [int];
+    int joined = 0;
+    int waited = 0;
+    int attempt = 0;
+    begin_test("commit_late_weight");
+    start_running(121, 1);
+    traffic_start(121);
+    wait_position(1, 100);
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) restart_traffic_shifted(122);
+      for (int offset = -6; offset <= 3; offset++) begin
+        int turn;
+        longint first_slot;
+        longint handshake;
+        int probe_base = 300000 + 100 * attempt;
+        int old_set = 0;
+        int new_set = 0;
+        if ((marker_edge + 1 + offset) % 2 == 0) continue;
+        attempt++;
+        axi_drain();
+        turn = traffic_last_turn + 1;
+        wait_position(turn, 100);
+        write_weights(123 + offset + 20 * phase);
+        if (model.shadow_wi[0] == late_raw) reg_write(ADDR_WI0, 32'h0000_0111);
+        reg_write(ADDR_COMMAND, 32'h1);
+        axi_drain();
+        // bucket 0 is sampled at edge first_slot and enters stage 2 at edge B
+        first_slot = edge_count + 1 + (BUCKETS - traffic_last_position);
+        handshake = first_slot + 1 + offset;
+        do begin
+          core_tick();
+          if (edge_count == handshake - 6) expect_write(ADDR_WI0, late, 4'hF, RESP_OKAY, test_name);
+          if (edge_count + 1 >= first_slot)
+            expect_either_weight(edge_count + 1, late_raw, probe_base + int'(edge_count + 1 - first_slot));
+        end while (edge_count + 1 < first_slot + LATENCY);
+        // the bucket-0 result has been judged: the model follows it from here
+        model.shadow_wi[0] = late_raw;
+        if (probe_outcome.exists(probe_base) && probe_outcome[probe_base] == 0) begin
+          model.use_wi[0] = late_raw;
+          for (longint e = first_slot; e <= first_slot + LATENCY; e++) model.forget_edge(e);
+        end
+        wait_cycles(LATENCY + 2);
+        check_handshake(handshake);
+        for (int i = 0; i <= LATENCY; i++) begin
+          if (!probe_outcome.exists(probe_base + i)) continue;
+          if (probe_outcome[probe_base + i] == 1) old_set++;
+          else new_set++;
+          probe_outcome.delete(probe_base + i);
+        end
+        if (old_set > 0 && new_set > 0)
+          fail($sformatf("WI0 handed over at edge %s: %0d results from bucket 0 on used it, %0d did not",
+                         edge_text("B", offset), new_set, old_set));
+        else if (offset > 0 && new_set > 0)
+          fail($sformatf("WI0 handed over at edge %s, after the commit took effect at edge B, was used by the results from bucket 0 on",
+                         edge_text("B", offset)));
+        if (old_set + new_set > 0) outcome_of[offset] = new_set > 0 ? 1 : 0;
+        reg_check(ADDR_WI0);
+        // a second commit brings it in
+        wait_position(turn + 1, 100);
+        reg_write(ADDR_COMMAND, 32'h1);
+        wait_position(turn + 2, 40);
+        reg_check(ADDR_STATUS);
+        reg_check(ADDR_WI0);
+      end
+    end
+    foreach (outcome_of[a]) begin
+      if (outcome_of[a] == 1) joined++;
+      else waited++;
+      foreach (outcome_of[b])
+        if (a < b && outcome_of[a] == 0 && outcome_of[b] == 1)
+          fail($sformatf("WI0 handed over at edge %s waited for the next commit, at edge %s it joined this one",
+                         edge_text("B", a), edge_text("B", b)));
+    end
+    if (joined == 0 || waited == 0)
+      fail($sformatf("late weight sweep did not straddle the commit slot (%0d joined, %0d waited)", joined, waited));
+    else
+      $display("NOTE late weight sweep: %0d writes joined the commit, %0d waited for the next one", joined, waited);
+    end_test();
+  endtask
+
+  // calibration sequencer against the reference and shifts that stand at the dump
+  int calibration_before [15];
+  int calibration_after [15];
+  longint calibration_stats [15];
+  bit calibration_busy_seen = 0;
+
+  function automatic int coefficient_value(bit [31:0] data, int kind);
+    if (kind == 1) return int'(data[COEF_WIDTH-1:0]);
+    return int'(sign_extend(longint'(data[COEF_WIDTH-1:0]), COEF_WIDTH));
+  endfunction
+
+  function automatic longint clamp_coefficient(longint value, int kind);
+    if (kind == 1) return saturate(value, 0, (longint'(1) << COEF_WIDTH) - 1);
+    return saturate(value, -(longint'(1) << (COEF_WIDTH - 1)), (longint'(1) << (COEF_WIDTH - 1)) - 1);
+  endfunction
+
+  // the coefficients after the dump are those of a sequence against reference r
+  function automatic bit sequence_matches(int r, bit [31:0] shifts);
+    for (int s = 0; s < 5; s++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        int i = 3 * s + kind;
+        longint expected = calibration_before[i];
+        if (s != r) begin
+          longint delta = (calibration_stats[i] - calibration_stats[3 * r + kind]) >>> int'(shifts[8 * kind +: 5]);
+          expected = clamp_coefficient(kind == 1 ? expected - delta : expected + delta, kind);
+        end
+        if (expected != longint'(calibration_after[i])) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // -1 when no coefficient moved, the reference of the sequence that moved them, or -2
+  function automatic int sequence_reference(bit [31:0] shifts);
+    bit moved = 0;
+    for (int i = 0; i < 15; i++) if (calibration_after[i] != calibration_before[i]) moved = 1;
+    if (!moved) return -1;
+    for (int r = 0; r < 5; r++) if (sequence_matches(r, shifts)) return r;
+    return -2;
+  endfunction
+
+  task automatic read_coefficients(ref int values [15]);
+    bit [31:0] data;
+    bit [1:0] resp;
+    for (int i = 0; i < 15; i++) begin
+      axi_fetch(ADDR_OFFSET0 + 16'(16 * (i / 3) + 4 * (i % 3)), data, resp);
+      values[i] = coefficient_value(data, i % 3);
+    end
+  endtask
+
+  // one dump, with a write handed over the given number of edges after the dump slot is sampled
+  task automatic calibration_attempt(bit [15:0] address, bit [31:0] data, int offset, output longint dump_slot);
+    longint dumps_before;
+    bit [31:0] value;
+    bit [1:0] resp;
+    axi_drain();
+    read_coefficients(calibration_before);
+    dumps_before = calibration_slots / 65536;
+    dump_slot = edge_count + 1 + (65536 * (dumps_before + 1) - calibration_slots);
+    if ((dump_slot + offset) % 2 == 0) begin
+      skip_bunch();
+      dump_slot++;
+    end
+    write_at(address, data, dump_slot + offset);
+    axi_drain();
+    check_handshake(dump_slot + offset);
+    calibration_busy_seen = 0;
+    while (edge_count < dump_slot + 60) begin
+      axi_fetch(ADDR_STATUS, value, resp);
+      if (value[5]) calibration_busy_seen = 1;
+    end
+    if (calibration_dump_edge != dump_slot)
+      fail($sformatf("bench counting: calibration slot %0d sampled at edge %0d, expected at edge %0d",
+                     65536 * (dumps_before + 1), calibration_dump_edge, dump_slot));
+    axi_fetch(ADDR_CAL_DUMPS, value, resp);
+    if (value != 32'(dumps_before + 1))
+      fail($sformatf("CAL_DUMPS reads %0d after calibration slot %0d, expected %0d", value,
+                     65536 * (dumps_before + 1), dumps_before + 1));
+    for (int i = 0; i < 15; i++) begin
+      axi_fetch(16'h00C0 + 16'(4 * i), value, resp);
+      calibration_stats[i] = i % 3 == 0 ? sign_extend(longint'(value), 32) : longint'(value);
+    end
+    read_coefficients(calibration_after);
+  endtask
+
+  task automatic test_calibration_at_dump();
+    bit [31:0] shifts = 32'h0014_1414;
+    bit [31:0] late_shifts = 32'h0012_1316;
+    int outcome_of [int];
+    int ran = 0;
+    int idle = 0;
+    int latest = 3;
+    longint dump_slot;
+    int r;
+
+    begin_test("calibration_reference_at_dump");
+    start_section();
+    model_on = 0;
+    watchdog_cycles = edge_count + 700000;
+    write_coefficients(131);
+    expect_write(ADDR_COMMAND, 32'h1, 4'hF, RESP_OKAY, test_name);
+    expect_write(ADDR_CAL_SHIFT, shifts, 4'hF, RESP_OKAY, test_name);
+    expect_write(ADDR_CTRL, 32'h151, 4'hF, RESP_OKAY, test_name);
+    axi_drain();
+    wait_cycles(4);
+    calibration_slots = 0;
+    count_calibration = 1;
+    traffic_start(131);
+    for (int offset = 2; offset <= 4; offset++) begin
+      calibration_attempt(ADDR_CTRL, 32'h253, offset, dump_slot);
+      r = sequence_reference(shifts);
+      // the timing counts any sequence, whatever its reference
+      outcome_of[offset] = r != -1;
+      if (r >= 0 && r != 2)
+        fail($sformatf("CTRL 0x253 (cal_en, cal_ref 2) handed over at edge D+%0d, the dump slot sampled at edge D: the sequence ran against sub-ADC %0d and moved sub-ADC 2, the new reference",
+                       offset, r));
+      else if (r == -2)
+        fail($sformatf("CTRL 0x253 handed over at edge D+%0d: the coefficients moved as no sequence against one reference moves them",
+                       offset));
+      if (r >= 0 && !calibration_busy_seen)
+        fail($sformatf("CTRL 0x253 handed over at edge D+%0d: a sequence ran with STATUS.cal_busy never seen", offset));
+      if (r == -1 && calibration_busy_seen)
+        fail($sformatf("CTRL 0x253 handed over at edge D+%0d: STATUS.cal_busy set with no coefficient moved", offset));
+      expect_write(ADDR_CTRL, 32'h151, 4'hF, RESP_OKAY, test_name);
+    end
+    foreach (outcome_of[a]) begin
+      if (outcome_of[a]) ran++;
+      else idle++;
+      foreach (outcome_of[b])
+        if (a < b && !outcome_of[a] && outcome_of[b])
+          fail($sformatf("cal_en handed over at edge D+%0d started no sequence, at edge D+%0d it did", a, b));
+    end
+    if (ran == 0 || idle == 0) begin
+      fail($sformatf("cal_en sweep did not straddle the dump (%0d sequences, %0d without)", ran, idle));
+    end else begin
+      latest = -100;
+      foreach (outcome_of[a]) if (outcome_of[a] && a > latest) latest = a;
+      $display("NOTE cal_en sweep: a write handed over up to edge D+%0d started a sequence, %0d of %0d attempts",
+               latest, ran, ran + idle);
+    end
+    end_test();
+
+    begin_test("calibration_no_reference");
+    for (int reference = 5; reference <= 7; reference++) begin
+      bit [31:0] value = 32'h053 | (reference << 8);
+      calibration_attempt(ADDR_CTRL, value, latest, dump_slot);
+      r = sequence_reference(shifts);
+      if (r != -1)
+        fail($sformatf("CTRL 0x%03h (cal_en, cal_ref %0d) handed over at edge D+%0d: coefficients moved (%s)", value,
+                       reference, latest, r >= 0 ? $sformatf("a sequence against sub-ADC %0d", r) : "in no pattern"));
+      if (calibration_busy_seen)
+        fail($sformatf("CTRL 0x%03h (cal_en, cal_ref %0d) handed over at edge D+%0d: STATUS.cal_busy set", value,
+                       reference, latest));
+      expect_write(ADDR_CTRL, 32'h151, 4'hF, RESP_OKAY, test_name);
+    end
+    end_test();
+
+    begin_test("calibration_shift_at_dump");
+    expect_write(ADDR_CTRL, 32'h353, 4'hF, RESP_OKAY, test_name);
+    for (int after = 0; after < 2; after++) begin
+      bit with_new;
+      bit with_old;
+      expect_write(ADDR_CAL_SHIFT, shifts, 4'hF, RESP_OKAY, test_name);
+      calibration_attempt(ADDR_CAL_SHIFT, late_shifts, latest + after, dump_slot);
+      with_new = sequence_matches(3, late_shifts);
+      with_old = sequence_matches(3, shifts);
+      if (after == 0 && !with_new)
+        fail($sformatf("CAL_SHIFT 0x%06h handed over at edge D+%0d, in time for the dump: the sequence %s", late_shifts,
+                       latest, with_old ? "used the shifts from before the write" : "matched neither shift setting"));
+      if (after == 1 && !with_old)
+        fail($sformatf("CAL_SHIFT 0x%06h handed over at edge D+%0d, after the dump: the sequence %s", late_shifts,
+                       latest + 1, with_new ? "used it" : "matched neither shift setting"));
+    end
+    expect_write(ADDR_CTRL, 32'h151, 4'hF, RESP_OKAY, test_name);
+    count_calibration = 0;
+    end_test();
+  endtask
+
+  // beam dump and a reset of one domain while the dump slot is between stages 2 and 19
+  task automatic reset_after_dump(bit core, int cycles, output int turn);
+    longint dump_edge;
+    axi_drain();
+    turn = traffic_last_turn + 1;
+    traffic_dump_turn = turn;
+    traffic_dump_position = 150 + 7 * cycles;
+    wait_position(turn, traffic_dump_position);
+    dump_edge = edge_count + 1;
+    traffic_dump_turn = -1;
+    while (edge_count < dump_edge + cycles - 1) core_tick();
+    @(posedge clk_core);
+    #3;
+    if (core) core_reset_assert();
+    else cfg_reset_assert();
+    repeat (4) core_tick();
+    model.forget_edge(dump_edge);
+    if (core) core_reset_release();
+    else cfg_reset_release();
+  endtask
+
+  // STATUS and DUMP after a reset that met a dump, against the model
+  task automatic check_freeze_state(string reset_name, int cycles);
+    bit [31:0] status;
+    bit [31:0] dump;
+    bit [31:0] expected;
+    bit [1:0] resp;
+    axi_fetch(ADDR_STATUS, status, resp);
+    expected = model.status_word(edge_count);
+    if (resp != RESP_OKAY || status != expected)
+      fail($sformatf("%s 3 ns after edge D+%0d, the dump slot sampled at edge D: STATUS 0x%02h, expected 0x%02h",
+                     reset_name, cycles, status, expected));
+    axi_fetch(ADDR_DUMP, dump, resp);
+    if (resp != RESP_OKAY || dump != model.dump_word)
+      fail($sformatf("%s 3 ns after edge D+%0d, the dump slot sampled at edge D: DUMP 0x%08h, expected 0x%08h",
+                     reset_name, cycles, dump, model.dump_word));
+  endtask
+
+  // a sample of each history macro, read while frozen so that no write meets the read
+  task automatic check_history_sample();
+    for (int m = 0; m < 4; m++)
+      for (int i = 0; i < 16; i++) reg_check(ADDR_HIST + 16'(m * 'h800 + 4 * (5 + 32 * i)));
+  endtask
+
+  task automatic test_core_reset_after_dump();
+    begin_test("core_reset_after_dump");
+    start_running(141, 1);
+    traffic_start(141);
+    wait_position(1, 100);
+    for (int cycles = 1; cycles <= 18; cycles++) begin
+      int turn;
+      int errors_before = failures;
+      reset_after_dump(1, cycles, turn);
+      wait_cycles(30);
+      check_freeze_state("rst_core_n", cycles);
+      wait_position(turn + 2, 20);
+      check_history_sample();
+      reg_check(ADDR_STATUS);
+      reg_check(ADDR_DUMP);
+      rearm_history();
+      if (failures > errors_before)
+        $display("NOTE core_reset_after_dump: reset at edge D+%0d, %0d errors", cycles, failures - errors_before);
+    end
+    end_test();
+  endtask
+
+  task automatic test_cfg_reset_after_dump();
+    int cycles_of [5] = '{1, 5, 9, 14, 18};
+    begin_test("cfg_reset_after_dump");
+    start_running(151, 1);
+    traffic_start(151);
+    wait_position(1, 100);
+    foreach (cycles_of[i]) begin
+      int turn;
+      int errors_before = failures;
+      reset_after_dump(0, cycles_of[i], turn);
+      wait_cycles(30);
+      check_freeze_state("rst_cfg_n", cycles_of[i]);
+      // recording resumes: a later dump freezes the history again, which is then read
+      change_run(1);
+      traffic_dump_turn = turn + 1;
+      traffic_dump_position = 300;
+      wait_position(turn + 1, 340);
+      reg_check(ADDR_STATUS);
+      reg_check(ADDR_DUMP);
+      check_history_sample();
+      rearm_history();
+      if (failures > errors_before)
+        $display("NOTE cfg_reset_after_dump: reset at edge D+%0d, %0d errors", cycles_of[i], failures - errors_before);
+    end
+    end_test();
+  endtask
+
   // run selection
   localparam int RUN_WORKLOAD = 1;
   localparam int RUN_CORE_RESET = 2;
@@ -2111,6 +2607,7 @@ module bpd_tb;
   localparam int RUN_COMMIT_CAL = 5;
   localparam int RUN_ERRORS = 6;
   localparam int RUN_AXI = 7;
+  localparam int RUN_CALIBRATION = 8;
 
   int run_index = 0;
   bit run_finished = 0;
@@ -2141,12 +2638,13 @@ module bpd_tb;
       "commit_cal": run_index = RUN_COMMIT_CAL;
       "errors": run_index = RUN_ERRORS;
       "axi": run_index = RUN_AXI;
+      "calibration": run_index = RUN_CALIBRATION;
       default: begin
         fail($sformatf("unknown run +test=%s", name));
         finish_run();
       end
     endcase
-    if (run_index != RUN_AXI) replay_case(name);
+    if (run_index != RUN_AXI && run_index != RUN_CALIBRATION) replay_case(name);
     watchdog_cycles = edge_count + 180000;
     run_index = -run_index;
     wait (run_finished);
@@ -2170,12 +2668,14 @@ module bpd_tb;
   initial begin
     wait (run_index == -RUN_CORE_RESET);
     test_core_reset_directed();
+    test_core_reset_after_dump();
     run_finished = 1;
   end
 
   initial begin
     wait (run_index == -RUN_CFG_RESET);
     test_cfg_reset_directed();
+    test_cfg_reset_after_dump();
     run_finished = 1;
   end
 
@@ -2191,6 +2691,14 @@ module bpd_tb;
     wait (run_index == -RUN_COMMIT_CAL);
     test_commit_consistent();
     test_commit_with_calibration();
+    test_commit_swap_together();
+    test_commit_late_weight();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (run_index == -RUN_CALIBRATION);
+    test_calibration_at_dump();
     run_finished = 1;
   end
 

@@ -263,6 +263,13 @@ package bpd_tb_pkg;
       end
     endfunction
 
+    function void swap_banks(longint done_edge);
+      bank = 1 - bank;
+      for (int b = 0; b < BUCKETS; b++) avg_map[bank][b] = 0;
+      swap_pending = 0;
+      swap_done_edge = done_edge;
+    endfunction
+
     // phase error in 15:0 and charge in 31:16
     function bit [31:0] bunch_result(bit [47:0] data, bit [2:0] tag, bit [31:0] base_word);
       longint x [4];
@@ -401,12 +408,7 @@ package bpd_tb_pkg;
         apply_commit();
         commit_pending = 0;
       end
-      if (swap_pending && boundary) begin
-        bank = 1 - bank;
-        for (int b = 0; b < BUCKETS; b++) avg_map[bank][b] = 0;
-        swap_pending = 0;
-        swap_done_edge = edge_now + 19;
-      end
+      if (swap_pending && boundary) swap_banks(edge_now + 19);
 
       recent_head = (recent_head + 1) % 32;
       recent_edge[slot_index] = edge_now;

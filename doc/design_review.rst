@@ -662,7 +662,9 @@ Findings
      - high
      - One core-domain register takes the COMMAND write, and commit and
        swap become pending at the same edge.
-     - bench test (see the tests of the commit_cal run)
+     - bench run commit_cal (test commit_swap_together: one COMMAND 0x3
+       swept from nine edges before to two after the boundary, in both
+       clk_cfg phases; fails on the previous RTL at edge B-3)
    * - R50
      - A weight written in the four cycles after a commit took effect was
        used by the boundary slot and every later slot, because the weights
@@ -670,7 +672,8 @@ Findings
      - high
      - The shadow coefficients and weights are held in a copy from the
        commit slot until they are copied, and the pipeline uses that copy.
-     - bench test (see the tests of the commit_cal run)
+     - bench run commit_cal (test commit_late_weight: WI0 swept from B-6
+       to B+3; fails on the previous RTL at edge B+1)
    * - R51
      - A CTRL write that set cal_en and changed cal_ref in the cycle before
        a dump ran the sequence against the old reference and moved the new
@@ -680,7 +683,9 @@ Findings
        while no sequence runs, and the dump decides and computes with those
        copies, so one CTRL write starts a sequence with its own reference or
        none.
-     - bench test (see the tests of the commit_cal run)
+     - bench run calibration (tests calibration_reference_at_dump,
+       calibration_no_reference and calibration_shift_at_dump; each
+       fails on the previous RTL)
    * - R52
      - A core reset 1 to 18 cycles after a dump slot was sampled cancelled
        the freeze, and recording resumed.
@@ -688,7 +693,9 @@ Findings
      - The dump hold, kept through a core reset, stops recording, and the
        freeze completes once the dump slot has left stage 19 or a core
        reset has dropped it; a configuration reset clears it.
-     - bench test (see the tests of the core_reset run)
+     - bench runs core_reset and cfg_reset (tests core_reset_after_dump,
+       rst_core_n after each of the 18 edges, and cfg_reset_after_dump;
+       both fail on the previous RTL)
    * - R53
      - The AXI slave and the core side of the bridge sampled the core
        reset's assertion unsynchronized, through several paths into one

@@ -259,10 +259,17 @@ the run 6 record and equal run 5's.
 - The bench's collision sweeps check that an AXI access sees the old or the
   new word and changes over in order. From the pins they cannot tell an
   access held in the colliding cycle from one that landed a cycle earlier.
-- Sequencer updates are checked only through the workload case, against
-  the reference model. A reference sub-ADC of 5 to 7, clearing cal_en in
-  the middle of a sequence and charge saturation are checked only by the
-  model's own tests, because AXI landing times are too loose for them.
+- Sequencer updates are checked through the workload case against the
+  reference model, and the calibration run checks the coefficients of
+  eight dumps against the update formula with writes aimed at clk_cfg
+  edges. A reference sub-ADC of 5 to 7 is tried there at one edge only
+  (each try costs a dump). Clearing cal_en in the middle of a sequence and
+  charge saturation are checked only by the model's own tests.
+- A register write lands on every other clk_core edge, in a fixed phase
+  to clk_cfg, so the directed tests of the commit, the late weight and the
+  sequencer's settings each catch the previous RTL's fault at one
+  handshake edge of their sweep. A rearm that lands while the dump slot is
+  in the pipeline is not tested.
 - The bench no longer checks scan_out in the functional mode, because the
   stitched netlist drives it from the chains; the RTL's tie-off is not
   tested.

@@ -162,6 +162,20 @@ run 15 fb 31e0183  12    post-route,   +0.039   0        +0.105  0         0    
                          (fallback;
                          skew, slew
                          pin)
+run 16 a  1b5b766  12    placement     -0.354   -3.560   +0.051  n/a       n/a   n/a
+                         (stopped:
+                         sequencer
+                         path)
+run 16 X  a73ea84  12    global route  -0.175   -1.672   +0.086  0 (8      n/a   n/a
+                         (clock gate                     iterations)
+                         FAIL: map
+                         read row)
+run 16 Y  a73ea84  12    global route  -0.069   -0.713   +0.095  0 (8      n/a   n/a
+          (fallback      (clock gate                     iterations)
+          table)         FAIL: map
+                         read row,
+                         rows not
+                         built)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -189,7 +203,9 @@ the third attempt, and the record of run 14 the clock's one reading, the
 slew verdict and the u_avg branch ahead of the hub (run 14 m: timing from
 the route stage's report on its global route, hold at ff), and the record of
 run 15 the gate held to the targets, the fixes at global route and the
-routed trial of the candidate (fx) and its fallback twin (fb). The hold column of
+routed trial of the candidate (fx) and its fallback twin (fb), and the
+record of run 16 the layout of the mended RTL, both runs stopped at the
+gate on the map read's row. The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.
@@ -199,4 +215,7 @@ RTL freeze
 
 The RTL is frozen as it stands at commit 09c91fd, its last change, and run
 3 was built from it. From here on an RTL change needs a reason from a
-report, a review or a failing test, and its commit names that reason.
+report, a review or a failing test, and its commit names that reason. The RTL changed at commit ba9c96a for design review findings R49 to R54
+(faults found by reading the RTL against the specification, each shown by
+a directed test or recorded among the reset crossings), and at commit
+a73ea84 for the sequencer path that run 16's first placement showed.

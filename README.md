@@ -21,7 +21,9 @@ runs/clock_trees.png shows its clock trees, with the macro branches.
 ## Targets
 
 The design of commit 71dda6a is signed off: `make signoff` in a clean
-clone gave SIGNOFF PASS with every project check passing (run 10). The
+clone gave SIGNOFF PASS with every project check passing (run 10). Its RTL
+predates the mends for design review findings R49 to R54 (commits ba9c96a
+and a73ea84), which have not been routed yet (see Closed and open). The
 skew schedule added from commit 71aef4b on, and the tree and floorplan
 rebuilt for it from commit a279c3b on, are not signed off yet (see
 Closed and open). The flow ran end to end
@@ -208,13 +210,46 @@ empty HOME, `bash .ci/run` passed all six checks in 754 s, and on 31e0183
 in 1,067 s beside the trials; the commit after B changes only this
 README.
 
-The third attempt, the clean runs that the release waits for, is not made.
+The third attempt was put aside for six RTL faults found by reading the
+RTL cycle by cycle against the interface specification and the plan
+(design review R49 to R54): a COMMAND write with commit and swap took
+effect at two turn boundaries, a weight written in the four cycles after a
+commit joined the committed set, the calibration sequencer started with
+the live cal_en but computed with the previous cal_ref and CAL_SHIFT, a
+core reset after a beam dump cancelled the freeze, and registers of one
+reset domain sampled the other's asynchronous assertion through several
+paths into one edge (the AXI slave and the bridge among them). Commits
+ba9c96a and a73ea84 mend them: one register decides each effect across
+the reset domains (design review, Reset crossings), the AXI slave takes
+the core reset through a two-stage synchronizer, the committed set is
+held from the commit slot, the sequencer copies cal_en with cal_ref and
+CAL_SHIFT, and the dump hold keeps the freeze through a core reset. The
+bench has directed tests that fail on the previous RTL and pass on the
+mended one (runs commit_cal, calibration, core_reset and cfg_reset), and
+the interface specification and the plan state the new behaviour,
+including the handshake window after rst_core_n asserts.
+
+Run 16 (runs/run-16.rst) laid the mended RTL out in two clean runs side by
+side, the schedule as committed (X) and the fallback table (Y). Both
+stopped at the gate before detailed routing on one target: the map read's
+capture gate, planned at +0.080 ns, came at a row mean of +0.192 ns with
+sinks up to +0.282 ns, because five of its nine copies hang from their
+leaves through balance pads already at the fastest step. Every other gate
+verdict of run X passed (mean 2.857 ns, latest sink 3.139 ns, skew
+0.444 ns, clk_cfg +0.062 ns, slew 0.405 ns, capture window -0.006 to
++0.165 ns, every u_avg row and port within 0.15 ns), with setup at
+-0.175 ns before detailed routing. The mended RTL therefore has no routed
+database, and signoff/pending lists the row. The first pair of runs
+(commit 1b5b766) was stopped after placement, where a mux on the
+sequencer's first cycle put 17 paths at up to -0.354 ns; commit a73ea84
+removed it (placement WNS -0.048 ns).
+
 The signed-off design remains run 10's, at commit 71dda6a, with an empty
-schedule, and the targets below are run 10's. Release 1.1 is not made,
-and tag v1.0 still marks release 1.0, whose database (run 5's) is not
-signed off. The clock schedule document (doc/schedule.rst) and the
-integration notes still give run 5's database, the one release 1.0
-carries.
+schedule and the RTL before the mends, and the targets above are run 10's.
+Release 1.1 is not made, and tag v1.0 still marks release 1.0, whose
+database (run 5's) is not signed off. The clock schedule document
+(doc/schedule.rst) and the integration notes still give run 5's database,
+the one release 1.0 carries.
 
 ## Release 1.0
 

@@ -1865,6 +1865,26 @@ proc tune_schedule {schedule} {
             }
             puts [format "schedule: %s with %s ahead of %s, %+.3f ns from the plan" $name [short_master $pad] \
                 [short_master $driver] [lindex $result 1]]
+
+            # A pad at its fastest step still adds about 0.1 ns: in run 16 five
+            # copies of the map read's gate came 0.13 to 0.19 ns after their
+            # plan with clkbuf_2 pads. Such a pad is taken out while the tree
+            # may change, and kept where the row then comes further from the plan.
+            set error [lindex $result 1]
+            if {$error > 0.04 && !$::no_new_clock_cells} {
+                set master [[$pad getMaster] getName]
+                set load [lindex [remove_delay_cell $pad] 0]
+                set without [{*}$measure]
+                if {abs($without) < abs($error)} {
+                    dict unset pads $driver_name
+                    puts [format "schedule: %s without its pad, %+.3f ns from the plan" $name $without]
+                } else {
+                    set pad [delay_pin $load balance]
+                    $pad swapMaster [[ord::get_db] findMaster $master]
+                    dict set pads $driver_name $pad
+                    puts [format "schedule: %s keeps its pad, %+.3f ns without it" $name $without]
+                }
+            }
         }
     }
 }

@@ -109,3 +109,53 @@ clkbuf_2, the ladder's fastest step at that load:
 A pad cannot go below its own delay (about 0.1 ns), so the tuning had no
 step left and the row's sinks stayed up to 0.20 ns late. In run 15 the
 same row sat at +0.093 ns routed.
+
+Fix and trial at global route
+-----------------------------
+
+From commit 9abd41b the tree stage takes a scheduled row's pad out when the pad search leaves the row
+more than 0.04 ns late, and keeps the pad where the row then comes further
+from its plan; the route stage and the post-route rounds, which add or
+remove no clock cell, are unchanged. Trial P ran the flow with that change
+in a clean clone of commit f0807b2 with a build folder of its own (seven
+threads, from synthesis; its placement equals run X's). In the tree stage
+it took out four of the map read gate's five pads and kept one::
+
+    schedule: u_tables.u_gate_table.u_cell/GCLK without its pad, -0.046 ns from the plan
+    schedule: u_tables.u_gate_table.u_cell/GCLK keeps its pad, -0.136 ns without it
+
+At the route stage's gate, on the same kind of reading as run X's:
+
+================================ ============================ ===========================
+Item                             Run X                        Trial P
+================================ ============================ ===========================
+schedule verdict                 FAIL, 16 misses              PASS, 0 misses
+map read gate (+0.080)           +0.192 ns, sinks to +0.282   +0.088 ns
+bucket registers (-0.100)        -0.007 ns                    -0.011 ns (margin warned)
+u_avg rows (-0.150)              -0.127 to -0.167 ns          -0.139 to -0.183 ns
+mean, latest sink                2.857, 3.139 ns              2.857, 3.139 ns
+skew                             0.444 ns                     0.466 ns
+clk_cfg balance                  +0.062 ns                    +0.063 ns
+clock slew (0.40 margin)         0.405 ns                     0.464 ns, clock_pair_mid_395/A
+capture window                   -0.006 to +0.165 ns          -0.003 to +0.240 ns
+ports (within 0.08 ns)           8 of 8                       8 of 8 (u_avg1 port +0.207
+                                                              for +0.150)
+setup, hold at global route      -0.175, +0.086 ns            -0.084, +0.095 ns
+TNS at global route              -1.672 ns                    -0.756 ns
+hold buffers                     131 (0.18%)                  139 (0.19%)
+================================ ============================ ===========================
+
+Trial P passed every verdict of the gate and went on into detailed
+routing; the session ended before its post-route rounds, so no routed
+figure of it is recorded here. The clock pin clock_pair_mid_395/A, a
+drive repeater's pair at 0.464 ns against 0.5 ns, and the bucket rows
+0.09 ns from their plan (a margin, not a target) are the items to watch
+after routing.
+
+Open
+----
+
+The mended RTL has no routed database yet, so it is not signed off, and
+signoff/pending keeps the map read's row with run X's figure until a clean
+run of the fix routes it. The next runs are two clean runs of the fix,
+the early form and its fallback twin, started together.

@@ -176,6 +176,10 @@ run 16 Y  a73ea84  12    global route  -0.069   -0.713   +0.095  0 (8      n/a  
                          read row,
                          rows not
                          built)
+run 16 P  f0807b2  12    global route  -0.084   -0.756   +0.095  0 (8      n/a   n/a
+          + tree         (clock gate                     iterations)
+          stage of       PASS)
+          9abd41b
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -205,7 +209,7 @@ the route stage's report on its global route, hold at ff), and the record of
 run 15 the gate held to the targets, the fixes at global route and the
 routed trial of the candidate (fx) and its fallback twin (fb), and the
 record of run 16 the layout of the mended RTL, both runs stopped at the
-gate on the map read's row. The hold column of
+gate on the map read's row, and trial P of the tree stage's fix. The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

@@ -239,7 +239,13 @@ verdict of run X passed (mean 2.857 ns, latest sink 3.139 ns, skew
 0.444 ns, clk_cfg +0.062 ns, slew 0.405 ns, capture window -0.006 to
 +0.165 ns, every u_avg row and port within 0.15 ns), with setup at
 -0.175 ns before detailed routing. The mended RTL therefore has no routed
-database, and signoff/pending lists the row. The first pair of runs
+database, and signoff/pending lists the row. From commit 9abd41b the
+tree stage takes out a scheduled row's pad that leaves the row late at its
+fastest step; trial P, the flow with that change from synthesis, took out
+four of the five pads, and its route-stage gate passed every verdict with
+the map read's row at +0.088 ns (setup -0.084 ns at global route). It
+reached detailed routing as the session ended, so the fix is not routed
+yet; the next step is two clean runs of it side by side. The first pair of runs
 (commit 1b5b766) was stopped after placement, where a mux on the
 sequencer's first cycle put 17 paths at up to -0.354 ns; commit a73ea84
 removed it (placement WNS -0.048 ns).

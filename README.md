@@ -243,9 +243,10 @@ database, and signoff/pending lists the row. From commit 9abd41b the
 tree stage takes out a scheduled row's pad that leaves the row late at its
 fastest step; trial P, the flow with that change from synthesis, took out
 four of the five pads, and its route-stage gate passed every verdict with
-the map read's row at +0.088 ns (setup -0.084 ns at global route). It
-reached detailed routing as the session ended, so the fix is not routed
-yet; the next step is two clean runs of it side by side. The first pair of runs
+the map read's row at +0.088 ns (setup -0.084 ns at global route). Its
+first detailed routing pass ended with no DRC violation, and its antenna
+rounds were under way when the session ended, so the fix has no routed
+database yet; the next step is two clean runs of it side by side. The first pair of runs
 (commit 1b5b766) was stopped after placement, where a mux on the
 sequencer's first cycle put 17 paths at up to -0.354 ns; commit a73ea84
 removed it (placement WNS -0.048 ns).

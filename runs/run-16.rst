@@ -149,11 +149,11 @@ Trial P passed every verdict of the gate and went on into detailed
 routing, whose first pass ended with no DRC violation (0 after its last
 iteration, 3.47 m of wire, 560,468 vias). The antenna check then found
 18 nets (20 pins) over, and the stage's antenna rounds were routing
-again when the session ended, so the route stage's database, the post-
-route rounds and every routed clock figure of the trial are missing. The
-clock pin clock_pair_mid_395/A, a drive repeater's pair at 0.464 ns
-against 0.5 ns, and the bucket rows 0.09 ns from their plan (a margin,
-not a target) are the items to watch after routing.
+again when the session ended, so the route stage's database, the
+post-route rounds and every routed clock figure of the trial are
+missing. The clock pin clock_pair_mid_395/A, a drive repeater's pair at
+0.464 ns against 0.5 ns, and the bucket rows 0.09 ns from their plan (a
+margin, not a target) are the items to watch after routing.
 
 Open
 ----

@@ -77,6 +77,10 @@ export ECO_DETOUR_LENGTH ?= 400
 # 150 ps at tt, and run 5 read 0.275 ns at ss on a clock pin at 161 ps at tt
 # (1.71 times), so 0.24 ns stands for about 140 ps at tt
 export ECO_CLOCK_SLEW ?= 0.24
+# a register farther than this (um) from its clock gate copy moves to a
+# nearer copy of the same gate (flow/eco_gate_regroup.tcl): run 17's
+# latest unscheduled sink hung 100 and 115 um from its copy
+export ECO_GATE_REACH ?= 60
 # the cell library's shapes, for the abutments that break npc.2
 export NPC_SCRIPT := $(CURDIR)/scripts/npc_pairs.py
 export NPC_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -131,8 +135,8 @@ $(DB_DIR)/route.odb: $(STAMPS)/route | $(DB_DIR)/cts.odb
 eco: $(DB_DIR)/eco.odb
 
 $(STAMPS)/eco: FORCE $(STAMPS)/route
-	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_detour.tcl flow/eco_clock_drive.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
-	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH) threads $(ROUTE_THREADS))
+	$(call stamp,flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_shift.tcl flow/eco_detour.tcl flow/eco_clock_drive.tcl flow/eco_gate_regroup.tcl flow/eco_access_pins.txt scripts/npc_pairs.py constraints/bpd_shift.sdc \
+	    flow/clock_tree.tcl flow/schedule.tcl $(STAGE_SCRIPTS) constraints/bpd_common.sdc constraints/bpd_func.sdc $(STAMPS)/route,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_BALANCE_WINDOW) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_DETOUR_LENGTH) $(ECO_GATE_REACH) threads $(ROUTE_THREADS))
 
 $(DB_DIR)/eco.odb: $(STAMPS)/eco | $(DB_DIR)/route.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] schedule.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] eco_detour.tcl]
 source [file join [file dirname [info script]] eco_clock_drive.tcl]
+source [file join [file dirname [info script]] eco_gate_regroup.tcl]
 
 set round $::env(ECO_ROUND)
 eco_setup $::env(ECO_INPUT_ODB)
@@ -247,6 +248,9 @@ est::set_parasitics_src placement
 
 remove_fillers
 global_route -start_incremental
+# registers far from their gate copy first, so that the pad steps below see
+# their new arrivals
+regroup_gate_sinks $::env(ECO_GATE_REACH)
 retune_clock_tree $reports/eco_clock_$round.rpt
 # The rounds put no cell on a clock net: only the masters of existing pads
 # and trims step above. A clock pin over the limit here is a fault of the

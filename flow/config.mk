@@ -39,6 +39,8 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # floorplan
 export CORE_UTILIZATION = 45
+# the limits' goal for the die area (um2), which bounds the outline
+export DIE_AREA_MAX = 5700000
 export MACRO_CHANNEL = 40
 export MACRO_HALO = 10
 export MACRO_ROW_GAP = 90

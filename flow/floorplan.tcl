@@ -64,12 +64,24 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+# The die area is a goal of the limits, so the outline stays within it: where
+# the netlist asks for more at the start utilization, the core keeps the
+# tallest whole number of rows inside the goal and the utilization rises
+# instead. The mends of commits ba9c96a and a73ea84 added about 1,000 cells,
+# and the height that the utilization gave put the die at 5.718 mm2 (run 17).
+set goal_height [expr {floor(($::env(DIE_AREA_MAX) / $die_width - 2 * $margin_y) / $row_height) * $row_height}]
+if {$core_height > $goal_height} {
+    puts [format "outline: %.2f um of core height for %.0f%% utilization, held to %.2f um by the die-area goal" \
+        $core_height $::env(CORE_UTILIZATION) $goal_height]
+    set core_height $goal_height
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "outline: die %.2f x %.2f um, %.4f mm2" $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
 
 initialize_floorplan -site [$site getName] \
     -die_area [list 0 0 $die_width $die_height] \

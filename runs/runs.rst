@@ -122,34 +122,34 @@ run 11    1397936  12    routed, GDS   +0.014   0        +0.056  48        0    
                          FAIL: 2 slew
                          pins)
 cand A0   a279c3b  12    global route  -0.200   -0.987   +0.105  0 (34     n/a   n/a
-          (before)       (split trunk,                   iterations)
+          (before)       (split trunk,                           iter.)
                          1.27 um)
 cand B    a279c3b  12    global route  -0.149   -1.404   +0.065  0 (17     n/a   n/a
-          (before)       (spine,                         iterations)
+          (before)       (spine,                                 iter.)
                          1.27 um)
 run 12    1198502  12    global route  n/a      n/a      n/a     23        n/a   n/a
                          (GRT-0116,
                          stopped)
 run 12    144a12e  12    global route  -0.122   -1.187   +0.100  0 (11     n/a   n/a
-                                                                 iterations)
+                                                                 iter.)
 run 12    144a12e  12    post-route,   -0.032   n/a      +0.101  0         0     n/a
                          round 3       (stage)           (stage)
                          (clock check
                          FAIL)
 run 13 h  4f259b6  12    global route  -0.166   -1.851   +0.092  0 (9      n/a   n/a
-          (trial)        (clock gate                     iterations)
+          (trial)        (clock gate                             iter.)
                          FAIL)
 run 13 i  4f259b6  12    global route  -0.152   -1.738   +0.100  0 (11     n/a   n/a
-          (trial)        (clock gate                     iterations)
+          (trial)        (clock gate                             iter.)
                          FAIL, u_avg
                          rows only)
 run 14 m  56edd6a  12    global route  -0.173   -1.284   +0.098  0 (11     n/a   n/a
-          (trial)        (clock gate                     iterations)
+          (trial)        (clock gate                             iter.)
                          FAIL: slew,
                          one u_avg
                          row)
 run 15 fx 31e0183  12    global route  -0.212   -0.981   +0.101  0 (12     n/a   n/a
-          (trial)        (clock gate                     iterations)
+          (trial)        (clock gate                             iter.)
                          PASS)
 run 15 fx 31e0183  12    post-route,   +0.056   0        +0.103  0         0     2,758,561
           (trial)        5 rounds
@@ -167,19 +167,33 @@ run 16 a  1b5b766  12    placement     -0.354   -3.560   +0.051  n/a       n/a  
                          sequencer
                          path)
 run 16 X  a73ea84  12    global route  -0.175   -1.672   +0.086  0 (8      n/a   n/a
-                         (clock gate                     iterations)
+                         (clock gate                             iter.)
                          FAIL: map
                          read row)
 run 16 Y  a73ea84  12    global route  -0.069   -0.713   +0.095  0 (8      n/a   n/a
-          (fallback      (clock gate                     iterations)
-          table)         FAIL: map
+          fallback       (clock gate                             iter.)
+          table          FAIL: map
                          read row,
                          rows not
                          built)
 run 16 P  f0807b2  12    global route  -0.084   -0.756   +0.095  0 (8      n/a   n/a
-          + tree         (clock gate                     iterations)
+          + tree         (clock gate                             iter.)
           stage of       PASS)
           9abd41b
+run 17 A  3c416dc  12    post-route,   +0.067   0        +0.100  0 (8      0     2,775,050
+                         3 rounds,                               iter.)
+                         sign-off
+                         (FAIL: tt
+                         clock slew,
+                         die area,
+                         record;
+                         skew)
+run 17 B  5d57cbc  12    post-route,   +0.063   0        +0.101  0 (8      0     2,774,711
+          (route         3 rounds,                               iter.)
+          equal to       sign-off
+          A's)           (FAIL: die
+                         area,
+                         record)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -209,7 +223,10 @@ the route stage's report on its global route, hold at ff), and the record of
 run 15 the gate held to the targets, the fixes at global route and the
 routed trial of the candidate (fx) and its fallback twin (fb), and the
 record of run 16 the layout of the mended RTL, both runs stopped at the
-gate on the map read's row, and trial P of the tree stage's fix. The hold column of
+gate on the map read's row, and trial P of the tree stage's fix, and the
+record of run 17 the mended RTL routed and signed off (run A), the
+post-route regrouping of far gate sinks (run B) and the outline held to
+the die-area goal (run F). The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

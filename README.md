@@ -13,17 +13,20 @@ slave at 37.5 MHz reaches every register and table.
 
 ![routed layout](runs/layout_routed.png)
 
-The picture, made by `make layout-image-routed` in run 10, shows the
-final database of run 10 (commit eca15ba) without fill: the seven macros,
-the cells of each unit in its own colour and the clock trunks.
-runs/clock_trees.png shows its clock trees, with the macro branches.
+The picture, made by `make layout-image-routed` in run 17 B, shows the
+final database of run 17 B (commit 5d57cbc, the mended RTL, not signed
+off: its die is over the area goal) without fill: the seven macros, the
+cells of each unit in its own colour and the clock tree buffers.
+runs/clock_trees.png, made by `make clock-image` on the same database,
+shows its clock trees, with the macro branches.
 
 ## Targets
 
 The design of commit 71dda6a is signed off: `make signoff` in a clean
 clone gave SIGNOFF PASS with every project check passing (run 10). Its RTL
 predates the mends for design review findings R49 to R54 (commits ba9c96a
-and a73ea84), which have not been routed yet (see Closed and open). The
+and a73ea84), which run 17 routed without a sign-off yet (the second
+table below; see Closed and open). The
 skew schedule added from commit 71aef4b on, and the tree and floorplan
 rebuilt for it from commit a279c3b on, are not signed off yet (see
 Closed and open). The flow ran end to end
@@ -60,6 +63,31 @@ only, and is an estimate.
 | Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | run 10, eca15ba |
 | DRC, LVS, antenna | clean | clean (236 KLayout rules, 510,747 instances compared, no antenna violation) | run 10, eca15ba |
 | RTL against netlist | proved equal | proved (rtl check passes) | run 10, eca15ba |
+
+The mended RTL (commits ba9c96a and a73ea84) was laid out in run 17
+(runs/run-17.rst), not signed off. Run 17 B, `make signoff` with the
+post-route regrouping of commit 5d57cbc, gave SIGNOFF FAIL on the
+die-area goal and the record alone, with every project check passing;
+the outline fix (commit be191bd) has not been routed. Its figures, on
+the same readings as the table above (timing through the SRAMs is an
+estimate):
+
+| Target | Limit | Run 17 B, commit 5d57cbc |
+|---|---|---|
+| Setup at ss, func | no violation | +0.063 ns (u_tables.slot_bank[16] to u_tables.tbl_rdata[30], the map read) |
+| Hold, both modes | no violation | +0.100 ns at the worst (shift, ff, cfg_araddr[8] to u_axi.request_address[8]) |
+| Clock insertion at ss | at most 3.5 ns | 3.101 ns at the latest sink, mean 2.817 ns |
+| Skew, unscheduled clk_core registers | at most 0.6 ns | 0.553 ns over 5,968 registers |
+| Scheduled sinks | within 150 ps of the plan | all 17 rows built and within 150 ps; map read gate +0.094 ns for +0.080 ns |
+| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.027 to +0.257 ns, 320 registers |
+| clk_cfg against clk_core | within 0.3 ns | -0.016 ns |
+| Clock slew at tt | at most 150 ps | 133.39 ps |
+| Slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.4985 ns at ss (limit 0.5) |
+| Hold buffers | under 8% | 191 buffers, 0.26% |
+| Die area | at most 5.70 mm2 | 5.718 mm2: missed (fixed from be191bd, not routed) |
+| Routing, DRC, LVS, antenna | clean | clean (0 of 89,043 nets open) |
+| Static IR drop | 3% per rail | 0.152% (estimate) |
+| Scan | 8 chains, shift simulation | passes (8 chains, 6,464 bits compared) |
 
 ## Closed and open
 
@@ -245,14 +273,40 @@ fastest step; trial P, the flow with that change from synthesis, took out
 four of the five pads, and its route-stage gate passed every verdict with
 the map read's row at +0.088 ns (setup -0.084 ns at global route). Its
 first detailed routing pass ended with no DRC violation, and its antenna
-rounds were under way when the session ended, so the fix has no routed
-database yet; the next step is two clean runs of it side by side. The first pair of runs
+rounds were under way when the session ended, so the fix had no routed
+database then. The first pair of runs
 (commit 1b5b766) was stopped after placement, where a mux on the
 sequencer's first cycle put 17 paths at up to -0.354 ns; commit a73ea84
 removed it (placement WNS -0.048 ns).
 
+Run 17 (runs/run-17.rst) routed the mended RTL with the tree stage's fix
+and ran `make signoff`. Run A (commit 3c416dc; its stages up to the
+route stage byte for byte equal to a clean clone's) met the schedule
+after routing, every row and sink within 150 ps and the map read's gate at
++0.091 ns, with setup +0.067 ns and hold +0.093 ns, and DRC, LVS,
+antenna and IR drop clean; it failed the clock slew at tt (167.49 ps on
+four pins against 150 ps), the die-area goal (5.718 mm2 against 5.70) and
+the record, and the project's clock check failed the skew (0.606 ns). The
+skew and the slew came from clock gate copies that the tree stage left
+between two registers 100 to 130 um apart (0.5 ns through 53 fF of wire).
+From commit 5d57cbc each post-route round moves a register more than
+60 um from its gate copy to a nearer copy of the same gate and removes
+an emptied copy; run B, the same route-stage database with that change,
+moved 37 registers, removed 10 copies, and passed the clocks group (tt
+slew 133.39 ps) and every project check (skew 0.553 ns), with setup
++0.063 ns. Its verdict failed only the die-area goal and the record. The
+mends added about 1,000 cells and the floorplan let the core grow with
+the utilization; from commit be191bd the outline is held within the
+goal (run F's floorplan: 2952.74 by 1928.48 um, 5.694 mm2, 45.38%
+utilization, placement WNS -0.148 ns), which has not been routed. The
+record (runs/signoff.csv) holds run 10's figures and is written again with
+the first signed-off run of the mended RTL. signoff/pending lists the
+die area and the two record items; the skew, clock slew and schedule
+rows of runs 15 and 16 are closed by runs A and B. The next step is a run
+of the held outline through sign-off.
+
 The signed-off design remains run 10's, at commit 71dda6a, with an empty
-schedule and the RTL before the mends, and the targets above are run 10's.
+schedule and the RTL before the mends, and the first table above is run 10's.
 Release 1.1 is not made, and tag v1.0 still marks release 1.0, whose
 database (run 5's) is not signed off. The clock schedule document
 (doc/schedule.rst) and the integration notes still give run 5's database,
@@ -279,6 +333,17 @@ without the post-route repair. The release run's figures are in
 the run 6 record and equal run 5's.
 
 ## Known weaknesses
+
+- The tree stage groups a gate's registers by halving them by count and
+  checks only the estimated load, so a gate copy can sit between two
+  registers 100 um and more apart; the post-route rounds regroup such
+  registers where a copy of the same gate is near (run 17 B: 37 moved),
+  and 24 registers with no near copy stay more than 60 um from theirs (the
+  farthest 120 um, u_tables.table_select[2], the latest unscheduled sink
+  of run 17 B at about 3.10 ns). The tree stage itself has not been
+  changed.
+- The nine u_input.bucket rows, planned at -0.10 ns, came at +0.001 ns
+  after routing in run 17 B: within the 150 ps target, 0.1 ns from plan.
 
 - One mutant survives in every draw: ``u_cordic.gen_stage[10].gen_register.z[0]``
   stuck at 1. After iterations 2 to 4 the angle is always odd (Z is even

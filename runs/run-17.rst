@@ -236,10 +236,29 @@ folder of its own, started at 03:26 beside run B. Its floorplan printed::
 
 with 45.38% utilization after scan insertion (target 45 +/- 2). The
 shorter core moved the placement: WNS -0.148 ns and TNS -0.400 ns after
-placement, against -0.048 and -0.090 ns in runs A and B. A run from the
-floorplan to sign-off takes about 3 h 45 min here, so run F could not end
-before this record was written; its stage at that time is in the run
-table, and no routed figure of the held outline exists yet.
+placement, against -0.048 and -0.090 ns in runs A and B. The tree stage
+(03:40 to 04:30) ended with setup +0.081 ns and hold +0.100 ns before
+global routing. Global routing converged in 10 extra iterations with no
+overflow, and the route stage's gate passed every verdict and kept every
+margin, among them:
+
+================================ ============================ ===========================
+Item                             Run A (gate)                 Run F (gate)
+================================ ============================ ===========================
+skew                             0.466 ns                     0.395 ns
+mean, latest unscheduled sink    2.857, 3.139 ns              2.827, 3.039 ns
+clock slew (0.40 margin)         0.464 ns, one pin over 0.40  0.392 ns
+rows more than 0.08 ns off       9 of 17                      0 of 17
+capture window                   -0.003 to +0.240 ns          +0.004 to +0.190 ns
+clk_cfg balance                  +0.063 ns                    +0.043 ns
+hold buffers                     139 (0.19%)                  160 (0.22%)
+setup at global route            -0.084 ns, TNS -0.756 ns     -0.152 ns, TNS -0.999 ns
+hold at global route             +0.095 ns                    +0.106 ns
+================================ ============================ ===========================
+
+A run from the floorplan to sign-off takes about 3 h 45 min here, so run F
+could not end before this record was written: it was in detailed routing
+then, and no routed figure of the held outline exists yet.
 
 Open
 ----

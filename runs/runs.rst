@@ -194,6 +194,13 @@ run 17 B  5d57cbc  12    post-route,   +0.063   0        +0.101  0 (8      0    
           A's)           (FAIL: die
                          area,
                          record)
+run 17 F  be191bd  12    global route  -0.152   -0.999   +0.106  0 (10     n/a   n/a
+          (held          (clock gate                             iter.)
+          outline)       PASS; in
+                         detailed
+                         routing
+                         when
+                         recorded)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of

@@ -256,9 +256,15 @@ setup at global route            -0.084 ns, TNS -0.756 ns     -0.152 ns, TNS -0.
 hold at global route             +0.095 ns                    +0.106 ns
 ================================ ============================ ===========================
 
+Detailed routing (to 05:47) ended with no DRC violation. The antenna
+check found 151 nets after the first pass (run A: 18), then 8 and 2
+after two repairs; the route stage leaves those to the post-route
+rounds' antenna step, as in run A.
+
 A run from the floorplan to sign-off takes about 3 h 45 min here, so run F
-could not end before this record was written: it was in detailed routing
-then, and no routed figure of the held outline exists yet.
+could not end before this record was written: it was in its first
+post-route round then, so no post-route, clock-check or sign-off figure of
+the held outline exists yet.
 
 Open
 ----

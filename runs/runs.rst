@@ -196,10 +196,13 @@ run 17 B  5d57cbc  12    post-route,   +0.063   0        +0.101  0 (8      0    
                          record)
 run 17 F  be191bd  12    global route  -0.152   -0.999   +0.106  0 (10     n/a   n/a
           (held          (clock gate                             iter.)
-          outline)       PASS; in
-                         detailed
-                         routing
-                         when
+          outline)       PASS)
+run 17 F  be191bd  12    routed        n/a      n/a      n/a     0         0     n/a
+                         (2 antenna
+                         nets left;
+                         in the first
+                         post-route
+                         round when
                          recorded)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 

@@ -300,7 +300,8 @@ the utilization; from commit be191bd the outline is held within the
 goal (run F's floorplan: 2952.74 by 1928.48 um, 5.694 mm2, 45.38%
 utilization, placement WNS -0.148 ns; its route-stage gate passed every
 verdict and kept every margin, skew 0.395 ns and setup -0.152 ns on the
-global route), which has not been routed in detail yet. The
+global route; detailed routing ended with no DRC violation), which has
+no post-route or sign-off figure yet. The
 record (runs/signoff.csv) holds run 10's figures and is written again with
 the first signed-off run of the mended RTL. signoff/pending lists the
 die area and the two record items; the skew, clock slew and schedule

@@ -718,6 +718,25 @@ Findings
        register, listed below.
      - the reset crossings below (reasoning; a zero-delay simulation cannot
        show the fault)
+   * - R55
+     - A deciding register took the data of its effect at its own edge from
+       registers that the other domain's reset clears asynchronously: the
+       dump slot's bucket and history macro, a sequencer update's index and
+       value, and the read data of a transfer whose answer the bridge's
+       sample of the core reset decides. A reset asserted in that edge's
+       window could give a freeze with a bucket and macro that are neither
+       the dump slot's nor zero, a value written into another coefficient
+       or into the reference's own, or a read answered OKAY with old and
+       reset bits mixed.
+     - high
+     - Each payload comes from sources that cannot change in the deciding
+       edge's window: copies without reset taken one edge earlier for the
+       dump slot, sequencer registers without asynchronous reset and dump
+       statistics cleared at a clock edge for an update, and read data
+       taken one edge before the bridge decides the answer.
+     - the payload column of the reset crossings below (reasoning; a
+       zero-delay simulation cannot show the fault); the bench runs pass
+       with the mend
 
 Reset crossings
 ---------------
@@ -727,78 +746,113 @@ clk_core registers are in one of two reset domains: the core domain
 (``rst_cfg_n``, synchronized to ``reg_rst_n``). A reset asserts
 asynchronously, so a register whose reset asserts changes in the middle of
 a cycle, and every register of the other domain that samples it can take
-the old or the new value. The table gives each crossing in the RTL and the
-one register that decides its effect. Payload taken at the same edge as a
-deciding register (the dump slot's bucket, a sequencer update's index and
-value) shares that edge's race, as does the stage-2 entry of the slot
-itself.
+the old or the new value. The table gives each crossing in the RTL, the one
+register that decides its effect, and the payload of that effect. A payload
+is taken from sources that cannot change in the capture window of the
+deciding edge: registers without reset that took it one edge earlier,
+registers whose reset takes effect at a clock edge, or registers of the
+deciding register's own domain. A reset asserted in the window of the
+earlier edge clears the decision's source before the deciding edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 19 17 22 26
 
    * - Source
      - Destination
      - Effect
      - Deciding register
+     - Payload, and how it is kept stable
    * - ``CTRL.run`` (register domain)
      - stage-1 slot state, turn counter, stage-2 slot registers (core)
      - a slot becomes active
      - ``u_regs.run``, reset synchronously
+     - the slot's samples and stage-1 state, core registers of the
+       destination's own domain
    * - ``CTRL.cal_en`` (register domain)
      - sequencer state (core)
      - a sequence runs and writes
      - ``u_regs.cal_en``, reset synchronously; every sequencer write is
        gated by it
+     - ``cal_ref`` and ``CAL_SHIFT``, next row
    * - ``cal_ref``, ``CAL_SHIFT`` (register domain)
      - sequencer's copies and start (core)
      - none alone: a configuration reset clears ``cal_en`` at the next edge,
        before any write
      - ``u_regs.cal_en``
+     - the copies load at every edge while no sequence runs; a
+       configuration reset at the loading edge can split them, and the
+       sequence they start writes nothing
    * - bridge requests (register domain)
      - COMMAND take, ERRORS clear, table port (core)
      - a write or a table access reaches the core domain
      - ``u_cfg_bridge.reg_request`` and ``tbl_request``, reset synchronously
+     - address, write data and strobes, held by the AXI slave's registers
+       without reset from the handshake to the response
    * - COMMAND write (register domain)
      - commit and swap state (core)
      - commit and swap start
      - ``u_regs.command_taken`` (core domain)
+     - the command bits, from the write data held without reset
    * - dump hold (register domain)
      - slot record and dump bits at stage 2 (core)
      - recording stops
      - ``u_tables.dump_held``, reset synchronously
+     - none
    * - weights, coefficients, ``avg_shift`` (register domain)
      - pipeline data registers (core)
      - data of the slots in flight only
      - none needed: no control decision
+     - a slot that takes them at the edge where ``rst_cfg_n`` asserts can
+       take old and reset bits mixed; it still gives its result
    * - commit at the boundary slot (core)
      - active coefficients and weights (register)
      - the committed set is copied
-     - ``u_regs.weight_mark[0]``; the copy comes from the held set
+     - ``u_regs.weight_mark[0]``
+     - the held set (``next``), register domain, loaded before the
+       boundary slot and held until the copy
    * - dump slot entering stage 2 (core)
      - recording and freeze (register)
      - recording stops, the freeze follows
      - ``u_tables.dump_held``, then ``u_tables.frozen``; DUMP is read from
        the held slot information while ``frozen`` is set
+     - the dump slot's bucket and history macro: ``u_tables.held_info``
+       takes them at ``dump_held``'s edge from registers without reset that
+       took them one edge earlier (``u_input.turn_copy``,
+       ``u_input.bucket_copy``, ``u_tables.count_copy``); a core reset in
+       that earlier edge's window clears the stage-1 dump bit first
    * - sequencer update (core)
      - shadow and active coefficient (register)
      - an update is written
      - ``u_calib_seq.seq_take`` (register domain), with index and value
        taken in the update's first cycle
+     - index and value, taken at ``seq_take``'s edge into registers
+       without reset from the sequencer's reference, shifts, position and
+       kind (no asynchronous reset: loaded or cleared at clock edges), the
+       dump statistics (cleared at a clock edge of the core reset) and the
+       active coefficients (register domain)
    * - ``commit_pending``, ``swap_pending`` (core)
      - COMMAND refusal, rearm (register)
      - a rearm in a refused write
      - ``u_regs.rearm``; the answer is ``u_regs.reg_error``
+     - the rearm bit, from the write data held without reset; the answer
+       is decided by ``core_up``, next row
    * - core reset (``core_rst_n``)
      - core side of the bridge (register domain)
      - a transfer is passed on, or answered with SLVERR
      - ``u_cfg_bridge.core_up``
+     - the refusal and read data, taken by the register file
+       (``reg_error``, ``reg_rdata``) or the tables (``tbl_rdata``) one
+       edge before ``core_up``'s deciding edge
    * - core and register resets
      - AXI slave (clk_cfg)
      - readies and state
      - ``u_axi.ready_sync[1]``, two stages
-   * - STATUS, ERRORS, CAL_DUMPS and dump statistics (core)
+     - none
+   * - STATUS, ERRORS, CAL_DUMPS, dump statistics, table words (core)
      - read data (register domain response latch)
      - data of one read
-     - none needed: the bridge answers a read open across a core reset with
-       SLVERR
+     - ``u_cfg_bridge.core_up`` at the edge after the read data is taken
+     - a read whose data a core reset asserted at the taking edge could
+       split is answered with SLVERR, since ``core_up`` sees that reset
+       at the next edge

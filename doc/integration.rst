@@ -367,10 +367,11 @@ clk_scan      40 ns       south        both trees while scan_mode is high
 clk_core and clk_cfg each pass through a 2:1 mux placed beside the pin,
 which selects clk_scan while scan_mode is high and is the root of the
 clock's tree. clk_cfg must be clk_core divided by two, with its rising edges
-aligned with those of clk_core at the pins. The block has no
-synchronizer between the two domains and times the paths between them in
-both directions with no exception, so any skew between the two pins is
-taken from those paths.
+aligned with those of clk_core at the pins. The one synchronizer between
+the two domains is the two-stage synchronizer in clk_cfg through which the
+AXI slave takes the core domains' reset state; the block times the paths
+between them in both directions with no exception, so any skew between the
+two pins is taken from those paths.
 
 Clock insertion
 ~~~~~~~~~~~~~~~

@@ -194,15 +194,16 @@ rst_cfg_n alone, in traffic       AXI transfers are abandoned on both sides;
                                   coefficients and weights, CAL_SHIFT)
                                   returns to its reset values, so CTRL.run
                                   clears and new slots give no result; slots
-                                  already in stages 2 to 18 still give their
-                                  results, and those in stages 2 to 5 use the
-                                  reset weights; a write caught by rst_cfg_n
+                                  already in stages 1 to 18 still give their
+                                  results and record as before the reset,
+                                  and those in stages 1 to 5 use the reset
+                                  weights; a write caught by rst_cfg_n
                                   may or may not take effect; pipeline
                                   alignment, ERRORS, CAL_DUMPS, the dump
                                   registers, a pending commit or swap and SRAM
                                   content are kept
 rst_cfg_n while a dump slot is    the freeze is cleared: STATUS.frozen stays
-in stages 2 to 19                 clear and DUMP reads zero
+in stages 1 to 19                 clear and DUMP reads zero
 AXI valid while rst_core_n is     a handshake can still complete at the first
 asserted                          three rising edges of clk_cfg after the
                                   assertion (four when the assertion falls in
@@ -212,7 +213,10 @@ asserted                          three rising edges of clk_cfg after the
                                   is at the first of those edges may take
                                   effect when the assertion falls in that
                                   edge's capture window; after that no ready
-                                  is given until both domains are out of reset
+                                  is given until both domains are out of
+                                  reset; a handshake at or after the third
+                                  rising edge of clk_core after rst_core_n
+                                  rises is handled normally
 AXI valid while rst_cfg_n is      not accepted (no ready) until both domains
 asserted                          are out of reset
 AXI transfer not yet answered     completed with SLVERR (read data zero); a

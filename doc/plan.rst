@@ -395,6 +395,12 @@ acts on the register domain, one register takes it for each effect: the
 commit mark for the copy of a committed set, the dump hold and
 ``STATUS.frozen`` for the freeze, the sequencer's write register for each
 update, and the bridge's sample of the core reset for every AXI transfer.
+The data of each effect comes from sources that a reset cannot change at
+the deciding edge: the dump slot's bucket and history macro from copies
+without reset taken one edge earlier, a sequencer update's index and value
+from sequencer registers without asynchronous reset and from dump
+statistics that the core reset clears at a clock edge, and read data
+taken one edge before the bridge decides the answer.
 The AXI slave takes the core domains' reset state through a two-stage
 synchronizer in clk_cfg.
 

@@ -98,6 +98,7 @@ module bpd #(
   wire        in_turn_start;
   wire        in_dump;
   wire [8:0]  in_bucket;
+  wire [8:0]  in_bucket_copy;
   wire        aligned;
   wire        err_marker_early;
   wire        err_marker_missing;
@@ -123,6 +124,7 @@ module bpd #(
     .in_turn_start      (in_turn_start),
     .in_dump            (in_dump),
     .in_bucket          (in_bucket),
+    .in_bucket_copy     (in_bucket_copy),
     .aligned            (aligned),
     .err_marker_early   (err_marker_early),
     .err_marker_missing (err_marker_missing),
@@ -295,6 +297,7 @@ module bpd #(
     .in_turn_start   (in_turn_start),
     .in_dump         (in_dump),
     .in_bucket       (in_bucket),
+    .in_bucket_copy  (in_bucket_copy),
     .s17_phase_error (s17_phase_error),
     .s17_charge      (s17_charge),
     .avg_shift       (avg_shift),

@@ -107,8 +107,12 @@ module bpd_calib_acc (
     end
   end
 
-  // dump registers
+  // dump registers. The statistics clear at a clock edge of the core reset,
+  // not asynchronously: the sequencer takes them into an update's value at the
+  // edge where its write is decided, and a core reset asserted in that edge's
+  // window must not change them.
   wire dump_clk;
+  wire stats_clk;
 
   bpd_clock_gate u_gate_dump (
     .clk       (clk),
@@ -117,12 +121,25 @@ module bpd_calib_acc (
     .gated_clk (dump_clk)
   );
 
+  bpd_clock_gate u_gate_stats (
+    .clk       (clk),
+    .enable    (dump | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (stats_clk)
+  );
+
   always_ff @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_count <= '0;
-      dump_stats <= '0;
     end else begin
       dump_count <= dump_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge stats_clk) begin
+    if (!rst_n) begin
+      dump_stats <= '0;
+    end else begin
       for (int index = 0; index < 15; index++) begin
         dump_stats[32*index +: 32] <= total[index];
       end

@@ -57,26 +57,28 @@ module bpd_calib_seq #(
   always_ff @(posedge setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled <= 1'b0;
-      reference <= '0;
-      shifts <= '0;
     end else begin
       enabled <= cal_en;
-      reference <= cal_ref;
-      shifts <= cal_shift;
     end
+  end
+
+  // reference, shifts, position and kind feed the update's index and value,
+  // which seq_take's edge takes. They have no asynchronous reset, so a core
+  // reset asserted in that edge's window cannot change them: the copies load
+  // at every edge while no sequence runs, and position and kind clear at every
+  // edge while none runs, a core reset included, since it clears running.
+  always_ff @(posedge setting_clk) begin
+    reference <= cal_ref;
+    shifts <= cal_shift;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       second <= 1'b0;
-      position <= '0;
-      kind <= '0;
     end else if (!allowed | !(start | running)) begin
       running <= 1'b0;
       second <= 1'b0;
-      position <= '0;
-      kind <= '0;
     end else if (first_cycle) begin
       running <= 1'b1;
       second <= 1'b1;
@@ -84,6 +86,16 @@ module bpd_calib_seq #(
       second <= 1'b0;
       if (last) begin
         running <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!allowed | !(start | running)) begin
+      position <= '0;
+      kind <= '0;
+    end else if (!first_cycle) begin
+      if (last) begin
         position <= '0;
         kind <= '0;
       end else if (kind == 2'd2) begin
@@ -149,6 +161,9 @@ module bpd_calib_seq #(
   // shifted difference, with the coefficient and its index, taken in the first
   // cycle, so that the second holds only the add and clamp. seq_take alone
   // decides the write, which a core reset in the second cycle no longer splits.
+  // The payload's sources (reference, shifts, position, kind, the dump
+  // statistics and the active coefficients) have no asynchronous core reset,
+  // so the payload taken at seq_take's edge is that of the update decided.
   logic seq_take;
   wire  delta_clk;
 

@@ -76,9 +76,15 @@ module bpd_cfg_bridge (
 
   // core side. core_up alone carries the core domain's reset state to the
   // bridge; one stage, so that the reset closes the bridge before the AXI slave
-  // can complete a handshake after it
+  // can complete a handshake after it. A response is decided one edge after
+  // the register file or the tables took its read data from core registers:
+  // a core reset asserted in the window of that earlier edge is seen by
+  // core_up at the deciding edge, and one asserted in the window of the
+  // deciding edge finds the read data already taken.
   logic core_up;
   logic busy;
+  logic reg_answered;
+  logic tbl_answered;
   logic response_hold;
   logic take;
   logic respond;
@@ -101,11 +107,11 @@ module bpd_cfg_bridge (
     respond_rdata = '0;
     if (take & (refused | !core_up)) begin
       respond = 1'b1;
-    end else if (busy & (reg_done | tbl_done)) begin
+    end else if (busy & (reg_answered | tbl_answered)) begin
       respond = 1'b1;
-      respond_error = (reg_done & reg_error) | !core_up;
+      respond_error = (reg_answered & reg_error) | !core_up;
       if (!respond_error) begin
-        respond_rdata = reg_done ? reg_rdata : tbl_rdata;
+        respond_rdata = reg_answered ? reg_rdata : tbl_rdata;
       end
     end else if (busy & !core_up) begin
       // the core domain entered reset with the transfer open
@@ -119,8 +125,12 @@ module bpd_cfg_bridge (
       busy <= 1'b0;
       response_valid <= 1'b0;
       response_hold <= 1'b0;
+      reg_answered <= 1'b0;
+      tbl_answered <= 1'b0;
     end else begin
       phase_seen <= phase;
+      reg_answered <= reg_done;
+      tbl_answered <= tbl_done;
 
       if (take & !refused & core_up) begin
         busy <= 1'b1;

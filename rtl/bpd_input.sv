@@ -16,6 +16,7 @@ module bpd_input (
   output logic        in_turn_start,
   output logic        in_dump,
   output logic [8:0]  in_bucket,
+  output logic [8:0]  in_bucket_copy,
   output logic        aligned,
   output logic        err_marker_early,
   output logic        err_marker_missing,
@@ -60,6 +61,19 @@ module bpd_input (
   assign in_boundary = !in_active | (in_bucket == 9'd0);
   assign in_turn_start = in_active & (in_bucket == 9'd0);
   assign in_dump = in_active & dump;
+
+  // the same bucket from registers without reset, taken at the same edges, so
+  // that a register which takes the bucket at the edge where a core reset
+  // asserts takes it from sources that do not change in that edge's window
+  logic       turn_copy;
+  logic [8:0] bucket_copy;
+
+  always_ff @(posedge clk) begin
+    turn_copy <= smp_turn;
+    bucket_copy <= in_bucket;
+  end
+
+  assign in_bucket_copy = turn_copy ? 9'd0 : bucket_copy + 9'd1;
 
   // checks, with the marker checks off until the previous bucket is known
   assign err_marker_early = in_active & aligned & turn & (bucket != 9'd511);

@@ -10,6 +10,7 @@ module bpd_tables (
   input  wire         in_turn_start,
   input  wire         in_dump,
   input  wire  [8:0]  in_bucket,
+  input  wire  [8:0]  in_bucket_copy,
   input  wire  [15:0] s17_phase_error,
   input  wire  [15:0] s17_charge,
   input  wire  [2:0]  avg_shift,
@@ -151,9 +152,22 @@ module bpd_tables (
   // history freeze, kept through a core reset. dump_held alone decides that
   // recording stops and frozen alone that the freeze is complete, which it is
   // once the dump slot has left stage 19 or a core reset has dropped it.
+  // held_info takes the dump slot's bucket and history macro at the edge where
+  // dump_held takes the dump, from registers without reset that took them one
+  // edge earlier, so a core reset asserted in that edge's window cannot change
+  // them. A core reset asserted in the window of the earlier edge clears the
+  // stage-1 dump bit before the later one, so no dump is taken with them.
   logic       freeze_now;
   logic [10:0] held_info;
+  logic [1:0]  count_copy;
+  logic [1:0]  history_copy;
   wire        held_clk;
+
+  always_ff @(posedge clk) begin
+    count_copy <= entry_history;
+  end
+
+  assign history_copy = (in_bucket_copy == 9'd0) ? count_copy + 2'd1 : count_copy;
 
   assign freeze_now = dump_held & !frozen & !(|slot_dump[18:2]);
   assign dump_info = frozen ? held_info : '0;
@@ -186,7 +200,7 @@ module bpd_tables (
   );
 
   always_ff @(posedge held_clk) begin
-    held_info <= {entry_history, in_bucket};
+    held_info <= {history_copy, in_bucket_copy};
   end
 
   // table port from the bridge

@@ -529,6 +529,14 @@ module bpd_tb;
     axi_busy = 0;
   endtask
 
+  // the model's answer at the read handshake. The interface specification does
+  // not fix the edge between the handshake and the response at which a register
+  // is read, so the server accepts the model's answer at either.
+  bit read_early_check = 0;
+  bit [1:0] read_early_resp;
+  bit [31:0] read_early_data;
+  bit read_early_known;
+
   task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] resp,
                           output bit abandoned);
     int cycles = 0;
@@ -546,6 +554,8 @@ module bpd_tb;
       if (fire_ar) begin
         address_done = 1;
         cfg_arvalid = 0;
+        if (read_early_check)
+          read_early_resp = model.read_register(address, edge_count, read_early_data, read_early_known);
       end
       if (!rst_cfg_n) abandoned = 1;
       else if (++cycles > AXI_TIMEOUT) axi_timeout("read", address);
@@ -623,9 +633,18 @@ module bpd_tb;
           expected = model.write_register(request.address, request.data, request.strb, edge_count);
         axi_write(request.address, request.data, request.strb, resp, abandoned);
       end else begin
+        read_early_check = request.check == CHECK_MODEL;
+        read_early_known = 0;
         axi_read(request.address, data, resp, abandoned);
-        if (request.check == CHECK_MODEL)
+        read_early_check = 0;
+        if (request.check == CHECK_MODEL) begin
           expected = model.read_register(request.address, edge_count, expected_data, known);
+          if (resp === read_early_resp && read_early_known && data === read_early_data) begin
+            expected = read_early_resp;
+            expected_data = read_early_data;
+            known = 1;
+          end
+        end
       end
 
       if (request.check != CHECK_NONE) begin

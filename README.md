@@ -358,14 +358,18 @@ the run 6 record and equal run 5's.
   reset too, and the register domain leaves reset one clk_cfg cycle or
   more before the configuration side, so no transfer can see the
   difference; the prover leaves it undecided.
-- An asynchronous reset that asserts in the capture window of an edge
-  races every register that samples at that edge. One register decides
-  each effect between the reset domains (design review, Reset crossings),
-  but the payload taken at the same edge shares the race: the dump slot's
-  bucket as it enters stage 2, and a sequencer update's index and value at
-  the end of its first cycle. A write whose AXI handshake comes at the
-  first clk_cfg edge after rst_core_n asserts may take effect when the
-  assertion falls in that edge's capture window.
+- A write whose AXI handshake comes at the first clk_cfg edge after
+  rst_core_n asserts may take effect when the assertion falls in that
+  edge's capture window.
+- A slot that takes coefficients or weights at the edge where rst_cfg_n
+  asserts can take old and reset bits mixed (design review, Reset
+  crossings); its result is data only and is not checked, since a
+  zero-delay simulation cannot show it.
+- The interface specification does not fix the edge between a read's
+  handshake and its response at which a register is read, so the bench
+  accepts a read that matches its model's answer at the handshake or at
+  the response. A register that changes within a read is checked against
+  either value, not against one edge.
 - The bench's collision sweeps check that an AXI access sees the old or the
   new word and changes over in order. From the pins they cannot tell an
   access held in the colliding cycle from one that landed a cycle earlier.

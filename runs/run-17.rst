@@ -261,15 +261,70 @@ check found 151 nets after the first pass (run A: 18), then 8 and 2
 after two repairs; the route stage leaves those to the post-route
 rounds' antenna step, as in run A.
 
-A run from the floorplan to sign-off takes about 3 h 45 min here, so run F
-could not end before this record was written: it was in its first
-post-route round then, so no post-route, clock-check or sign-off figure of
-the held outline exists yet.
+Run F went on in its own folder at commit a7f22d1 (documents only since
+be191bd, so the stamps kept every stage up to the route stage) through
+the post-route rounds (07:18 to 08:14, the first round's routing stopped
+twice on a pin without access point, u_regs.g_coef[6].next[3] and
+u_calib_acc.dump_stats[140], RESET_B, and routed on the third attempt),
+the final database and GDS, the sign-off command (08:14 to 08:38) and the
+project checks (to 08:44).
+
+===== ================================== =====================================
+Round regrouping, nets rerouted          left at the end
+===== ================================== =====================================
+1     38 registers moved, 1 copy         14 slew, setup -0.091 ns,
+      removed, 22 kept; 1,792 nets       hold +0.100 ns
+2     none; 178 nets                     10 slew, setup -0.025 ns,
+                                         hold +0.100 ns
+3     none; 15 nets                      0 slew, setup +0.016 ns,
+                                         hold +0.100 ns
+===== ================================== =====================================
+
+``make signoff`` ended with::
+
+    SIGNOFF FAIL bpd (not signed off): 27 passed; failed: goals; open: record; not applicable: lock, frozen, rebuilt, levels, faults
+    fail pending/die_area_um2: nothing fails under the pending row bpd:goals:die_area_um2: remove the row
+    fail excepted_endpoints: 36, recorded as 68 (within 0.02) [open: ...]
+    fail timed_endpoints: 39164, recorded as 37351 (within 747) [open: ...]
+
+so the die-area goal is met (5.6943 mm2) and only its pending row failed;
+every other group passed. The project checks check-clock-route,
+check-floorplan-final, scan-sim and xcheck passed; check-clock-tree, which
+reads the tree stage's database with the placement estimate of the
+wires, failed on the schedule (the u_avg1 port 1 row at -0.381 ns for
+-0.150, the first u_avg capture gate at -0.218 ns for 0.000) and on the
+capture window (+0.316 ns for +0.3, u_tables.average_word[22]). The
+route stage's gate and check-clock-route, on the global route and on the
+extracted routed database, read every row within 0.15 ns of its plan.
+
+==================================== ==========================================
+Item                                 Run F (commit be191bd, folder at a7f22d1)
+==================================== ==========================================
+setup, func, ss                      +0.016 ns, u_tables.table_address[0] to
+                                     u_tables.tbl_rdata[16] (the table read)
+hold, func, ff                       +0.100 ns
+hold, shift, ff                      +0.078 ns, cfg_awaddr[9] to
+                                     u_axi.request_address[9]
+clock slew at tt (150 ps)            136.46 ps at u_correct.s2_tag[0]
+port skew, clk_core                  0.252 ns at ss (limit 0.5)
+die area (5.70 mm2)                  5.6943 mm2
+static IR drop                       0.139% (estimate)
+skew, unscheduled (0.6 ns)           0.469 ns over 5,968 registers
+insertion, latest sink (3.5 ns)      2.995 ns, mean unscheduled 2.798 ns
+clk_cfg balance (0.3 ns)             -0.050 ns
+clock slew at ss (0.5 ns)            0.431 ns at clock_pair_mid_388
+rows more than 0.08 ns off           1 of 17 (the map read gate, -0.016 ns
+                                     for +0.080); bucket rows -0.092 ns
+capture window (-0.2 to +0.3 ns)     -0.024 to +0.189 ns
+ports, capture minus pin (0.15 ns)   8 of 8 within 0.08 ns (u_avg1 +0.145)
+hold buffers (8%)                    174, 0.24%
+==================================== ==========================================
 
 Open
 ----
 
-The mended RTL is not signed off: run B, the flow with the regrouping,
-failed only the die-area goal and the record, and the outline fix has not
-been routed. The next run is run F's (or a clean run of the same flow
-inputs) through sign-off, and with it the record written again.
+Run F is not signed off: besides the pending row that the run closes and
+the record, the tree-stage clock check failed on its placement estimate.
+The RTL mends of commit f2337a3 (design review R55) change the netlist,
+so the layout is made again from it (run 18), and the record is written
+from that run.

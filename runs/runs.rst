@@ -197,13 +197,14 @@ run 17 B  5d57cbc  12    post-route,   +0.063   0        +0.101  0 (8      0    
 run 17 F  be191bd  12    global route  -0.152   -0.999   +0.106  0 (10     n/a   n/a
           (held          (clock gate                             iter.)
           outline)       PASS)
-run 17 F  be191bd  12    routed        n/a      n/a      n/a     0         0     n/a
-                         (2 antenna
-                         nets left;
-                         in the first
-                         post-route
-                         round when
-                         recorded)
+run 17 F  be191bd  12    post-route,   +0.016   0        +0.100  0 (10     0     2,773,025
+          (folder        3 rounds,                               iter.)
+          at             sign-off
+          a7f22d1)       (FAIL: die
+                         area's
+                         pending row,
+                         record; tree
+                         clock check)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of

@@ -68,7 +68,8 @@ The mended RTL (commits ba9c96a and a73ea84) was laid out in run 17
 (runs/run-17.rst), not signed off. Run 17 B, `make signoff` with the
 post-route regrouping of commit 5d57cbc, gave SIGNOFF FAIL on the
 die-area goal and the record alone, with every project check passing;
-the outline fix (commit be191bd) has not been routed. Its figures, on
+run 17 F routed the outline fix (commit be191bd) within the goal (see
+Closed and open). Run B's figures, on
 the same readings as the table above (timing through the SRAMs is an
 estimate):
 
@@ -84,7 +85,7 @@ estimate):
 | Clock slew at tt | at most 150 ps | 133.39 ps |
 | Slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.4985 ns at ss (limit 0.5) |
 | Hold buffers | under 8% | 191 buffers, 0.26% |
-| Die area | at most 5.70 mm2 | 5.718 mm2: missed (fixed from be191bd, not routed) |
+| Die area | at most 5.70 mm2 | 5.718 mm2: missed (run 17 F, commit be191bd: 5.694 mm2) |
 | Routing, DRC, LVS, antenna | clean | clean (0 of 89,043 nets open) |
 | Static IR drop | 3% per rail | 0.152% (estimate) |
 | Scan | 8 chains, shift simulation | passes (8 chains, 6,464 bits compared) |
@@ -297,16 +298,27 @@ slew 133.39 ps) and every project check (skew 0.553 ns), with setup
 +0.063 ns. Its verdict failed only the die-area goal and the record. The
 mends added about 1,000 cells and the floorplan let the core grow with
 the utilization; from commit be191bd the outline is held within the
-goal (run F's floorplan: 2952.74 by 1928.48 um, 5.694 mm2, 45.38%
-utilization, placement WNS -0.148 ns; its route-stage gate passed every
-verdict and kept every margin, skew 0.395 ns and setup -0.152 ns on the
-global route; detailed routing ended with no DRC violation), which has
-no post-route or sign-off figure yet. The
-record (runs/signoff.csv) holds run 10's figures and is written again with
-the first signed-off run of the mended RTL. signoff/pending lists the
-die area and the two record items; the skew, clock slew and schedule
-rows of runs 15 and 16 are closed by runs A and B. The next step is a run
-of the held outline through sign-off.
+goal. Run F, a clean run of that outline (2952.74 by 1928.48 um,
+5.694 mm2), went through the post-route rounds and `make signoff`: the
+sign-off command passed every group but the record and the die-area row
+of signoff/pending, which the run closes (setup +0.016 ns, hold
++0.078 ns, tt clock slew 136.46 ps), and every project check passed but
+check-clock-tree, which failed the schedule and the capture window on the
+tree stage's placement estimate (the u_avg1 port 1 row at -0.381 ns for
+-0.150) while the routed check read every row within 0.15 ns (skew
+0.469 ns). signoff/pending lists the two record items.
+
+Commit f2337a3 mends a last fault of the reset crossings (design review
+R55): the deciding registers took the data of their effect at their own
+edge from registers that the other reset clears asynchronously (the dump
+slot's bucket and macro, a sequencer update's index and value, and the
+read data that the bridge answers). Each payload now comes from sources
+that the reset cannot change at the deciding edge, and transfers take one
+clk_core cycle longer. The bench passes with it, and the bench's read
+check now accepts the model's answer at the handshake as well as at the
+response (see Known weaknesses). The RTL changes the netlist, so the block
+is laid out again from it (run 18), and the record is written from that
+run.
 
 The signed-off design remains run 10's, at commit 71dda6a, with an empty
 schedule and the RTL before the mends, and the first table above is run 10's.

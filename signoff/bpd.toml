@@ -23,7 +23,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through two-stage synchronizers in each domain that they reset; the core reset's assertion reaches the AXI slave through a two-stage synchronizer in clk_cfg and the core side of the bridge through one register, and one register decides each effect between the two clk_core reset domains"
+reason = "asynchronous resets, released through two-stage synchronizers in each domain that they reset; the core reset's assertion reaches the AXI slave through a two-stage synchronizer in clk_cfg and the core side of the bridge through one register, and one register decides each effect between the two clk_core reset domains, taking its data from sources that the other reset cannot change at that edge"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

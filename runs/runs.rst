@@ -205,6 +205,17 @@ run 17 F  be191bd  12    post-route,   +0.016   0        +0.100  0 (10     0    
                          pending row,
                          record; tree
                          clock check)
+run 18    f2337a3  12    global route  -0.171   -2.642   +0.103  0 (5      n/a   n/a
+                         (clock gate                             iter.)
+                         PASS)
+run 18    f2337a3  12    post-route,   +0.066   0        +0.103  0 (5      0     2,772,438
+          (record        3 rounds,                               iter.)
+          at             sign-off
+          139fcd7)       (OPEN on the
+                         record; PASS
+                         with the
+                         record
+                         written)
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -237,7 +248,8 @@ record of run 16 the layout of the mended RTL, both runs stopped at the
 gate on the map read's row, and trial P of the tree stage's fix, and the
 record of run 17 the mended RTL routed and signed off (run A), the
 post-route regrouping of far gate sinks (run B) and the outline held to
-the die-area goal (run F). The hold column of
+the die-area goal (run F), and the record of run 18 the reset-crossing
+payloads laid out and signed off. The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

@@ -13,84 +13,61 @@ slave at 37.5 MHz reaches every register and table.
 
 ![routed layout](runs/layout_routed.png)
 
-The picture, made by `make layout-image-routed` in run 17 B, shows the
-final database of run 17 B (commit 5d57cbc, the mended RTL, not signed
-off: its die is over the area goal) without fill: the seven macros, the
-cells of each unit in its own colour and the clock tree buffers.
-runs/clock_trees.png, made by `make clock-image` on the same database,
-shows its clock trees, with the macro branches.
+The picture, made by `make layout-image-routed` in run 18, shows the
+final database of run 18 (commit f2337a3, signed off) without fill: the
+seven macros, the cells of each unit in its own colour and the clock tree
+buffers. runs/clock_trees.png, made by `make clock-image` on the same
+database, shows its clock trees, with the macro branches.
 
 ## Targets
 
-The design of commit 71dda6a is signed off: `make signoff` in a clean
-clone gave SIGNOFF PASS with every project check passing (run 10). Its RTL
-predates the mends for design review findings R49 to R54 (commits ba9c96a
-and a73ea84), which run 17 routed without a sign-off yet (the second
-table below; see Closed and open). The
-skew schedule added from commit 71aef4b on, and the tree and floorplan
-rebuilt for it from commit a279c3b on, are not signed off yet (see
-Closed and open). The flow ran end to end
-from an empty build folder at commit c2f5a4a (2 h 21 min); that first
-verdict failed only because signoff/pending still listed the slew row that
-the run had closed. With the row removed at commit eca15ba, which changes
-no input of any stage, `make signoff SIGNOFF_FLAGS="--record -j 11"` in the
-same clone reran the sign-off command and the project's checks (34
-minutes): SIGNOFF PASS, 29 checks passed, none open. The measured column
-gives that run's figures (sign-off command and the project's checks on the
+The design of commit f2337a3 is signed off (run 18, runs/run-18.rst).
+`make signoff` in a clean clone of it, with a build folder of its own and
+the committed thread counts, took 3 h 43 min from synthesis to the end
+of the project checks and gave
+SIGNOFF OPEN on the record alone, with every project check passing; the
+record (runs/signoff.csv) still held run 10's figures, from the RTL before
+the mends. With the pending list emptied at commit 139fcd7, which changes
+no input of any stage, `make signoff SIGNOFF_FLAGS="--record -j 11"` in
+the same clone wrote the record from this run and reran the sign-off
+command and the project's checks (40 minutes): SIGNOFF PASS, 28 checks
+passed, none open, and every project check passed. The measured column
+gives run 18's figures (sign-off command and the project's checks on the
 same database). Timing rests on the SRAM model, which has a typical view
-only, and is an estimate.
+only, and is an estimate; so are power and IR drop.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 1000 fits per 1000 cycles | 1000 | bench workload |
 | Latency, samples to result | at most 20 cycles | 18 | bench workload |
-| Size | about 67,000 cells (corrected plan) | 69,082 cells in the synthesised netlist, 66,864 of them logic, at COEF_WIDTH 12 | run 10, eca15ba |
-| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1925.76 um) | run 10, eca15ba |
-| Setup at ss_100C_1v60, func | no violation | +0.025 ns (u_tables.slot_bank[16] to u_tables.tbl_rdata[11], the map read) | run 10, eca15ba |
-| Hold at ss, tt and ff_n40C_1v95 | no violation | met in both modes; worst +0.060 ns (shift, ff, beam_dump to u_input.dump), +0.101 ns in func at ff, outputs at least +0.163 ns | run 10, eca15ba |
-| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.497 ns at the latest, mean 3.213 ns (extracted with the slow rules, no derates) | run 10, eca15ba |
-| Skew, clk_core registers | at most 0.6 ns | 0.572 ns over 5,826 registers (same extraction) | run 10, eca15ba |
-| Scheduled sinks | within 150 ps of the plan | no entries in run 10; from 71aef4b the map read's capture gate at +0.08 ns, in run 11 within 150 ps but above the 3.35 ns ceiling (open) | run 10, eca15ba; run 11, 1397936 |
-| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.016 to +0.117 ns, 233 registers | run 10, eca15ba |
-| clk_cfg against clk_core | within 0.3 ns | +0.001 ns | run 10, eca15ba |
-| Clock slew at tt | at most 150 ps | 127.42 ps at the worst of 5,927 clock pins | run 10, eca15ba |
-| Slew and capacitance | Liberty and SDC limits | no pin over at any corner in either mode; worst slew 0.462 ns at ss (limit 0.5), SRAM outputs at most 21.74 fF (limit 27.56) | run 10, eca15ba |
-| Hold buffers | under 8% of cell area | 152 buffers, 1,516 um2, 0.22% | run 10, eca15ba |
-| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | run 10, eca15ba |
-| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | run 10, eca15ba |
-| Routing | no open, no short, no DRC marker | 0 of 88,333 nets open, 0 shorts, 0 markers in the sign-off router check | run 10, eca15ba |
-| Scan | 8 chains, shift simulation | 8 chains of 740, one lockup latch; shift simulation of the final netlist passes (6,176 bits compared) | run 10, eca15ba |
-| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | run 10, eca15ba |
-| DRC, LVS, antenna | clean | clean (236 KLayout rules, 510,747 instances compared, no antenna violation) | run 10, eca15ba |
-| RTL against netlist | proved equal | proved (rtl check passes) | run 10, eca15ba |
-
-The mended RTL (commits ba9c96a and a73ea84) was laid out in run 17
-(runs/run-17.rst), not signed off. Run 17 B, `make signoff` with the
-post-route regrouping of commit 5d57cbc, gave SIGNOFF FAIL on the
-die-area goal and the record alone, with every project check passing;
-run 17 F routed the outline fix (commit be191bd) within the goal (see
-Closed and open). Run B's figures, on
-the same readings as the table above (timing through the SRAMs is an
-estimate):
-
-| Target | Limit | Run 17 B, commit 5d57cbc |
-|---|---|---|
-| Setup at ss, func | no violation | +0.063 ns (u_tables.slot_bank[16] to u_tables.tbl_rdata[30], the map read) |
-| Hold, both modes | no violation | +0.100 ns at the worst (shift, ff, cfg_araddr[8] to u_axi.request_address[8]) |
-| Clock insertion at ss | at most 3.5 ns | 3.101 ns at the latest sink, mean 2.817 ns |
-| Skew, unscheduled clk_core registers | at most 0.6 ns | 0.553 ns over 5,968 registers |
-| Scheduled sinks | within 150 ps of the plan | all 17 rows built and within 150 ps; map read gate +0.094 ns for +0.080 ns |
-| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.027 to +0.257 ns, 320 registers |
-| clk_cfg against clk_core | within 0.3 ns | -0.016 ns |
-| Clock slew at tt | at most 150 ps | 133.39 ps |
-| Slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.4985 ns at ss (limit 0.5) |
-| Hold buffers | under 8% | 191 buffers, 0.26% |
-| Die area | at most 5.70 mm2 | 5.718 mm2: missed (run 17 F, commit be191bd: 5.694 mm2) |
-| Routing, DRC, LVS, antenna | clean | clean (0 of 89,043 nets open) |
-| Static IR drop | 3% per rail | 0.152% (estimate) |
-| Scan | 8 chains, shift simulation | passes (8 chains, 6,464 bits compared) |
+| Size | about 67,000 cells (corrected plan) | 70,227 cells in the synthesised netlist, 67,912 of them logic, at COEF_WIDTH 12 | run 18, f2337a3 |
+| Die area | at most 5.70 mm2 | 5.69 mm2 (2952.74 x 1928.48 um) | run 18, f2337a3 |
+| Setup at ss_100C_1v60, func | no violation | +0.066 ns (u_tables.table_address[0] to u_tables.tbl_rdata[27], the table read) | run 18, f2337a3 |
+| Hold at ss, tt and ff_n40C_1v95 | no violation | met in both modes; worst +0.062 ns (shift, ff, cfg_awaddr[14] to u_axi.request_address[14]), +0.103 ns in func at ff, outputs at least +0.159 ns | run 18, f2337a3 |
+| Clock insertion at ss | at most 3.5 ns at every clk_core sink | 3.033 ns at the latest, mean of unscheduled sinks 2.798 ns (extracted with the slow rules, no derates) | run 18, f2337a3 |
+| Skew, unscheduled clk_core registers | at most 0.6 ns | 0.505 ns over 5,982 registers (same extraction) | run 18, f2337a3 |
+| Scheduled sinks | within 150 ps of the plan | all 17 rows built, every row and sink within 150 ps, latest scheduled sink 2.919 ns; map read gate +0.110 ns for +0.080 ns | run 18, f2337a3 |
+| Read-capture registers | 0.2 ns before to 0.3 ns after the macro | -0.019 to +0.188 ns, 320 registers | run 18, f2337a3 |
+| clk_cfg against clk_core | within 0.3 ns | -0.014 ns | run 18, f2337a3 |
+| Clock slew at tt | at most 150 ps | 129.14 ps at the worst of 6,226 clock pins | run 18, f2337a3 |
+| Slew and capacitance | Liberty and SDC limits | no pin over at any corner in either mode; worst slew 0.4947 ns at ss (limit 0.5), SRAM outputs at most 21.85 fF (limit 27.56) | run 18, f2337a3 |
+| Hold buffers | under 8% of cell area | 156 buffers, 1,536 um2, 0.21% | run 18, f2337a3 |
+| North pin order | beam-interface order | 96 pins west to east, 20.24 um pitch, centred | run 18, f2337a3 |
+| Layers | signals on met1 to met4 | met1 to met4, met5 supply only | run 18, f2337a3 |
+| Routing | no open, no short, no DRC marker | 0 of 89,622 nets open, 0 shorts, 0 markers in the sign-off router check | run 18, f2337a3 |
+| Scan | 8 chains, shift simulation | 8 chains of 777 or 778; shift simulation of the final netlist passes (6,480 bits compared) | run 18, f2337a3 |
+| Static IR drop | 3% per rail | 0.14% (2.5 mV) on VDD and on VSS, static, over the met5 pins (estimate: each SRAM counted at 5 mW) | run 18, f2337a3 |
+| DRC, LVS, antenna | clean | clean (236 KLayout rules, 513,173 instances compared, no antenna violation) | run 18, f2337a3 |
+| RTL against netlist | proved equal | proved (rtl check passes) | run 18, f2337a3 |
 
 ## Closed and open
+
+Now: the design of commit f2337a3 is signed off (run 18, see Targets),
+with the mends of design review findings R49 to R55, the skew schedule and
+the rebuilt tree, and signoff/pending is empty. Open: release 1.1 itself
+is not made (no tag; the clock schedule document and the integration
+notes still give run 5's database), and the known weaknesses below stand.
+The paragraphs that follow give the history from run 3 to run 18.
 
 Closed: every miss of the first full pass. The clock tree's groups no
 longer mix sinks among the macro rows with sinks above them; the cfg tree
@@ -112,7 +89,7 @@ inverter pair and moved to a clock net on met3 and met4 (run 9 record),
 and the clk_cfg trim is stepped again on extracted parasitics, which took
 the clk_cfg balance from -0.328 ns (run 9) to +0.001 ns.
 
-Open: release 1.1. Run 11 (two attempts on the old tree) showed that the
+Release 1.1. Run 11 (two attempts on the old tree) showed that the
 skew schedule could not be built on the tree and floorplan of run 10: the
 mean unscheduled insertion was 3.21 to 3.25 ns against the 3.0 ns of the
 clock budget, and global routing did not converge at the top edge of the
@@ -316,16 +293,23 @@ read data that the bridge answers). Each payload now comes from sources
 that the reset cannot change at the deciding edge, and transfers take one
 clk_core cycle longer. The bench passes with it, and the bench's read
 check now accepts the model's answer at the handshake as well as at the
-response (see Known weaknesses). The RTL changes the netlist, so the block
-is laid out again from it (run 18), and the record is written from that
-run.
+response (see Known weaknesses).
 
-The signed-off design remains run 10's, at commit 71dda6a, with an empty
-schedule and the RTL before the mends, and the first table above is run 10's.
-Release 1.1 is not made, and tag v1.0 still marks release 1.0, whose
-database (run 5's) is not signed off. The clock schedule document
-(doc/schedule.rst) and the integration notes still give run 5's database,
-the one release 1.0 carries.
+Run 18 (runs/run-18.rst) laid out commit f2337a3 from synthesis with the
+flow of run 17 F and signed it off (see Targets): the route stage's gate
+passed with every row within 0.08 ns, detailed routing ended with no DRC
+violation, three post-route rounds closed slew and timing (setup
++0.066 ns, hold +0.103 ns), the sign-off command passed every group but
+the record, and every project check passed, the tree-stage clock check
+included. runs/signoff.csv is written from it by the sign-off command's
+`--record`, and signoff/pending is empty.
+
+The signed-off design is run 18's, at commit f2337a3: the RTL with the
+mends of design review findings R49 to R55, the skew schedule, and the
+tree and floorplan rebuilt for it. Release 1.1 is not made, and tag v1.0
+still marks release 1.0, whose database (run 5's) is not signed off. The
+clock schedule document (doc/schedule.rst) and the integration notes
+still give run 5's database, the one release 1.0 carries.
 
 ## Release 1.0
 
@@ -352,13 +336,19 @@ the run 6 record and equal run 5's.
 - The tree stage groups a gate's registers by halving them by count and
   checks only the estimated load, so a gate copy can sit between two
   registers 100 um and more apart; the post-route rounds regroup such
-  registers where a copy of the same gate is near (run 17 B: 37 moved),
-  and 24 registers with no near copy stay more than 60 um from theirs (the
-  farthest 120 um, u_tables.table_select[2], the latest unscheduled sink
-  of run 17 B at about 3.10 ns). The tree stage itself has not been
-  changed.
-- The nine u_input.bucket rows, planned at -0.10 ns, came at +0.001 ns
-  after routing in run 17 B: within the 150 ps target, 0.1 ns from plan.
+  registers where a copy of the same gate is near (run 18: 36 moved),
+  and 18 registers with no near copy stay more than 60 um from theirs (the
+  farthest 106 um, u_result.s16_phase_error[15]). The tree stage itself
+  has not been changed.
+- The tree-stage clock check reads the tree on the placement estimate of
+  the wires. In run 17 F it failed the schedule (the u_avg1 port 1 row at
+  -0.381 ns for -0.150) and the capture window (+0.316 ns) where the
+  route stage's gate and the routed check read every row within 0.15 ns;
+  run 18 passed it. A layout can thus fail `make signoff` on that check
+  alone.
+- The u_avg0 port 0 row came 0.116 ns from its plan after routing in
+  run 18 (-0.266 ns for -0.150): within the 150 ps target, outside the
+  0.08 ns margin.
 
 - One mutant survives in every draw: ``u_cordic.gen_stage[10].gen_register.z[0]``
   stuck at 1. After iterations 2 to 4 the angle is always odd (Z is even

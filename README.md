@@ -124,7 +124,7 @@ sign-off command on that database gave SIGNOFF FAIL on slack (setup
 -0.032 ns at one map read endpoint) and electrical (29 slew pins, the
 worst 0.545 ns on a tap of the shared u_avg branch) alone, 27 checks
 passed (DRC, LVS, routing, antenna, IR drop and rtl among them, hold
-+0.097 ns). signoff/pending lists each miss with its figure.
++0.097 ns). signoff/pending then listed each miss with its figure.
 
 From commit f9c9488 the tree stage finishes the clock drive and the route
 stage gates detailed routing on the clock check (run 13 in the run
@@ -200,7 +200,7 @@ the trial of commit be9efd7 passed every verdict and kept every margin
 at its gate (skew 0.439 ns, worst clock slew 0.399 ns), but its fallback
 twin stopped in the route stage with GRT-0232 in the incremental global
 route after the design repair, a cause not found yet. Neither fix has
-been routed, so signoff/pending keeps the skew and the slew pin with the
+been routed, so signoff/pending then kept the skew and the slew pin with the
 trial's figures. The clk_cfg balance moved 0.16 ns earlier from the gate
 to the routed database in both trials with its trim at the ladder's end;
 on the gate figure of commit be9efd7 (-0.125 ns) that points to about
@@ -245,7 +245,7 @@ verdict of run X passed (mean 2.857 ns, latest sink 3.139 ns, skew
 0.444 ns, clk_cfg +0.062 ns, slew 0.405 ns, capture window -0.006 to
 +0.165 ns, every u_avg row and port within 0.15 ns), with setup at
 -0.175 ns before detailed routing. The mended RTL therefore has no routed
-database, and signoff/pending lists the row. From commit 9abd41b the
+database then, and signoff/pending listed the row. From commit 9abd41b the
 tree stage takes out a scheduled row's pad that leaves the row late at its
 fastest step; trial P, the flow with that change from synthesis, took out
 four of the five pads, and its route-stage gate passed every verdict with
@@ -283,7 +283,7 @@ of signoff/pending, which the run closes (setup +0.016 ns, hold
 check-clock-tree, which failed the schedule and the capture window on the
 tree stage's placement estimate (the u_avg1 port 1 row at -0.381 ns for
 -0.150) while the routed check read every row within 0.15 ns (skew
-0.469 ns). signoff/pending lists the two record items.
+0.469 ns). signoff/pending then listed the two record items.
 
 Commit f2337a3 mends a last fault of the reset crossings (design review
 R55): the deciding registers took the data of their effect at their own

@@ -804,7 +804,8 @@ earlier edge clears the decision's source before the deciding edge.
      - data of the slots in flight only
      - none needed: no control decision
      - a slot that takes them at the edge where ``rst_cfg_n`` asserts can
-       take old and reset bits mixed; it still gives its result
+       take old and reset bits mixed; its result, record and statistics
+       operands are then undefined
    * - commit at the boundary slot (core)
      - active coefficients and weights (register)
      - the committed set is copied

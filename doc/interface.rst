@@ -197,8 +197,15 @@ rst_cfg_n alone, in traffic       AXI transfers are abandoned on both sides;
                                   already in stages 1 to 18 still give their
                                   results and record as before the reset,
                                   and those in stages 1 to 5 use the reset
-                                  weights; a write caught by rst_cfg_n
-                                  may or may not take effect; pipeline
+                                  weights; when rst_cfg_n asserts in the
+                                  capture window of a clk_core edge, the
+                                  values that slots take at that edge from
+                                  the coefficients, the weights and
+                                  avg_shift can mix old and reset bits, and
+                                  those slots' results, records and
+                                  statistics operands are undefined; a
+                                  write caught by rst_cfg_n may or may not
+                                  take effect; pipeline
                                   alignment, ERRORS, CAL_DUMPS, the dump
                                   registers, a pending commit or swap and SRAM
                                   content are kept

@@ -363,10 +363,9 @@ the run 6 record and equal run 5's.
 - A write whose AXI handshake comes at the first clk_cfg edge after
   rst_core_n asserts may take effect when the assertion falls in that
   edge's capture window.
-- A slot that takes coefficients or weights at the edge where rst_cfg_n
-  asserts can take old and reset bits mixed (design review, Reset
-  crossings); its result is data only and is not checked, since a
-  zero-delay simulation cannot show it.
+- The undefined results of slots that take coefficients, weights or
+  avg_shift at the edge where rst_cfg_n asserts (interface specification,
+  Resets) are not checked, since a zero-delay simulation cannot show them.
 - The interface specification does not fix the edge between a read's
   handshake and its response at which a register is read, so the bench
   accepts a read that matches its model's answer at the handshake or at

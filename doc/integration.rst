@@ -8,9 +8,8 @@ two resets. The function of every port is given in the Alnitak-BPD
 interface specification, and the design in the Alnitak-BPD design plan.
 
 The outline, pin and strap tables below were written by
-``make handoff-pins`` from the routed database of run 5, which release
-1.0 carries: the release run rebuilt it in a clean checkout at commit
-9c93067 and wrote the same pin table.
+``make handoff-pins`` from the final database of run 18 (commit f2337a3,
+signed off), and every figure in these notes is run 18's.
 
 Outline
 -------
@@ -22,8 +21,8 @@ core is inset by 10.12 um (22 sites) at the west and east edges and by
 ====  ===============  ================  =================
 Area  Lower left (um)  Upper right (um)  Size (um)
 ====  ===============  ================  =================
-Die   0, 0             2952.74, 1925.76  2952.74 x 1925.76
-Core  10.12, 10.88     2942.62, 1914.88  2932.5 x 1904
+Die   0, 0             2952.74, 1928.48  2952.74 x 1928.48
+Core  10.12, 10.88     2942.62, 1917.6   2932.5 x 1906.72
 ====  ===============  ================  =================
 
 The abstract gives the outline as a class BLOCK macro named ``bpd``.
@@ -42,7 +41,7 @@ touches the die edge.
 Edge   Pins  Layer  Size (um)  Pitch (um)  Span (um)
 =====  ====  =====  =========  ==========  ====================
 north  96    met2   0.28 x 1   20.24       x 514.97 to 2437.77
-west   116   met3   1 x 0.3    5.44        y 1140.02 to 1765.62
+west   116   met3   1 x 0.3    5.44        y 1140.7 to 1766.3
 south  21    met2   0.28 x 1   1.84        x 1457.97 to 1494.77
 =====  ====  =====  =========  ==========  ====================
 
@@ -148,122 +147,122 @@ res_bucket[6]   north  2377.05
 res_bucket[7]   north  2397.29
 res_bucket[8]   north  2417.53
 res_valid       north  2437.77
-clk_cfg         west   1140.02
-rst_cfg_n       west   1145.46
-cfg_araddr[0]   west   1150.9
-cfg_araddr[1]   west   1156.34
-cfg_araddr[2]   west   1161.78
-cfg_araddr[3]   west   1167.22
-cfg_araddr[4]   west   1172.66
-cfg_araddr[5]   west   1178.1
-cfg_araddr[6]   west   1183.54
-cfg_araddr[7]   west   1188.98
-cfg_araddr[8]   west   1194.42
-cfg_araddr[9]   west   1199.86
-cfg_araddr[10]  west   1205.3
-cfg_araddr[11]  west   1210.74
-cfg_araddr[12]  west   1216.18
-cfg_araddr[13]  west   1221.62
-cfg_araddr[14]  west   1227.06
-cfg_araddr[15]  west   1232.5
-cfg_arready     west   1237.94
-cfg_arvalid     west   1243.38
-cfg_awaddr[0]   west   1248.82
-cfg_awaddr[1]   west   1254.26
-cfg_awaddr[2]   west   1259.7
-cfg_awaddr[3]   west   1265.14
-cfg_awaddr[4]   west   1270.58
-cfg_awaddr[5]   west   1276.02
-cfg_awaddr[6]   west   1281.46
-cfg_awaddr[7]   west   1286.9
-cfg_awaddr[8]   west   1292.34
-cfg_awaddr[9]   west   1297.78
-cfg_awaddr[10]  west   1303.22
-cfg_awaddr[11]  west   1308.66
-cfg_awaddr[12]  west   1314.1
-cfg_awaddr[13]  west   1319.54
-cfg_awaddr[14]  west   1324.98
-cfg_awaddr[15]  west   1330.42
-cfg_awready     west   1335.86
-cfg_awvalid     west   1341.3
-cfg_bready      west   1346.74
-cfg_bresp[0]    west   1352.18
-cfg_bresp[1]    west   1357.62
-cfg_bvalid      west   1363.06
-cfg_rdata[0]    west   1368.5
-cfg_rdata[1]    west   1373.94
-cfg_rdata[2]    west   1379.38
-cfg_rdata[3]    west   1384.82
-cfg_rdata[4]    west   1390.26
-cfg_rdata[5]    west   1395.7
-cfg_rdata[6]    west   1401.14
-cfg_rdata[7]    west   1406.58
-cfg_rdata[8]    west   1412.02
-cfg_rdata[9]    west   1417.46
-cfg_rdata[10]   west   1422.9
-cfg_rdata[11]   west   1428.34
-cfg_rdata[12]   west   1433.78
-cfg_rdata[13]   west   1439.22
-cfg_rdata[14]   west   1444.66
-cfg_rdata[15]   west   1450.1
-cfg_rdata[16]   west   1455.54
-cfg_rdata[17]   west   1460.98
-cfg_rdata[18]   west   1466.42
-cfg_rdata[19]   west   1471.86
-cfg_rdata[20]   west   1477.3
-cfg_rdata[21]   west   1482.74
-cfg_rdata[22]   west   1488.18
-cfg_rdata[23]   west   1493.62
-cfg_rdata[24]   west   1499.06
-cfg_rdata[25]   west   1504.5
-cfg_rdata[26]   west   1509.94
-cfg_rdata[27]   west   1515.38
-cfg_rdata[28]   west   1520.82
-cfg_rdata[29]   west   1526.26
-cfg_rdata[30]   west   1531.7
-cfg_rdata[31]   west   1537.14
-cfg_rready      west   1542.58
-cfg_rresp[0]    west   1548.02
-cfg_rresp[1]    west   1553.46
-cfg_rvalid      west   1558.9
-cfg_wdata[0]    west   1564.34
-cfg_wdata[1]    west   1569.78
-cfg_wdata[2]    west   1575.22
-cfg_wdata[3]    west   1580.66
-cfg_wdata[4]    west   1586.1
-cfg_wdata[5]    west   1591.54
-cfg_wdata[6]    west   1596.98
-cfg_wdata[7]    west   1602.42
-cfg_wdata[8]    west   1607.86
-cfg_wdata[9]    west   1613.3
-cfg_wdata[10]   west   1618.74
-cfg_wdata[11]   west   1624.18
-cfg_wdata[12]   west   1629.62
-cfg_wdata[13]   west   1635.06
-cfg_wdata[14]   west   1640.5
-cfg_wdata[15]   west   1645.94
-cfg_wdata[16]   west   1651.38
-cfg_wdata[17]   west   1656.82
-cfg_wdata[18]   west   1662.26
-cfg_wdata[19]   west   1667.7
-cfg_wdata[20]   west   1673.14
-cfg_wdata[21]   west   1678.58
-cfg_wdata[22]   west   1684.02
-cfg_wdata[23]   west   1689.46
-cfg_wdata[24]   west   1694.9
-cfg_wdata[25]   west   1700.34
-cfg_wdata[26]   west   1705.78
-cfg_wdata[27]   west   1711.22
-cfg_wdata[28]   west   1716.66
-cfg_wdata[29]   west   1722.1
-cfg_wdata[30]   west   1727.54
-cfg_wdata[31]   west   1732.98
-cfg_wready      west   1738.42
-cfg_wstrb[0]    west   1743.86
-cfg_wstrb[1]    west   1749.3
-cfg_wstrb[2]    west   1754.74
-cfg_wstrb[3]    west   1760.18
-cfg_wvalid      west   1765.62
+clk_cfg         west   1140.7
+rst_cfg_n       west   1146.14
+cfg_araddr[0]   west   1151.58
+cfg_araddr[1]   west   1157.02
+cfg_araddr[2]   west   1162.46
+cfg_araddr[3]   west   1167.9
+cfg_araddr[4]   west   1173.34
+cfg_araddr[5]   west   1178.78
+cfg_araddr[6]   west   1184.22
+cfg_araddr[7]   west   1189.66
+cfg_araddr[8]   west   1195.1
+cfg_araddr[9]   west   1200.54
+cfg_araddr[10]  west   1205.98
+cfg_araddr[11]  west   1211.42
+cfg_araddr[12]  west   1216.86
+cfg_araddr[13]  west   1222.3
+cfg_araddr[14]  west   1227.74
+cfg_araddr[15]  west   1233.18
+cfg_arready     west   1238.62
+cfg_arvalid     west   1244.06
+cfg_awaddr[0]   west   1249.5
+cfg_awaddr[1]   west   1254.94
+cfg_awaddr[2]   west   1260.38
+cfg_awaddr[3]   west   1265.82
+cfg_awaddr[4]   west   1271.26
+cfg_awaddr[5]   west   1276.7
+cfg_awaddr[6]   west   1282.14
+cfg_awaddr[7]   west   1287.58
+cfg_awaddr[8]   west   1293.02
+cfg_awaddr[9]   west   1298.46
+cfg_awaddr[10]  west   1303.9
+cfg_awaddr[11]  west   1309.34
+cfg_awaddr[12]  west   1314.78
+cfg_awaddr[13]  west   1320.22
+cfg_awaddr[14]  west   1325.66
+cfg_awaddr[15]  west   1331.1
+cfg_awready     west   1336.54
+cfg_awvalid     west   1341.98
+cfg_bready      west   1347.42
+cfg_bresp[0]    west   1352.86
+cfg_bresp[1]    west   1358.3
+cfg_bvalid      west   1363.74
+cfg_rdata[0]    west   1369.18
+cfg_rdata[1]    west   1374.62
+cfg_rdata[2]    west   1380.06
+cfg_rdata[3]    west   1385.5
+cfg_rdata[4]    west   1390.94
+cfg_rdata[5]    west   1396.38
+cfg_rdata[6]    west   1401.82
+cfg_rdata[7]    west   1407.26
+cfg_rdata[8]    west   1412.7
+cfg_rdata[9]    west   1418.14
+cfg_rdata[10]   west   1423.58
+cfg_rdata[11]   west   1429.02
+cfg_rdata[12]   west   1434.46
+cfg_rdata[13]   west   1439.9
+cfg_rdata[14]   west   1445.34
+cfg_rdata[15]   west   1450.78
+cfg_rdata[16]   west   1456.22
+cfg_rdata[17]   west   1461.66
+cfg_rdata[18]   west   1467.1
+cfg_rdata[19]   west   1472.54
+cfg_rdata[20]   west   1477.98
+cfg_rdata[21]   west   1483.42
+cfg_rdata[22]   west   1488.86
+cfg_rdata[23]   west   1494.3
+cfg_rdata[24]   west   1499.74
+cfg_rdata[25]   west   1505.18
+cfg_rdata[26]   west   1510.62
+cfg_rdata[27]   west   1516.06
+cfg_rdata[28]   west   1521.5
+cfg_rdata[29]   west   1526.94
+cfg_rdata[30]   west   1532.38
+cfg_rdata[31]   west   1537.82
+cfg_rready      west   1543.26
+cfg_rresp[0]    west   1548.7
+cfg_rresp[1]    west   1554.14
+cfg_rvalid      west   1559.58
+cfg_wdata[0]    west   1565.02
+cfg_wdata[1]    west   1570.46
+cfg_wdata[2]    west   1575.9
+cfg_wdata[3]    west   1581.34
+cfg_wdata[4]    west   1586.78
+cfg_wdata[5]    west   1592.22
+cfg_wdata[6]    west   1597.66
+cfg_wdata[7]    west   1603.1
+cfg_wdata[8]    west   1608.54
+cfg_wdata[9]    west   1613.98
+cfg_wdata[10]   west   1619.42
+cfg_wdata[11]   west   1624.86
+cfg_wdata[12]   west   1630.3
+cfg_wdata[13]   west   1635.74
+cfg_wdata[14]   west   1641.18
+cfg_wdata[15]   west   1646.62
+cfg_wdata[16]   west   1652.06
+cfg_wdata[17]   west   1657.5
+cfg_wdata[18]   west   1662.94
+cfg_wdata[19]   west   1668.38
+cfg_wdata[20]   west   1673.82
+cfg_wdata[21]   west   1679.26
+cfg_wdata[22]   west   1684.7
+cfg_wdata[23]   west   1690.14
+cfg_wdata[24]   west   1695.58
+cfg_wdata[25]   west   1701.02
+cfg_wdata[26]   west   1706.46
+cfg_wdata[27]   west   1711.9
+cfg_wdata[28]   west   1717.34
+cfg_wdata[29]   west   1722.78
+cfg_wdata[30]   west   1728.22
+cfg_wdata[31]   west   1733.66
+cfg_wready      west   1739.1
+cfg_wstrb[0]    west   1744.54
+cfg_wstrb[1]    west   1749.98
+cfg_wstrb[2]    west   1755.42
+cfg_wstrb[3]    west   1760.86
+cfg_wvalid      west   1766.3
 scan_in[0]      south  1457.97
 scan_in[1]      south  1459.81
 scan_in[2]      south  1461.65
@@ -294,7 +293,8 @@ VDD and VSS leave the block as horizontal met5 straps, which are the
 block's only supply pins. Every strap is 1.6 um wide. Sixteen pairs run
 the width of the core, from x 10.12 to 2942.62 um, each with VSS below
 VDD and 4.0 um between them, and repeat every 120.52 um (a sixth of the
-macro column pitch). Two shorter pairs lie below the macro rows. Inside
+macro column pitch). One shorter pair, VDD below VSS, lies below the
+macro rows, from x 25.73 to 2925.41 um. Inside
 the block, pairs of met4 straps every 241.04 um join met5 to the met1
 rails, and the macro rings are on met4.
 
@@ -348,9 +348,9 @@ and macro. It is computed with 5 mW in each SRAM and the workload's power
 in the logic. The drop of the chip grid up to the met5 pins is not part of
 this share and adds to it. The design plan estimates the block's power at
 35 mW in the SRAMs and about 30 mW in the logic; the sign-off command
-estimated 129.81 mW on run 5's routed database (the release's) with the workload's
-activity and each SRAM at 5 mW, and a static drop of 0.14% (2.5 mV) on
-each rail. Both are estimates, since the SRAM view is typical only.
+estimated 131.68 mW on run 18's final database with the workload's
+activity, and a static drop of 0.14% (2.5 mV) on each rail with each
+SRAM at 5 mW. Both are estimates, since the SRAM view is typical only.
 
 Clocks
 ------
@@ -376,7 +376,7 @@ two pins is taken from those paths.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The routed database of run 5 (the release's), timed without derates on parasitics
+The final database of run 18, timed without derates on parasitics
 extracted by OpenRCX, gives the insertion delays below, from the clock pin
 to the register clock pins. The chip's clock distribution sees them as
 the latency of the block, and the timing models carry them as clock tree
@@ -385,23 +385,25 @@ paths.
 ========================================  ==============  ==============
 Sinks                                     ss_100C_1v60    ff_n40C_1v95
 ========================================  ==============  ==============
-clk_core, mean of the registers           3.000 ns        1.185 ns
-clk_core, latest sink                     3.273 ns
-clk_core, spread of the registers         0.669 ns
-clk_cfg, mean of the registers            2.844 ns
+clk_core, mean of the registers           2.798 ns        1.069 ns
+clk_core, latest sink                     3.033 ns
+clk_core, spread of the registers         0.505 ns
+clk_cfg, mean of the registers            2.784 ns        1.021 ns
 ========================================  ==============  ==============
 
-No sink is scheduled: the macro clock pins and their read-capture
-registers are tuned to the mean of the other clk_core registers, the
-capture registers -0.033 to +0.114 ns from their macro. The Alnitak-BPD
-clock schedule (section SRAM clock pins) lists each macro clock pin's
-offset after the tree and routed, at ss and ff. The port constraints of the hand-off
-name, for each clock and corner, the register whose arrival the port
-budgets count from.
+The clk_core mean and spread are over the unscheduled registers; the
+clk_cfg figure at ff is the sign-off command's. Seventeen sinks are
+scheduled: the four clock pins of the averaging banks at -0.15 ns, their
+three read-capture gates at the mean, the map read's capture gate at
++0.08 ns and the nine u_input.bucket registers at -0.10 ns. The read-capture
+registers lie -0.019 to +0.188 ns from their macro. The Alnitak-BPD clock
+schedule lists each scheduled sink with its reason, and each macro clock
+pin, with the offsets after the tree and routed, at ss and ff. The port
+constraints of the hand-off name, for each clock and corner, the register
+whose arrival the port budgets count from.
 
 The block's own targets are 3.5 ns at every clk_core sink and 0.6 ns of
-skew among its registers; in this database the skew, 0.669 ns, is not met,
-as the run record says.
+skew among its unscheduled registers; this database meets both.
 
 Port timing
 ~~~~~~~~~~~

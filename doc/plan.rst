@@ -147,7 +147,7 @@ and ``scale`` (unsigned) in bits 31:16.
 * ``phase_error = (phase - baseline) mod 2^16``, read as a signed value;
 * ``charge = min(65535, (amp * scale + 2^14) >> 15)``.
 
-A scale of 19898 (2^15 / 1.6468) gives charge = |(I, Q)| / 32.
+A scale of 19898 (2^15 / 1.6468) gives ``charge = |(I, Q)| / 32``.
 
 Result bus
 ~~~~~~~~~~
@@ -657,6 +657,62 @@ difference between a capture register and its macro stays at least
 0.15 ns inside the -0.2 to +0.3 ns window, since the trim accepts a leg
 within 0.08 ns and the registers spread about 0.07 ns above their mean
 (review finding R31).
+
+``make schedule-paths`` on the routed database of run 18 (commit f2337a3,
+signed off, with its hand-off SPEF) gives the rows as built, in ns, setup
+at ss over hold at ff. The SRAM paths rest on the typical-only macro view
+and are estimates.
+
+============== ============== =============== ================= ============== ==============
+Port           Into macro     Read            Capture onward    Shift hold     Row
+                                                                into capture
+============== ============== =============== ================= ============== ==============
+u_avg0 port 0  9.326 / 0.391  dout0 unused    \-                \-             clk0 -0.15
+u_avg0 port 1  8.162 / 0.532  2.624 / 6.768   1.294 / 0.490     0.140          clk1 -0.15,
+                                                                               gates 0.00
+u_avg1 port 0  9.716 / 0.336  dout0 unused    \-                \-             clk0 -0.15
+u_avg1 port 1  8.000 / 0.673  2.591 / 6.741   1.294 / 0.490     0.140          clk1 -0.15,
+                                                                               gates 0.00
+u_base port 0  7.311 / 0.170  4.630 / 6.794   8.910 / 0.648     0.169          none
+u_base port 1  9.700 / 0.489  4.440 / 6.884   3.969 / 0.208     0.107          none
+u_hist0 port 0 8.482 / 0.629  dout0 unused    \-                \-             none
+u_hist0 port 1 5.244 / 0.311  4.612 / 6.819   4.297 / 0.654     0.223          none
+u_hist1 port 0 8.992 / 0.468  dout0 unused    \-                \-             none
+u_hist1 port 1 8.031 / 0.369  4.727 / 6.795   9.378 / 0.369     0.106          none
+u_hist2 port 0 7.201 / 0.626  dout0 unused    \-                \-             none
+u_hist2 port 1 6.119 / 0.512  4.687 / 6.792   8.814 / 0.539     0.077          none
+u_hist3 port 0 6.903 / 0.877  dout0 unused    \-                \-             none
+u_hist3 port 1 4.611 / 0.719  4.593 / 6.833   8.802 / 0.778     0.152          none
+============== ============== =============== ================= ============== ==============
+
+====== ================================== ======================== ======================
+Loop   Read half (dout1 to average_word)  Average to update words  Write-back into port 0
+====== ================================== ======================== ======================
+u_avg0 2.624 / 7.047                      1.294 / 0.490            9.326 / 0.391
+u_avg1 2.591 / 7.046                      1.294 / 0.490            9.716 / 0.336
+====== ================================== ======================== ======================
+
+================ ================ ===================== ===================== =====================
+Group            Launch to        Launch registers:     Capture registers:    Row
+                 capture, setup   into / from, setup    into / from, setup
+                                  and hold              and hold
+================ ================ ===================== ===================== =====================
+map read         0.144            11.394 / 0.137,       0.066 / 0.369         capture gate +0.08
+                                  0.144 / 0.217         (shift 0.128),
+                                                        9.003 / 0.534
+calibration dump 0.161            2.197 / 0.289,        0.161 / 0.291         none
+                                  0.161 / 0.173         (shift 0.124),
+                                                        3.260 / 0.423
+s2_e from bucket 0.781            9.097 / 0.408,        0.781 / 0.343         bucket -0.10
+                                  0.781 / 0.354         (shift 0.120),
+                                                        5.514 / 0.372
+================ ================ ===================== ===================== =====================
+
+Every port, loop and group keeps positive setup and hold. The path into
+the map read's capture registers (u_tables.table_address[0] to
+u_tables.tbl_rdata[27], 0.066 ns) is the worst setup path of the block,
+and the shift hold into the u_hist2 port 1 capture registers (0.077 ns)
+the smallest of the ports.
 
 The u_avg rows took the early form (pins -0.15 ns, gates 0.00 ns) until
 run 12, whose shared branch could not reach it, and the late form (pins

@@ -152,6 +152,8 @@ handoff-check-bad: handoff-lef handoff-netlist handoff-lib handoff-sdc
 # estimate) and on the routed database (extracted), at each corner
 SCHEDULE_TREE_DB ?= $(DB_DIR)/cts.odb
 SCHEDULE_DOC ?= doc/schedule.rst
+# the run and commit whose databases are measured, named in the document
+SCHEDULE_SOURCE ?=
 OFFSETS := $(foreach stage,tree route,$(HANDOFF_LABELS:%=$(REPORT_DIR)/offsets_$(stage)_%.csv))
 
 $(REPORT_DIR)/offsets_tree_%.csv: $(SCHEDULE_TREE_DB) scripts/clock_offsets.tcl scripts/clock_session.tcl flow/schedule.tcl $(SCHEDULE_FILE)
@@ -166,7 +168,8 @@ $(REPORT_DIR)/offsets_route_%.csv: $(HANDOFF_DB) $(HANDOFF)_%.spef scripts/clock
 
 .PHONY: schedule-table
 schedule-table: $(OFFSETS) scripts/schedule_table.py
-	python3 scripts/schedule_table.py --schedule $(SCHEDULE_FILE) --reports $(REPORT_DIR) --out $(SCHEDULE_DOC)
+	python3 scripts/schedule_table.py --schedule $(SCHEDULE_FILE) --reports $(REPORT_DIR) --out $(SCHEDULE_DOC) \
+	    $(if $(SCHEDULE_SOURCE),--source "$(SCHEDULE_SOURCE)")
 
 # worst slack on both sides of the macro ports, the loops and the register
 # groups that a skew schedule would move: setup at ss, hold at ff, one

@@ -1,5 +1,5 @@
 Clock tree trials 3: hubs in the channels, and the slew of the tree's roots
-==========================================================================
+===========================================================================
 
 Two tree stages ran on run 5's stitched database (commits 68f7b55 and
 ced2e6a) before its routing stage. Figures come from the clock check

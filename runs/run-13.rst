@@ -1,5 +1,5 @@
 Run 13: clock drive in the tree stage and the u_avg branch, trials for release 1.1
-=================================================================================
+==================================================================================
 
 Run 13 holds the trials that prepare the third attempt on the rebuilt
 tree (run 12): the clock drive finished in the tree stage, the shared u_avg

@@ -1,5 +1,5 @@
 Run 14: one reading of the clock, a slew verdict, the u_avg branch ahead of the hub
-==================================================================================
+===================================================================================
 
 Run 14 prepares the third attempt on the rebuilt tree (run 12) after the
 trials of run 13: it finds why the route stage read the clock 0.28 ns

@@ -1,5 +1,5 @@
 Run 8: a fourth post-route round for the slew left by run 7
-==========================================================
+===========================================================
 
 Run 8 is one more round of the post-route stage on run 7's third-round
 database, with two additions to the stage (commit 29801c3), run as

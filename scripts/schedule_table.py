@@ -4,6 +4,7 @@
 import argparse
 import csv
 import os
+import textwrap
 
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 STAGES = ("tree", "route")
@@ -29,6 +30,7 @@ def main():
     parser.add_argument("--schedule", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", default="", help="the run and commit that built the databases, for the text")
     arguments = parser.parse_args()
 
     # sink, planned offset, reason and, where the table has it, built (yes
@@ -89,6 +91,8 @@ def main():
         "offset at ss_100C_1v60.",
         "",
     ]
+    if arguments.source:
+        text += [*textwrap.wrap(f"The figures below are measured on the databases of {arguments.source}.", width=76), ""]
 
     means = [[f"{stage_name}", *[f"{float(measured[stage, corner]['reference']['clk_core']['offset_ns']):.3f}" for corner in CORNERS]]
              for stage, stage_name in zip(STAGES, ("Post-tree", "Routed"))]
@@ -105,12 +109,21 @@ def main():
 
     columns = [f"{stage} {corner[:2]} (ns)" for stage in ("Post-tree", "Routed") for corner in CORNERS]
     if planned:
+        # each reason once, numbered, below the table; the table gives its number
+        reasons = []
         rows = []
         for row in planned:
+            if row["reason"] not in reasons:
+                reasons.append(row["reason"])
             figures = (offsets(("scheduled", "scheduled_macro"), row["sinks"]) if row["built"]
                        else ["not built"] * len(columns))
-            rows.append([row["sinks"], row["reason"], signed(row["planned_ns"]), *figures, f"{TOLERANCE_NS:.3f}"])
-        text += [rst_table(["Sink", "Reason", "Planned (ns)", *columns, "Tolerance (ns)"], rows), ""]
+            rows.append([row["sinks"], str(reasons.index(row["reason"]) + 1), signed(row["planned_ns"]), *figures,
+                         f"{TOLERANCE_NS:.3f}"])
+        text += [rst_table(["Sink", "Reason", "Planned (ns)", *columns, "Tolerance (ns)"], rows), "",
+                 "Reasons:", ""]
+        for number, reason in enumerate(reasons, 1):
+            text += [*textwrap.wrap(f"{number}. {reason}.", width=76,
+                                    subsequent_indent="   "), ""]
     else:
         text += [
             "The schedule has no entries. No macro, accumulator or write-back path",

@@ -146,3 +146,41 @@ area 723,190 um2 (712,393), wire 3.499 m (3.448), setup +0.066 ns
 (+0.025), hold +0.062 ns (+0.060), 38,768 timed endpoints (37,351) and 32
 under the reset ports' exceptions (68), power 131.7 mW (130.3, estimate).
 The pending list is empty, and the README's targets are this run's.
+
+Release 1.1
+-----------
+
+In the same clone, pulled to commit 6d3439a (the commits after f2337a3
+change no stage input; ``make final`` redid nothing), on run 18's final
+database:
+
+* ``make handoff`` (13:02 to 13:05) wrote the GDS, LEF, netlists, the
+  constraints of both modes at both corners, both Liberty models and the
+  pin tables; the SPEF files are the sign-off run's.
+* ``make handoff-check`` passed every comparison::
+
+    PASS abstract: outline 2952.74 x 1928.48 um and 235 pins with 267 shapes equal to the def, obstructions on 7 layers over the outline
+    PASS  equiv        6 of 6 items passed, 29 s
+    PASS liberty .../bpd_ss_100C_1v60.lib: every port timed against its clock or listed, 20 arcs within 2 ps of timing (worst 0.17 ps)
+    PASS liberty .../bpd_ff_n40C_1v95.lib: every port timed against its clock or listed, 20 arcs within 2 ps of timing (worst 0.07 ps)
+    PASS sdc .../bpd_func_ss_100C_1v60.sdc: read without warnings, 912 port delays within 1 ps of the source's budgets ...
+    PASS sdc .../bpd_func_ff_n40C_1v95.sdc: read without warnings, 912 port delays within 1 ps of the source's budgets ...
+    PASS sdc .../bpd_shift_ss_100C_1v60.sdc: read without warnings, 916 port delays within 1 ps of the source's budgets ...
+    PASS sdc .../bpd_shift_ff_n40C_1v95.sdc: read without warnings, 916 port delays within 1 ps of the source's budgets ...
+
+* ``make handoff-check-bad``: each of the four comparisons failed on its
+  damaged view (abstract: 3 differences; netlist: equiv 5 of 6; both
+  Liberty models: 1 problem each; constraints: delays and slacks off).
+* ``make schedule-table SCHEDULE_SOURCE=...`` wrote doc/schedule.rst,
+  ``make handoff-pins`` the integration notes' outline, pin and strap
+  tables, and ``make schedule-paths`` the design plan's run 18 port, loop
+  and group tables.
+* ``make signoff SIGNOFF_FLAGS="--release -j 11"`` (13:21 to 13:50, the
+  project checks included) ended with::
+
+    SIGNOFF PASS bpd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+  and every project check passed. The clone has no specification lock
+  beside it, so the lock check was N/A there; ``signoff run
+  signoff/bpd.toml --only lock`` in the main checkout at the same commit
+  passed (2 of 2 items).

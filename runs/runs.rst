@@ -216,6 +216,12 @@ run 18    f2337a3  12    post-route,   +0.066   0        +0.103  0 (5      0    
                          with the
                          record
                          written)
+rel 1.1   f2337a3  12    sign-off      +0.066   0        +0.062  0 (5      0     2,772,438
+          (folder        --release                       (shift) iter.)
+          at             (PASS) and
+          6d3439a)       hand-off on
+                         run 18's
+                         database
 ========= ======== ===== ============= ======== ======== ======= ========= ===== ================
 
 Records: the synthesis size record covers the size runs, the record of
@@ -249,7 +255,8 @@ gate on the map read's row, and trial P of the tree stage's fix, and the
 record of run 17 the mended RTL routed and signed off (run A), the
 post-route regrouping of far gate sinks (run B) and the outline held to
 the die-area goal (run F), and the record of run 18 the reset-crossing
-payloads laid out and signed off. The hold column of
+payloads laid out and signed off, and release 1.1 from its database (rel
+1.1). The hold column of
 the post-route rows is the stage's own figure, with scan_en free, and their
 DRC column the router's markers. Clock tree figures there are with
 propagated clocks.

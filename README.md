@@ -64,10 +64,12 @@ only, and is an estimate; so are power and IR drop.
 
 Now: the design of commit f2337a3 is signed off (run 18, see Targets),
 with the mends of design review findings R49 to R55, the skew schedule and
-the rebuilt tree, and signoff/pending is empty. Open: release 1.1 itself
-is not made (no tag; the clock schedule document and the integration
-notes still give run 5's database), and the known weaknesses below stand.
-The paragraphs that follow give the history from run 3 to run 18.
+the rebuilt tree, and signoff/pending is empty. Release 1.1 carries it
+(tag v1.1, see Release 1.1): the sign-off command's release bars pass on
+run 18's build, and the clock schedule document, the integration notes
+and the design plan's path tables are run 18's. Open: the known
+weaknesses below. The paragraphs that follow give the history from run 3
+to run 18.
 
 Closed: every miss of the first full pass. The clock tree's groups no
 longer mix sinks among the macro rows with sinks above them; the cfg tree
@@ -306,10 +308,36 @@ included. runs/signoff.csv is written from it by the sign-off command's
 
 The signed-off design is run 18's, at commit f2337a3: the RTL with the
 mends of design review findings R49 to R55, the skew schedule, and the
-tree and floorplan rebuilt for it. Release 1.1 is not made, and tag v1.0
-still marks release 1.0, whose database (run 5's) is not signed off. The
-clock schedule document (doc/schedule.rst) and the integration notes
-still give run 5's database, the one release 1.0 carries.
+tree and floorplan rebuilt for it. Release 1.1 carries it.
+
+## Release 1.1
+
+Release 1.1 is the design of commit f2337a3 as laid out and signed off in
+run 18. Tag v1.1 marks the commit that adds this section; the commits
+after f2337a3 change no input of any stage (only README, runs/, doc/,
+signoff/pending, the reason text of one crossing entry and the scripts
+that write the schedule document). On run 18's build, with its clone
+pulled to commit 6d3439a, `make handoff` wrote the hand-off views, `make
+handoff-check` read every view back and passed, `make handoff-check-bad`
+saw each comparison fail on a damaged view, and `make signoff
+SIGNOFF_FLAGS="--release -j 11"` gave SIGNOFF PASS under the release bars
+(29 checks passed, nothing open), with every project check passing (run
+18 record, section Release 1.1). The clone has no specification lock
+beside it, so its lock check was N/A; the lock check in the main checkout
+at the same commit passed.
+
+The release holds the RTL, the constraints of both modes and the flow
+that rebuilds the block from synthesis (`make signoff`, about 3 h 45 min)
+and writes its hand-off views from the final database with `make
+handoff`: GDS, LEF abstract, netlists with and without supply pins, SPEF,
+Liberty models and constraints per mode at ss_100C_1v60 and ff_n40C_1v95
+(build outputs, not kept in the repository). The integration notes give
+the outline, pins, straps, power, drop and clock insertion of run 18, and
+the Alnitak-BPD clock schedule the 17 scheduled sinks and every SRAM
+clock pin with their offsets after the tree and routed. Its timing, power
+and drop rest on the typical-only SRAM view and are estimates. Tag v1.0
+marks release 1.0, whose database (run 5's) was not signed off. Open in
+1.1: the known weaknesses below.
 
 ## Release 1.0
 
@@ -449,6 +477,17 @@ the run 6 record and equal run 5's.
   and a trim on a 774 um leg kept its input arrival to 0.1 ps), but the
   wire still ends at the old pin until the round's routing, so a step is
   judged on the old wire and by the next round's extraction.
+- A pad whose next ladder step moves its leaf by more than the pad
+  rounds' dead band (up 0.1 ns below the target, down 0.15 ns above it)
+  alternates between two steps in every one of the eight pad rounds of a
+  post-route round. In run 18 the first post-route round counted 30 steps
+  in each of its last five pad rounds, while its database shows only 60
+  pads moved (two steps each) and 313 unchanged against the routed
+  database; the second and third rounds counted 129 and 50 steps for 30
+  and 6 pads moved. In the first two rounds no pad ended one step from
+  where it began, so the alternating pads ended where they began, outside
+  the band; which pads alternate was not listed, and the rounds were not
+  changed.
 - The u_avg branch reaches its plan through 0.16 to 0.6 ns of delay
   cells (clkdlybuf4s25_2 and s15_2 among them) at ss; those cells scale
   differently from the clock buffers between corners, and the ff offsets
@@ -485,7 +524,7 @@ pytest. `build/` may be a link to a folder outside the checkout.
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
 | `make handoff` | GDS, LEF, netlist, the constraints of each mode at each corner, Liberty and SPEF views in build/handoff |
 | `make handoff-check`, `handoff-check-bad` | reads each view back against the database (abstract, netlist by the sign-off equivalence check, 20 Liberty arcs against static timing, constraints re-read); the second runs every comparison on a damaged copy and fails unless each comparison fails |
-| `make schedule-table` | writes doc/schedule.rst, the offset of each macro clock pin after the tree and routed, at ss and ff |
+| `make schedule-table` | writes doc/schedule.rst, the offset of each scheduled sink and each macro clock pin after the tree and routed, at ss and ff, with each row's reason; `SCHEDULE_SOURCE` names the run and commit in the text |
 | `make layout-image-routed`, `clock-image` | the routed picture by unit and the picture of the clock trees, in runs/ |
 | `python3 scripts/measure_derate.py` | the tt-to-ss and tt-to-ff ratios of the kit's cells that set the SRAM derate |
 | `python3 tests/gen_cases.py` | regenerates the test cases from the reference model |

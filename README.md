@@ -313,7 +313,7 @@ tree and floorplan rebuilt for it. Release 1.1 carries it.
 ## Release 1.1
 
 Release 1.1 is the design of commit f2337a3 as laid out and signed off in
-run 18. Tag v1.1 marks the commit that adds this section; the commits
+run 18. Tag v1.1 marks commit 9f9535f, which added this section; the commits
 after f2337a3 change no input of any stage (only README, runs/, doc/,
 signoff/pending, the reason text of one crossing entry and the scripts
 that write the schedule document). On run 18's build, with its clone
@@ -341,7 +341,7 @@ marks release 1.0, whose database (run 5's) was not signed off. Open in
 
 ## Release 1.0
 
-Tag v1.0 marks the commit after the release run's: that run was made in a
+Tag v1.0 marks commit aa4902e, the commit after the release run's: that run was made in a
 clean clone at commit 9c93067 (the commits after it change only this
 README, runs/ and doc/), with `make signoff FINAL_INPUT=route
 SIGNOFF_FLAGS="--record -j 11"` (about 3,220 s for the final stage, the

@@ -145,6 +145,19 @@ and every project check passed again. The record's figures against run
 area 723,190 um2 (712,393), wire 3.499 m (3.448), setup +0.066 ns
 (+0.025), hold +0.062 ns (+0.060), 38,768 timed endpoints (37,351) and 32
 under the reset ports' exceptions (68), power 131.7 mW (130.3, estimate).
+
+The endpoints under the reset ports' exceptions were traced afterwards
+(``find_timing_paths -from`` the two reset ports, one path to each
+endpoint, on each final database with its ss SPEF and the functional
+constraints): run 18 reaches 8 endpoints, the RESET_B pins of the six
+synchronizer stages and two antenna diodes on the rst_core_n net
+(ANTENNA_2805 and ANTENNA_2806); run 17 F reaches 9, the same six pins
+and three diodes on the two reset nets. Four times each (two exceptions
+in each of two modes) gives the sign-off command's 32 and 36; that it
+counts so is read from the arithmetic, not from its documentation. The
+count moves with the antenna diodes that the repair puts on the reset
+nets; run 10's 68 would be 17 endpoints, which was not checked, since its
+database is not at hand.
 The pending list is empty, and the README's targets are this run's.
 
 Release 1.1

@@ -429,10 +429,6 @@ the run 6 record and equal run 5's.
   estimates. On the map read it read +0.18 ns where the routed, extracted
   path had -0.218 ns (run 7a); the next round mends such a path on its
   extraction, so the stage needs its rounds.
-- The latest clk_core sink is 3 ps inside the 3.5 ns insertion limit
-  (run 10). The spine split takes the latest leaf group about 0.09 ns
-  later, where a pi-model what-if gave no change; a larger spine buffer
-  than clkbuf_8 was not tried.
 - The clk_cfg trim's ladder steps are not monotonic on its net (run 10:
   clkbuf_2 at -0.113 ns, clkbuf_1 at -0.125 ns); it settles within 0.1 ns
   or one step past it.
@@ -441,9 +437,9 @@ the run 6 record and equal run 5's.
   logic than the bank mux would be missed; the clock check's count against
   the synthesized netlist's 320 pairs would then fail.
 - Global routing still starts with overflow and clears it in extra
-  iterations (10 on attempt 1's tree database with the macro tops on the
-  gcell lines, 37 in run 10 at 0.8 um); the margin is not measured beyond
-  those runs.
+  iterations (5 in run 18, 10 on run 12's attempt 1 tree database with the
+  macro tops on the gcell lines, 37 in run 10 at 0.8 um); the margin is
+  not measured beyond those runs.
 - The shared u_avg port 1 branch spans both banks' pins, 900 um apart,
   and its tune is sensitive to the branch's form: of eight forms tried at
   the tree stage, three held its rows and window (run 12 record), and the

@@ -41,7 +41,8 @@
       "+test=commit_cal",
       "+test=errors",
       "+test=axi",
-      "+test=calibration"
+      "+test=calibration",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

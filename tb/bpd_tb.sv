@@ -165,6 +165,9 @@ module bpd_tb;
   int probe_outcome [int];
   longint marker_edge = -1;
   longint write_handshake_edge = -1;
+  longint write_response_edge = -1;
+  longint read_handshake_edge = -1;
+  longint read_response_edge = -1;
 
   // calibration slots counted by the bench, from traffic that starts right after a core reset
   bit count_calibration = 0;
@@ -427,6 +430,9 @@ module bpd_tb;
       fire_rresp = cfg_rresp;
       fire_rdata = cfg_rdata;
       if (fire_aw) write_handshake_edge = edge_count + 1;
+      if (fire_b) write_response_edge = edge_count + 1;
+      if (fire_ar) read_handshake_edge = edge_count + 1;
+      if (fire_r) read_response_edge = edge_count + 1;
 
       if (reset_done && rst_cfg_n) begin
         if (cfg_bvalid === 1'b1 && writes_open == 0) fail("cfg_bvalid with no write outstanding");
@@ -821,6 +827,7 @@ module bpd_tb;
   case_event_t case_events [$];
   case_event_t final_events [$];
   int case_end_slot = -1;
+  int case_meta [string];
 
   function automatic bit parse_event(string line, bit need_slot, int number, output case_event_t event_item);
     string tokens [$];
@@ -988,6 +995,7 @@ module bpd_tb;
         string key;
         int value;
         if ($sscanf(line, "%s %d", key, value) == 2) begin
+          case_meta[key] = value;
           if (key == "slots") slots_in_meta = value;
           if (key == "sustained_first") sustained_first = value;
           if (key == "sustained_slots") sustained_slots = value;
@@ -2628,6 +2636,266 @@ module bpd_tb;
     end_test();
   endtask
 
+  // charge clamp, counted at the result outputs while the limits case replays
+  int clamp_results = 0;
+  int below_clamp_results = 0;
+
+  always @(negedge clk_core) begin
+    if (run_name == "limits" && slot_source == SOURCE_CASE && res_valid === 1'b1) begin
+      if (res_charge == 16'hFFFF) clamp_results++;
+      if (res_charge == 16'hFFFE) below_clamp_results++;
+    end
+  end
+
+  function automatic int meta_count(string key);
+    return case_meta.exists(key) ? case_meta[key] : 0;
+  endfunction
+
+  task automatic check_charge_clamp();
+    int clamped = meta_count("charge_clamped");
+    int rounded = meta_count("charge_rounded_over");
+    int at_limit = meta_count("charge_at_limit");
+    int below = meta_count("charge_below_limit");
+    begin_test("limits_charge_clamp");
+    $display("NOTE charge clamp: %0d results read 65535 (%0d clamped, %0d of them only by the rounding, %0d exactly 65535) and %0d read 65534",
+             clamp_results, clamped, rounded, at_limit, below_clamp_results);
+    if (clamped == 0 || rounded == 0 || at_limit == 0 || below == 0)
+      fail("the limits case lacks bunches on one side of the charge clamp");
+    if (clamp_results != clamped + at_limit || below_clamp_results != below)
+      fail($sformatf("results at 65535 and 65534: %0d and %0d, the case gives %0d and %0d", clamp_results,
+                     below_clamp_results, clamped + at_limit, below));
+    end_test();
+  endtask
+
+  // COMMAND.rearm handed over while the dump slot, sampled at edge D, is in stages 2 to 19
+  task automatic test_rearm_in_flight();
+    int offsets [4] = '{3, 5, 7, 9};
+    begin_test("limits_rearm_dump_in_flight");
+    start_running(161, 1);
+    traffic_invalid_percent = 10;
+    traffic_start(161);
+    wait_position(1, 100);
+    foreach (offsets[i]) begin
+      int turn = traffic_last_turn + 1;
+      int position = 200;
+      int macro;
+      longint dump_edge;
+      longint answered;
+      bit [31:0] status;
+      bit [31:0] dump;
+      bit [1:0] resp;
+
+      // one slot later when D+offset would miss a clk_cfg edge
+      wait_position(turn, position - 20);
+      dump_edge = edge_count + 21;
+      if ((dump_edge + offsets[i]) % 2 == 0) begin
+        position++;
+        dump_edge++;
+      end
+      traffic_dump_turn = turn;
+      traffic_dump_position = position;
+
+      // the bench model does not see this rearm, so it keeps the freeze that the
+      // interface specification asks for
+      write_at(ADDR_COMMAND, 32'h4, dump_edge + offsets[i]);
+      axi_drain();
+      check_handshake(dump_edge + offsets[i]);
+      answered = write_response_edge;
+      traffic_dump_turn = -1;
+
+      // a COMMAND write is answered only after the register file has judged it, so an
+      // answer by edge D+18 places the rearm while the dump slot is still in flight
+      if (answered > dump_edge + 18)
+        fail($sformatf("rearm handed over at edge D+%0d was answered at edge D+%0d, after the dump slot left stage 19",
+                       offsets[i], answered - dump_edge));
+
+      while (edge_count < dump_edge + 40) core_tick();
+      axi_fetch(ADDR_STATUS, status, resp);
+      axi_fetch(ADDR_DUMP, dump, resp);
+      macro = int'(model.dump_word[17:16]);
+      $display("NOTE rearm handed over at edge D+%0d and answered at edge D+%0d, dump slot at bucket %0d: then STATUS 0x%02h, DUMP 0x%08h",
+               offsets[i], answered - dump_edge, position, status, dump);
+      if (model.dump_word[8:0] != 9'(position) || !model.frozen)
+        fail($sformatf("bench model: dump slot at bucket %0d not frozen (DUMP 0x%08h)", position, model.dump_word));
+      if (status != model.status_word(edge_count) || dump != model.dump_word)
+        fail($sformatf("rearm handed over at edge D+%0d, the dump slot in stage %0d: STATUS 0x%02h and DUMP 0x%08h, expected 0x%02h and 0x%08h",
+                       offsets[i], offsets[i] + 1, status, dump, model.status_word(edge_count), model.dump_word));
+
+      // recording stays stopped behind the dump slot
+      for (int b = position - 2; b <= position + 24; b++) reg_check(ADDR_HIST + 16'(macro * 'h800 + 4 * b));
+      rearm_history();
+      wait_ahead(1, 100);
+      reg_check(ADDR_STATUS);
+      reg_check(ADDR_DUMP);
+    end
+    end_test();
+  endtask
+
+  // cal_en cleared by a CTRL write handed over at edge D+offset, the dump slot sampled at edge D.
+  // update j is first used by the slot entering stage 2 at edge D+8+2j
+  task automatic clear_within_sequence(bit [31:0] cleared, int offset, int reference, bit [31:0] shifts);
+    longint dump_slot;
+    longint handshake;
+    longint answered;
+    longint drop_edge;
+    longint first_idle = -1;
+    longint first_idle_answer = -1;
+    longint last_busy = -1;
+    bit busy_before = 0;
+    int index [12];
+    int j = 0;
+    longint expected [12];
+    int written = 0;
+    int due = 0;
+    bit [31:0] value;
+    bit [1:0] resp;
+
+    axi_drain();
+    read_coefficients(calibration_before);
+    dump_slot = edge_count + 1 + (65536 * (calibration_slots / 65536 + 1) - calibration_slots);
+    if ((dump_slot + offset) % 2 == 0) begin
+      skip_bunch();
+      dump_slot++;
+    end
+    handshake = dump_slot + offset;
+
+    // cal_busy while the sequence runs, where the write leaves room for a read
+    while (edge_count + 22 <= handshake) begin
+      if (edge_count < dump_slot + 3) begin
+        core_tick();
+      end else begin
+        axi_fetch(ADDR_STATUS, value, resp);
+        if (value[5]) busy_before = 1;
+        else if (read_handshake_edge >= dump_slot + 8)
+          fail($sformatf("STATUS.cal_busy read clear at edge D+%0d, before cal_en was cleared at edge D+%0d",
+                         read_handshake_edge - dump_slot, offset));
+      end
+    end
+    write_at(ADDR_CTRL, cleared, handshake);
+    axi_drain();
+    check_handshake(handshake);
+    answered = write_response_edge;
+
+    // cal_busy after the write, up to edge D+60
+    while (edge_count < dump_slot + 60) begin
+      axi_fetch(ADDR_STATUS, value, resp);
+      if (value[5]) begin
+        last_busy = read_handshake_edge;
+      end else if (first_idle < 0) begin
+        first_idle = read_handshake_edge;
+        first_idle_answer = read_response_edge;
+      end
+    end
+    if (calibration_dump_edge != dump_slot)
+      fail($sformatf("bench counting: dump slot sampled at edge %0d, expected at edge %0d", calibration_dump_edge,
+                     dump_slot));
+    for (int i = 0; i < 15; i++) begin
+      axi_fetch(16'h00C0 + 16'(4 * i), value, resp);
+      calibration_stats[i] = i % 3 == 0 ? sign_extend(longint'(value), 32) : longint'(value);
+    end
+    read_coefficients(calibration_after);
+
+    // the twelve updates in order, each from the active value before the sequence
+    for (int s = 0; s < 5; s++) begin
+      if (s == reference) continue;
+      for (int kind = 0; kind < 3; kind++) begin
+        longint delta = (calibration_stats[3 * s + kind] - calibration_stats[3 * reference + kind])
+                        >>> int'(shifts[8 * kind +: 5]);
+        index[j] = 3 * s + kind;
+        expected[j] = clamp_coefficient(kind == 1 ? calibration_before[index[j]] - delta
+                                                  : calibration_before[index[j]] + delta, kind);
+        j++;
+      end
+    end
+    while (written < 12 && longint'(calibration_after[index[written]]) == expected[written]) written++;
+    for (int k = 0; k < 12; k++) if (dump_slot + 8 + 2 * k < handshake) due = k + 1;
+    drop_edge = dump_slot + 8 + 2 * written;
+    $display("NOTE cal_en cleared by CTRL 0x%03h handed over at edge D+%0d and answered at edge D+%0d: %0d of 12 updates written, the next dropped at edge D+%0d; cal_busy %s before the write and %s after it, first read clear from edge D+%0d to D+%0d",
+             cleared, offset, answered - dump_slot, written, drop_edge - dump_slot,
+             busy_before ? "read set" : "not read", last_busy < 0 ? "never read set" : "read set",
+             first_idle - dump_slot, first_idle_answer - dump_slot);
+
+    // written updates form a prefix, the rest and the reference stay
+    for (int k = written; k < 12; k++)
+      if (calibration_after[index[k]] != calibration_before[index[k]])
+        fail($sformatf("cal_en cleared at edge D+%0d: update %0d (sub-ADC %0d, coefficient %0d) reads %0d, neither its value before (%0d) nor the sequence's (%0d), with update %0d dropped",
+                       offset, k, index[k] / 3, index[k] % 3, calibration_after[index[k]],
+                       calibration_before[index[k]], expected[k], written));
+    for (int kind = 0; kind < 3; kind++)
+      if (calibration_after[3 * reference + kind] != calibration_before[3 * reference + kind])
+        fail($sformatf("cal_en cleared at edge D+%0d: reference sub-ADC %0d coefficient %0d moved", offset, reference,
+                       kind));
+    if (written < due)
+      fail($sformatf("cal_en cleared by a write handed over at edge D+%0d: %0d updates written, %0d were due before it",
+                     offset, written, due));
+    if (written == 12 && answered < dump_slot + 30)
+      fail($sformatf("cal_en cleared by a write answered at edge D+%0d, yet all twelve updates were written (the last is used from edge D+30)",
+                     answered - dump_slot));
+
+    // cal_busy falls with the dropped update and stays clear
+    if (first_idle < 0)
+      fail($sformatf("cal_en cleared at edge D+%0d: STATUS.cal_busy never read clear up to edge D+60", offset));
+    if (last_busy > drop_edge + 2)
+      fail($sformatf("cal_en cleared at edge D+%0d: STATUS.cal_busy read set at edge D+%0d, after the sequence dropped at edge D+%0d",
+                     offset, last_busy - dump_slot, drop_edge - dump_slot));
+  endtask
+
+  // the results from the next marker on, with the coefficients read back as the active set
+  task automatic check_active_coefficients(bit [31:0] ctrl_value);
+    longint compared_before;
+    bit [31:0] mask = (32'd1 << COEF_WIDTH) - 1;
+
+    // the model missed the write that cleared cal_en and has stood still since the
+    // section began, so it takes CTRL, the first commit and the coefficients here
+    reg_write(ADDR_CTRL, ctrl_value);
+    axi_drain();
+    model.apply_commit();
+    model.commit_pending = 0;
+    for (int s = 0; s < 5; s++) begin
+      model.shadow_offset[s] = calibration_after[3 * s] & mask;
+      model.shadow_gain[s] = calibration_after[3 * s + 1] & mask;
+      model.shadow_skew[s] = calibration_after[3 * s + 2] & mask;
+      model.use_offset[s] = model.shadow_offset[s];
+      model.use_gain[s] = model.shadow_gain[s];
+      model.use_skew[s] = model.shadow_skew[s];
+    end
+    quiet_until_edge = edge_count + traffic_turn_length - traffic_last_position;
+    compared_before = compared_results;
+    model_on = 1;
+    wait_ahead(2, 0);
+    model_on = 0;
+    $display("NOTE %0d results compared with the coefficients read back as the active set",
+             compared_results - compared_before);
+  endtask
+
+  task automatic test_calibration_cleared();
+    bit [31:0] shifts = 32'h0014_1414;
+    int reference = 1;
+    bit [31:0] enabled = CTRL_RUN | CTRL_CAL_EN | (5 << 4) | (reference << 8);
+    int offsets [2] = '{9, 25};
+    begin_test("limits_cal_en_cleared_in_sequence");
+    start_section();
+    model_on = 0;
+    watchdog_cycles = edge_count + 200000;
+    load_baselines(171);
+    write_coefficients(171);
+    write_weights(171);
+    commit_now();
+    reg_write(ADDR_CAL_SHIFT, shifts);
+    reg_write(ADDR_CTRL, enabled);
+    wait_cycles(4);
+    calibration_slots = 0;
+    count_calibration = 1;
+    traffic_start(171);
+    foreach (offsets[i]) begin
+      clear_within_sequence(enabled & ~CTRL_CAL_EN, offsets[i], reference, shifts);
+      check_active_coefficients(enabled & ~CTRL_CAL_EN);
+      reg_write(ADDR_CTRL, enabled);
+    end
+    count_calibration = 0;
+    end_test();
+  endtask
+
   // run selection
   localparam int RUN_WORKLOAD = 1;
   localparam int RUN_CORE_RESET = 2;
@@ -2637,6 +2905,7 @@ module bpd_tb;
   localparam int RUN_ERRORS = 6;
   localparam int RUN_AXI = 7;
   localparam int RUN_CALIBRATION = 8;
+  localparam int RUN_LIMITS = 9;
 
   int run_index = 0;
   bit run_finished = 0;
@@ -2668,6 +2937,7 @@ module bpd_tb;
       "errors": run_index = RUN_ERRORS;
       "axi": run_index = RUN_AXI;
       "calibration": run_index = RUN_CALIBRATION;
+      "limits": run_index = RUN_LIMITS;
       default: begin
         fail($sformatf("unknown run +test=%s", name));
         finish_run();
@@ -2728,6 +2998,14 @@ module bpd_tb;
   initial begin
     wait (run_index == -RUN_CALIBRATION);
     test_calibration_at_dump();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (run_index == -RUN_LIMITS);
+    check_charge_clamp();
+    test_rearm_in_flight();
+    test_calibration_cleared();
     run_finished = 1;
   end
 

@@ -130,7 +130,9 @@ class Case:
 
     def synthesize(self):
         self.samples = self.sample_bunches(ADC_OFFSET, ADC_GAIN, ADC_TIMING, NOISE)
+        self.pack()
 
+    def pack(self):
         data = np.zeros(self.slots, np.int64)
         for lane in range(4):
             data |= (self.samples[:, lane] & 0xFFF) << (12 * lane)
@@ -849,6 +851,114 @@ def errors(coef_width):
     return case
 
 
+def saturating_weights(coef_width):
+    # every lane adds to both sums, so a full-scale bunch brings I and Q close to their limits
+    largest = (1 << (coef_width - 1)) - 1
+    return [largest] * 4, [largest, largest, round(0.88 * largest), round(0.88 * largest)]
+
+
+class Amplitude:
+
+    def __init__(self, coef_width, weights, coefficients):
+        self.model = bpd.BpdModel(coef_width)
+        self.model.offset, self.model.gain, self.model.skew = (list(values) for values in coefficients)
+        self.model.wi, self.model.wq = (list(values) for values in weights)
+        self.model._select_coefficients()
+
+    def of(self, samples, tag):
+        i_sum, q_sum = self.model.fit(self.model.correct(list(samples), tag))
+        return bpd.cordic(i_sum, q_sum)[1]
+
+    def patterns(self, tag):
+        # near full scale in every lane, with lane 3 trimmed for single steps of amplitude
+        found = {}
+        for level in range(1800, 2048):
+            for trim in range(-40, 1):
+                samples = (level, level, level, level + trim)
+                found.setdefault(self.of(samples, tag), samples)
+        return found
+
+
+# products amp * scale around the clamp, as half-open ranges
+CHARGE_BELOW = ((65534 << 15) - (1 << 14), (65535 << 15) - (1 << 14))
+CHARGE_LIMIT = ((65535 << 15) - (1 << 14), (1 << 31) - (1 << 14))
+CHARGE_OVER = ((1 << 31) - (1 << 14), 1 << 31)
+CHARGE_CARRY = (1 << 31, (1 << 31) + (1 << 14))
+
+
+def tuned_scale(found, products, start):
+    for scale in range(start, 1 << 15, -1):
+        chosen = []
+        for low, high in products:
+            amplitudes = range(-(-low // scale), (high - 1) // scale + 1)
+            chosen.append(next((a for a in amplitudes if a in found), None))
+        if None not in chosen:
+            return scale, [found[a] for a in chosen]
+    raise AssertionError("no scale reaches the charge targets")
+
+
+def limits(coef_width):
+    empty = [40, 41, 350]
+    case = Case("limits", 90 + 5 * 512 + 300, 90, Beam(17, empty), seed=107, tag_start=1)
+    weights = saturating_weights(coef_width)
+    full_gain = ([0] * 5, [(1 << coef_width) - 1] * 5, [0] * 5)
+    case.configure(coef_width, weights, ctrl_word(avg_shift=2), full_gain)
+    case.beam_on[case.at(5, 0):] = False
+    case.synthesize()
+
+    # full-scale bunches in turns 1 and 2, all clamped at the largest scale
+    amplitude = Amplitude(coef_width, weights, full_gain)
+    scales = {}
+    placed = []
+    for bucket in range(100, 132):
+        scales[bucket] = 0xFFFF
+        level = 2047 if bucket % 2 else -2048
+        placed.append((case.at(1, bucket), (level,) * 4, 0xFFFF))
+        level = 2047 - 7 * (bucket - 100)
+        placed.append((case.at(2, bucket), (level,) * 4, 0xFFFF))
+
+    # one scale per bucket and a bunch on either side of the clamp in turns 1 and 2
+    found = amplitude.patterns(case.tag[case.at(1, 0)])
+    pairs = {200: (CHARGE_BELOW, CHARGE_OVER), 201: (CHARGE_LIMIT, CHARGE_BELOW),
+             202: (CHARGE_CARRY, CHARGE_BELOW), 203: (CHARGE_LIMIT, CHARGE_CARRY),
+             204: (CHARGE_OVER, CHARGE_BELOW)}
+    for index, (bucket, products) in enumerate(pairs.items()):
+        scale, patterns = tuned_scale(found, products, 0xFFFF - 700 * index)
+        scales[bucket] = scale
+        for turn, samples in zip((1, 2), patterns):
+            placed.append((case.at(turn, bucket), samples, scale))
+
+    kinds = ("charge_clamped", "charge_rounded_over", "charge_at_limit", "charge_below_limit")
+    counts = dict.fromkeys(kinds, 0)
+    for slot, samples, scale in placed:
+        case.samples[slot] = samples
+        product = amplitude.of(samples, case.tag[slot]) * scale
+        charge = (product + (1 << 14)) >> 15
+        counts["charge_clamped"] += charge > 0xFFFF
+        counts["charge_rounded_over"] += charge > 0xFFFF and product < 1 << 31
+        counts["charge_at_limit"] += charge == 0xFFFF
+        counts["charge_below_limit"] += charge == 0xFFFE
+    case.pack()
+    case.info.update(counts)
+
+    patched = {}
+    for bucket, scale in scales.items():
+        case.base[bucket] = scale << 16 | case.base[bucket] & 0xFFFF
+        patched[bpd.BASE + 4 * bucket] = case.base[bucket]
+    case.init = [(address, patched.get(address, data)) for address, data in case.init]
+    case.reads(case.at(0, 100), [bpd.BASE + 4 * b for b in (100, 200, 202, 204)])
+
+    # the clamped charges in the history and in the turn average
+    case.write(case.at(2, 300), bpd.COMMAND, bpd.SWAP)
+    buckets = [100, 101, 131] + list(pairs)
+    slot = case.reads(case.at(3, 60), [bpd.HIST + 0x800 + 4 * b for b in buckets])
+    slot = case.reads(slot, [bpd.HIST + 0x1000 + 4 * b for b in buckets])
+    case.reads(slot, [bpd.AVG + 4 * b for b in buckets] + [bpd.STATUS])
+    case.write(case.at(5, 100), bpd.CTRL, ctrl_word(run=False, avg_shift=2))
+    case.final_reads = [bpd.STATUS, bpd.ERRORS, bpd.HIST + 0x800 + 4 * 200, bpd.AVG + 4 * 200]
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -856,6 +966,7 @@ BUILDERS = {
     "swap_freeze": swap_freeze,
     "commit_cal": commit_cal,
     "errors": errors,
+    "limits": limits,
 }
 
 

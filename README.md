@@ -406,13 +406,26 @@ the run 6 record and equal run 5's.
   reference model, and the calibration run checks the coefficients of
   eight dumps against the update formula with writes aimed at clk_cfg
   edges. A reference sub-ADC of 5 to 7 is tried there at one edge only
-  (each try costs a dump). Clearing cal_en in the middle of a sequence and
-  charge saturation are checked only by the model's own tests.
+  (each try costs a dump). The limits run clears cal_en with writes
+  handed over at D+9 and D+25 (D the edge at which the dump slot is
+  sampled) and checks that the updates written form a prefix of the
+  sequence, that every update due before the handshake was written and
+  that cal_busy falls. It takes a CTRL write that has been answered as
+  having taken effect, which the interface specification does not state
+  for CTRL. No RTL run reaches the sequencer's clamps of an updated
+  coefficient (the coverage check lists those four branches as never
+  taken).
+- The reference model and the bench's own model set STATUS.frozen and
+  DUMP when the dump slot enters the pipeline, and a later rearm clears
+  them there, while the interface specification gives a rearm that lands
+  with the dump slot in stages 2 to 19 no effect. The replayed cases hold
+  no such rearm, and the limits run's directed check sends its rearms
+  (handed over at D+3 to D+9) past the bench's model and compares STATUS,
+  DUMP and the history words with the freeze.
 - A register write lands on every other clk_core edge, in a fixed phase
   to clk_cfg, so the directed tests of the commit, the late weight and the
   sequencer's settings each catch the previous RTL's fault at one
-  handshake edge of their sweep. A rearm that lands while the dump slot is
-  in the pipeline is not tested.
+  handshake edge of their sweep.
 - The bench no longer checks scan_out in the functional mode, because the
   stitched netlist drives it from the chains; the RTL's tie-off is not
   tested.

@@ -2415,6 +2415,16 @@ module bpd_tb;
     end
   endtask
 
+  // dump registers, sums signed and the others unsigned
+  task automatic read_statistics();
+    bit [31:0] data;
+    bit [1:0] resp;
+    for (int i = 0; i < 15; i++) begin
+      axi_fetch(16'h00C0 + 16'(4 * i), data, resp);
+      calibration_stats[i] = i % 3 == 0 ? sign_extend(longint'(data), 32) : longint'(data);
+    end
+  endtask
+
   // one dump, with a write handed over the given number of edges after the dump slot is sampled
   task automatic calibration_attempt(bit [15:0] address, bit [31:0] data, int offset, output longint dump_slot);
     longint dumps_before;
@@ -2443,10 +2453,7 @@ module bpd_tb;
     if (value != 32'(dumps_before + 1))
       fail($sformatf("CAL_DUMPS reads %0d after calibration slot %0d, expected %0d", value,
                      65536 * (dumps_before + 1), dumps_before + 1));
-    for (int i = 0; i < 15; i++) begin
-      axi_fetch(16'h00C0 + 16'(4 * i), value, resp);
-      calibration_stats[i] = i % 3 == 0 ? sign_extend(longint'(value), 32) : longint'(value);
-    end
+    read_statistics();
     read_coefficients(calibration_after);
   endtask
 
@@ -2731,6 +2738,16 @@ module bpd_tb;
     end_test();
   endtask
 
+  // calibration traffic counted from slot 0, with the sequencer's settings
+  task automatic start_calibration(bit [31:0] shifts, bit [31:0] enabled, int seed);
+    reg_write(ADDR_CAL_SHIFT, shifts);
+    reg_write(ADDR_CTRL, enabled);
+    wait_cycles(4);
+    calibration_slots = 0;
+    count_calibration = 1;
+    traffic_start(seed);
+  endtask
+
   // cal_en cleared by a CTRL write handed over at edge D+offset, the dump slot sampled at edge D.
   // update j is first used by the slot entering stage 2 at edge D+8+2j
   task automatic clear_within_sequence(bit [31:0] cleared, int offset, int reference, bit [31:0] shifts);
@@ -2789,10 +2806,7 @@ module bpd_tb;
     if (calibration_dump_edge != dump_slot)
       fail($sformatf("bench counting: dump slot sampled at edge %0d, expected at edge %0d", calibration_dump_edge,
                      dump_slot));
-    for (int i = 0; i < 15; i++) begin
-      axi_fetch(16'h00C0 + 16'(4 * i), value, resp);
-      calibration_stats[i] = i % 3 == 0 ? sign_extend(longint'(value), 32) : longint'(value);
-    end
+    read_statistics();
     read_coefficients(calibration_after);
 
     // the twelve updates in order, each from the active value before the sequence
@@ -2881,17 +2895,96 @@ module bpd_tb;
     write_coefficients(171);
     write_weights(171);
     commit_now();
-    reg_write(ADDR_CAL_SHIFT, shifts);
-    reg_write(ADDR_CTRL, enabled);
-    wait_cycles(4);
-    calibration_slots = 0;
-    count_calibration = 1;
-    traffic_start(171);
+    start_calibration(shifts, enabled, 171);
     foreach (offsets[i]) begin
       clear_within_sequence(enabled & ~CTRL_CAL_EN, offsets[i], reference, shifts);
       check_active_coefficients(enabled & ~CTRL_CAL_EN);
       reg_write(ADDR_CTRL, enabled);
     end
+    count_calibration = 0;
+    end_test();
+  endtask
+
+  // coefficients near the ends of their ranges against a reference at unity, with shifts
+  // too small for a stable loop, so that most updates overshoot an end. the values are
+  // those of CW 12, scaled so that the statistics and the steps do not depend on COEF_WIDTH
+  task automatic test_sequencer_clamps();
+    int reference = 3;
+    int offsets [5] = '{1900, 1900, -1900, 0, 0};
+    int gains [5] = '{2048, 3900, 3900, 2048, 200};
+    int skews [5] = '{-1900, -1900, 1900, 0, 0};
+    int scale = COEF_WIDTH - 12;
+    bit [31:0] shifts = ((26 - COEF_WIDTH) << 16) | ((26 - COEF_WIDTH) << 8) | (28 - COEF_WIDTH);
+    bit [31:0] enabled = CTRL_RUN | CTRL_CAL_EN | (5 << 4) | (reference << 8);
+    string names [3] = '{"offset", "gain", "skew"};
+    int below [3] = '{0, 0, 0};
+    int above [3] = '{0, 0, 0};
+    longint dump_slot;
+    longint first_busy = -1;
+    longint last_busy = -1;
+    bit [31:0] value;
+    bit [1:0] resp;
+
+    begin_test("limits_sequencer_clamps");
+    start_section();
+    model_on = 0;
+    watchdog_cycles = edge_count + 100000;
+    load_baselines(181);
+    for (int s = 0; s < 5; s++) begin
+      reg_write(ADDR_OFFSET0 + 16'(16 * s), 32'(offsets[s] << scale));
+      reg_write(ADDR_GAIN0 + 16'(16 * s), 32'(gains[s] << scale));
+      reg_write(ADDR_SKEW0 + 16'(16 * s), 32'(skews[s] << scale));
+    end
+    write_weights(181);
+    commit_now();
+    read_coefficients(calibration_before);
+    start_calibration(shifts, enabled, 181);
+    dump_slot = edge_count + 1 + (65536 - calibration_slots);
+
+    // cal_busy around the first dump
+    while (edge_count < dump_slot - 12) core_tick();
+    while (edge_count < dump_slot + 60) begin
+      axi_fetch(ADDR_STATUS, value, resp);
+      if (value[5]) begin
+        if (first_busy < 0) first_busy = read_handshake_edge;
+        last_busy = read_handshake_edge;
+      end
+    end
+    if (calibration_dump_edge != dump_slot)
+      fail($sformatf("bench counting: dump slot sampled at edge %0d, expected at edge %0d", calibration_dump_edge,
+                     dump_slot));
+    if (first_busy < 0)
+      fail("STATUS.cal_busy never read set while the sequence ran");
+    else if (first_busy <= dump_slot || last_busy > dump_slot + 34)
+      fail($sformatf("STATUS.cal_busy read set from edge D+%0d to D+%0d, the dump slot sampled at edge D and the last update used from edge D+30",
+                     first_busy - dump_slot, last_busy - dump_slot));
+    axi_fetch(ADDR_CAL_DUMPS, value, resp);
+    if (value != 32'd1) fail($sformatf("CAL_DUMPS reads %0d after calibration slot 65536, expected 1", value));
+    read_statistics();
+    read_coefficients(calibration_after);
+
+    // every update from the value before the sequence. the reference's own step is zero
+    for (int s = 0; s < 5; s++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        int i = 3 * s + kind;
+        longint delta = (calibration_stats[i] - calibration_stats[3 * reference + kind])
+                        >>> int'(shifts[8 * kind +: 5]);
+        longint sum = kind == 1 ? calibration_before[i] - delta : calibration_before[i] + delta;
+        longint expected = clamp_coefficient(sum, kind);
+        if (sum < expected) below[kind]++;
+        if (sum > expected) above[kind]++;
+        if (longint'(calibration_after[i]) != expected)
+          fail($sformatf("sub-ADC %0d %s reads %0d after the sequence against sub-ADC %0d, expected %0d from %0d before and %0d unclamped",
+                         s, names[kind], calibration_after[i], reference, expected, calibration_before[i], sum));
+      end
+    end
+    $display("NOTE sequencer updates clamped against sub-ADC %0d: gain low %0d, gain high %0d, signed low %0d (offset %0d, skew %0d), signed high %0d (offset %0d, skew %0d), of 12",
+             reference, below[1], above[1], below[0] + below[2], below[0], below[2], above[0] + above[2], above[0],
+             above[2]);
+    if (below[1] == 0 || above[1] == 0 || below[0] + below[2] == 0 || above[0] + above[2] == 0)
+      fail("the sequence left an end of the coefficient ranges unreached");
+
+    check_active_coefficients(enabled & ~CTRL_CAL_EN);
     count_calibration = 0;
     end_test();
   endtask
@@ -3006,6 +3099,7 @@ module bpd_tb;
     check_charge_clamp();
     test_rearm_in_flight();
     test_calibration_cleared();
+    test_sequencer_clamps();
     run_finished = 1;
   end
 

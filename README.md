@@ -412,9 +412,14 @@ the run 6 record and equal run 5's.
   sequence, that every update due before the handshake was written and
   that cal_busy falls. It takes a CTRL write that has been answered as
   having taken effect, which the interface specification does not state
-  for CTRL. No RTL run reaches the sequencer's clamps of an updated
-  coefficient (the coverage check lists those four branches as never
-  taken).
+  for CTRL. The limits run also drives one sequence, with the coefficients
+  near their ends and shifts below the stable ones, in which updates clamp
+  at each end of the gain and signed ranges, and checks every coefficient
+  against the clamped update.
+- The coverage check lists three branches of the AXI slave as never
+  taken: the return to idle when the master drops valid after ready
+  (write and read), which the AXI protocol forbids, and the state
+  machine's default arm. The bench drives no protocol violation.
 - The reference model and the bench's own model set STATUS.frozen and
   DUMP when the dump slot enters the pipeline, and a later rearm clears
   them there, while the interface specification gives a rearm that lands

@@ -2,6 +2,7 @@ import collections
 
 BUCKETS = 512
 LATENCY = 18
+LAST_STAGE = 19
 DUMP_INTERVAL = 1 << 16
 SEQUENCE_LENGTH = 12
 ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
@@ -151,6 +152,11 @@ class BpdModel:
     def cal_ref(self):
         return self.ctrl >> 8 & 7
 
+    # recording stops as the dump slot enters stage 2, and the freeze shows once it leaves stage 19
+    @property
+    def frozen(self):
+        return self.dump_held and self.cycle + 1 >= self.freeze_cycle
+
     # resets
 
     def _reset_registers(self):
@@ -166,8 +172,9 @@ class BpdModel:
         self.skew = [0] * 5
         self.wi = [0] * 4
         self.wq = [0] * 4
-        self.frozen = False
+        self.dump_held = False
         self.dump_word = 0
+        self.freeze_cycle = None
         self._select_coefficients()
 
     def _reset_core(self):
@@ -203,6 +210,9 @@ class BpdModel:
         self.waiting_reads = []
         self.pipeline = collections.deque([None] * LATENCY)
         self.cfg_window = 0
+        # a dropped dump slot completes its freeze
+        if self.dump_held:
+            self.freeze_cycle = min(self.freeze_cycle, self.cycle + 1)
         self._reset_core()
 
     def cfg_reset(self):
@@ -342,7 +352,7 @@ class BpdModel:
         if data & SWAP:
             self.swap_requested = True
         if data & REARM and self.frozen:
-            self.frozen = False
+            self.dump_held = False
             self.dump_word = 0
         return True
 
@@ -363,7 +373,7 @@ class BpdModel:
         self.swap_requested = False
         self.bank ^= 1
         self.maps[self.bank] = bytearray(BUCKETS)
-        self.swap_busy_until = self.cycle + 19
+        self.swap_busy_until = self.cycle + LAST_STAGE
         for reading in self.waiting_reads:
             reading.value = self._frozen_word(reading.bucket)
             reading.swap_cycle = self.cycle
@@ -488,15 +498,16 @@ class BpdModel:
     def _record(self, active, give, bucket, word, beam_dump):
         if active and bucket == 0:
             self.turn_counter = (self.turn_counter + 1) & 3
-        if not active or self.frozen:
+        if not active or self.dump_held:
             return
         value = word if give else 0
         old = self.hist[self.turn_counter][bucket]
         self.hist[self.turn_counter][bucket] = value
         self.recent.append(TableWrite(self.hist, self.cycle, self.turn_counter, bucket, old, value, give))
         if beam_dump:
-            self.frozen = True
+            self.dump_held = True
             self.dump_word = self.turn_counter << 16 | bucket
+            self.freeze_cycle = self.cycle + LAST_STAGE
 
     def _uncertain_slot(self, bucket, valid, turn, beam_dump):
         # run may still be set for these slots, so an empty slot may write zero

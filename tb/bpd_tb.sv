@@ -2161,7 +2161,7 @@ module bpd_tb;
   endfunction
 
   // a write whose AXI handshake falls on the given clk_cfg edge; it does not wait for the response
-  task automatic write_at(bit [15:0] address, bit [31:0] data, longint handshake);
+  task automatic write_at(bit [15:0] address, bit [31:0] data, longint handshake, bit modelled = 0);
     axi_drain();
     if (handshake % 2 == 0 || edge_count > handshake - 6) begin
       fail($sformatf("bench sequencing: no write can be handed over at edge %0d from edge %0d", handshake,
@@ -2169,7 +2169,8 @@ module bpd_tb;
       return;
     end
     while (edge_count < handshake - 6) core_tick();
-    expect_write(address, data, 4'hF, RESP_OKAY, test_name);
+    if (modelled) reg_write(address, data);
+    else expect_write(address, data, 4'hF, RESP_OKAY, test_name);
   endtask
 
   function automatic void check_handshake(longint handshake);
@@ -2702,9 +2703,7 @@ module bpd_tb;
       traffic_dump_turn = turn;
       traffic_dump_position = position;
 
-      // the bench model does not see this rearm, so it keeps the freeze that the
-      // interface specification asks for
-      write_at(ADDR_COMMAND, 32'h4, dump_edge + offsets[i]);
+      write_at(ADDR_COMMAND, 32'h4, dump_edge + offsets[i], 1);
       axi_drain();
       check_handshake(dump_edge + offsets[i]);
       answered = write_response_edge;

@@ -137,6 +137,9 @@ package bpd_tb_pkg;
     bit hist_previous_known [4][512];
     longint hist_edge [4][512];
     int turn;
+    bit dump_held;
+    bit [31:0] held_word;
+    longint freeze_edge;
     bit frozen;
     bit [31:0] dump_word;
 
@@ -204,11 +207,16 @@ package bpd_tb_pkg;
         use_wi[k] = 0;
         use_wq[k] = 0;
       end
+      dump_held = 0;
+      held_word = 0;
+      freeze_edge = 0;
       frozen = 0;
       dump_word = 0;
     endfunction
 
     function void core_reset();
+      // a dropped dump slot completes its freeze
+      if (dump_held) complete_freeze();
       aligned = 0;
       bucket = 0;
       errors = 0;
@@ -247,6 +255,11 @@ package bpd_tb_pkg;
     function void forget_slot(int i);
       if (recent_averaged[i]) avg_known[recent_bank[i]][recent_bucket[i]] = 0;
       if (recent_recorded[i] || recent_aligned[i]) hist_known[recent_macro[i]][recent_bucket[i]] = 0;
+    endfunction
+
+    function void complete_freeze();
+      frozen = 1;
+      dump_word = held_word;
     endfunction
 
     function void apply_commit();
@@ -377,6 +390,10 @@ package bpd_tb_pkg;
       result.compare = 1;
       result.label = edge_now[31:0];
 
+      // the dump slot leaves stage 19 at freeze_edge. reads that follow this step see the
+      // registers as they stand after edge edge_now - 1
+      if (dump_held && !frozen && edge_now > freeze_edge) complete_freeze();
+
       // bucket, alignment and checks
       if (marker) begin
         aligned = 1;
@@ -461,7 +478,7 @@ package bpd_tb_pkg;
       // history
       if (active && bucket == 0) turn = (turn + 1) % 4;
       recent_macro[slot_index] = turn;
-      if (active && !frozen) begin
+      if (active && !dump_held) begin
         hist_previous[turn][bucket] = hist[turn][bucket];
         hist_previous_known[turn][bucket] = hist_known[turn][bucket];
         hist_edge[turn][bucket] = edge_now;
@@ -469,8 +486,9 @@ package bpd_tb_pkg;
         hist_known[turn][bucket] = known;
         recent_recorded[slot_index] = 1;
         if (dump) begin
-          frozen = 1;
-          dump_word = {14'd0, turn[1:0], 7'd0, bucket[8:0]};
+          dump_held = 1;
+          held_word = {14'd0, turn[1:0], 7'd0, bucket[8:0]};
+          freeze_edge = edge_now + 19;
         end
       end
 
@@ -545,6 +563,7 @@ package bpd_tb_pkg;
           if (wdata[0]) commit_pending = 1;
           if (wdata[1]) swap_pending = 1;
           if (wdata[2] && frozen) begin
+            dump_held = 0;
             frozen = 0;
             dump_word = 0;
           end

@@ -135,3 +135,66 @@ def test_sequencer_dropped_when_cal_en_clears():
         model.step(0)
     assert coefficients(model, 0) == (8191, 8192, 0)
     assert coefficients(model, 1) == (0, 8192, 0)
+
+
+def dump_in_flight():
+    # aligned and running, empty slots, the dump slot at bucket 10 of u_hist0
+    model = bpd.BpdModel()
+    model.write(bpd.CTRL, bpd.RUN)
+    model.step(1 << 52)
+    for _ in range(9):
+        model.step(0)
+    model.step(1 << 53)
+    return model
+
+
+def freeze_state(model):
+    return model.status() >> 4 & 1, model.read(bpd.DUMP)[1]
+
+
+def test_freeze_shows_when_dump_slot_leaves_last_stage():
+    model = dump_in_flight()
+    for _ in range(2, bpd.LAST_STAGE + 1):
+        assert freeze_state(model) == (0, 0)
+        model.step(0)
+    assert freeze_state(model) == (1, 10)
+    assert model.hist[0][10] == 0
+    assert model.hist[0][11] is None
+
+
+@pytest.mark.parametrize("stage", range(2, bpd.LAST_STAGE + 1))
+def test_rearm_with_dump_slot_in_flight_has_no_effect(stage):
+    model = dump_in_flight()
+    for _ in range(2, stage):
+        model.step(0)
+    assert model.write(bpd.COMMAND, bpd.REARM)
+    for _ in range(40):
+        model.step(0)
+    assert freeze_state(model) == (1, 10)
+    assert all(word is None for word in model.hist[0][11:model.bucket + 1])
+
+    assert model.write(bpd.COMMAND, bpd.REARM)
+    assert freeze_state(model) == (0, 0)
+    model.step(0)
+    assert model.hist[0][model.bucket] == 0
+
+
+def test_core_reset_completes_freeze_in_flight():
+    model = dump_in_flight()
+    for _ in range(5):
+        model.step(0)
+    model.core_reset()
+    assert freeze_state(model) == (1, 10)
+    for _ in range(30):
+        model.unseen_slot()
+    assert freeze_state(model) == (1, 10)
+
+
+def test_cfg_reset_clears_freeze_in_flight():
+    model = dump_in_flight()
+    for _ in range(5):
+        model.step(0)
+    model.cfg_reset()
+    for _ in range(30):
+        model.step(0)
+    assert freeze_state(model) == (0, 0)

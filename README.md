@@ -420,13 +420,18 @@ the run 6 record and equal run 5's.
   taken: the return to idle when the master drops valid after ready
   (write and read), which the AXI protocol forbids, and the state
   machine's default arm. The bench drives no protocol violation.
-- The reference model and the bench's own model set STATUS.frozen and
-  DUMP when the dump slot enters the pipeline, and a later rearm clears
-  them there, while the interface specification gives a rearm that lands
-  with the dump slot in stages 2 to 19 no effect. The replayed cases hold
-  no such rearm, and the limits run's directed check sends its rearms
-  (handed over at D+3 to D+9) past the bench's model and compares STATUS,
-  DUMP and the history words with the freeze.
+- The limits run hands rearms over at D+3 to D+9, with the dump slot in
+  flight. The bench applies a write to its model when the write is
+  queued, six edges before the handshake, so the rearm at D+3 reaches the
+  model before the dump slot does, and only the three later ones test the
+  model's side of the rule. The RTL sees all four in flight.
+- A dump slot in stage 1 at a core reset is dropped by the RTL, while both
+  models keep its freeze. The interface specification names stages 2 to
+  19 only, and no case reaches stage 1 (the generator keeps dumps 20 slots
+  clear of a core reset).
+- The bench's model shows a swap as pending one edge longer than the
+  RTL. The read check's tolerance of the handshake or the response edge
+  covers it.
 - A register write lands on every other clk_core edge, in a fixed phase
   to clk_cfg, so the directed tests of the commit, the late weight and the
   sequencer's settings each catch the previous RTL's fault at one

@@ -310,6 +310,15 @@ The signed-off design is run 18's, at commit f2337a3: the RTL with the
 mends of design review findings R49 to R55, the skew schedule, and the
 tree and floorplan rebuilt for it. Release 1.1 carries it.
 
+After the release, with the RTL unchanged, the bench gained the limits run
+(the charge clamp, cal_en cleared within a calibration sequence, a rearm
+with the dump slot in flight and the sequencer's coefficient clamps), and
+the reference model and the bench's model now show the freeze as the dump
+slot leaves stage 19 and ignore a rearm before it, as the interface
+specification says. Each new check fails on a damaged copy of the RTL,
+and `signoff run --only lock,design,bench,coverage,mutants` passes on the
+unchanged RTL (commit 5228fa5).
+
 ## Release 1.1
 
 Release 1.1 is the design of commit f2337a3 as laid out and signed off in
